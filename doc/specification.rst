@@ -1,0 +1,365 @@
+Montserrat-CPC specification
+============================
+
+Montserrat-CPC is the CTU partition classifier of the 4K60 VVC encoder. For each 128 x 128 CTU it takes the luma and two lookahead cost maps, runs a fixed four-layer convolutional network on a 4 x 4-downsampled copy, and sends mode decision five split probabilities for each of the 85 quadtree nodes of the CTU: quadtree, horizontal and vertical binary, and horizontal and vertical ternary. Mode decision uses them to skip unlikely splits.
+
+The block is one level, ``cpc``, with top module ``cpc``, hardened flat in ASAP7 at 1.125 GHz (889 ps) with seven single-port SRAM macros and about 50,000 placed cells. Ports, registers and stream formats are given in the interface manual. The Python model in ``model/`` is bit-exact to the RTL and is the reference for every figure below.
+
+Network
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Input
+     - Operation
+     - Output
+   * - Downsample
+     - 128 x 128 luma (10 bit), two 32 x 32 cost maps (16 bit)
+     - luma: ``min((s + 32) >> 6, 255)`` with ``s`` the sum of a 4 x 4 block; cost: ``min(c >> COST_SHIFT, 255)``
+     - 32 x 32 x 3, unsigned 8 bit (plane 0 luma, 1 cost map A, 2 cost map B)
+   * - L1
+     - 32 x 32 x 3
+     - 3 x 3 convolution, stride 2, zero padding 1, bias, requantize
+     - 16 x 16 x 16
+   * - L2
+     - 16 x 16 x 16
+     - as L1
+     - 8 x 8 x 16, feeds the depth-3 heads (64 nodes)
+   * - L3
+     - 8 x 8 x 16
+     - as L1
+     - 4 x 4 x 16, feeds the depth-2 heads (16 nodes)
+   * - L4
+     - 4 x 4 x 16
+     - as L1
+     - 2 x 2 x 16, feeds the depth-1 heads (4 nodes) and, pooled, the depth-0 head
+   * - Heads
+     - 16 channels of one node
+     - five dot products, bias, signed requantize, sigmoid
+     - five 8-bit probabilities
+
+A full-scale 4 x 4 luma block sums to 16,368, which rounds to 256, so the clamp to 255 is needed.
+
+Convolution
+  Weights are signed 8 bit and activations unsigned 8 bit. Output channel ``o`` of a layer at output pixel ``(y, x)`` is
+
+  ``acc = bias[o] + sum over i, ky, kx of w[o][i][t] * a[i][2y + ky - 1][2x + kx - 1]``
+
+  with tap ``t = 3 ky + kx`` (``ky`` and ``kx`` from 0 to 2) and ``a`` zero outside the map. The bias is signed 16 bit. A product is at most 32,640 in magnitude, so 144 products and the bias stay below 4.8 million and a 24-bit signed accumulator never overflows.
+
+Requantizer
+  ``q = clamp((acc * scale + r) >> shift, 0, 255)``, with ``scale`` unsigned 16 bit, ``shift`` from 0 to 31, ``r = 2^(shift - 1)`` for a shift above 0 and 0 otherwise, and ``>>`` an arithmetic shift (floor). The product needs 41 bits.
+
+Heads
+  Depth 3 uses the L2 output at each of its 64 pixels, depth 2 the L3 output and depth 1 the L4 output. The depth-0 input is the L4 output pooled over its four pixels, ``(sum + 2) >> 2`` for each channel. For logit ``k`` of depth ``d``, ``acc = hbias[d][k] + sum over c of hw[d][k][c] * a[c]``, and the logit is ``clamp((acc * hscale[d][k] + r) >> hshift[d][k], -128, 127)`` with ``r`` as above. Logit order is QT, BT-H, BT-V, TT-H, TT-V.
+
+Sigmoid
+  The logit is read as signed Q4.4, from -8.0 to 7.9375. With ``u = logit + 128``, segment ``j = u >> 4`` and fraction ``f = u mod 16``, the probability is ``K[j] + ((K[j+1] - K[j]) * f + 8) >> 4``. The 17 knots are ``K[j] = floor(255 / (1 + exp(8 - j)) + 0.5)``:
+
+  ``0, 0, 1, 2, 5, 12, 30, 69, 128, 186, 225, 243, 250, 253, 254, 255, 255``
+
+  The table is a constant in the RTL. The model computes it from the formula and checks it against the RTL's copy.
+
+Memories
+--------
+
+All seven memories are single-port ``fakeram`` macros behind the wrappers ``cpc_sram_256x128`` and ``cpc_sram_256x64``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+     - Word
+   * - ``u_ctu_ram``
+     - fakeram_256x128
+     - downsampled CTU, words 0 to 191
+     - 16 pixels of one row of one plane
+   * - ``u_weight_ram0`` (W0)
+     - fakeram_256x128
+     - taps 0 to 4 of every kernel, words 0 to 254
+     - one tap of one input channel for all 16 output channels
+   * - ``u_weight_ram1`` (W1)
+     - fakeram_256x128
+     - taps 5 to 8, head weights, biases, scales and shifts, words 0 to 251
+     - see the weight image
+   * - ``u_act_ram0``, ``u_act_ram1``
+     - fakeram_256x64
+     - side X, channels 0 to 7 and 8 to 15
+     - 8 consecutive raster pixels of one channel
+   * - ``u_act_ram2``, ``u_act_ram3``
+     - fakeram_256x64
+     - side Y, channels 0 to 7 and 8 to 15
+     - as side X
+
+CTU memory
+  Pixel ``(y, x)`` of plane ``p`` is byte ``x mod 16`` of word ``64p + 2y + x / 16``.
+
+Activation memories
+  Pixel ``(y, x)`` of channel ``c`` in a map of width ``W`` has raster index ``n = W y + x``. It is byte ``n mod 8`` of word ``32 (c mod 8) + n / 8`` of bank ``c / 8`` of its side. The 2 x 2 output of L4 fills bytes 0 to 3 of one word a channel, and bytes 4 to 7 are written as zero. L1 writes side X, L2 side Y, L3 side X and L4 side Y.
+
+Access timing
+  A request to a wrapper in cycle ``k`` loads the address and write-data registers at edge ``k+1``, through a clock gate enabled by the request. A registered copy of the request, reset to 0 and outside any gate, drives ``ce_in`` and ``we_in`` and enables the macro's own clock gate in cycle ``k+1``, so the macro takes the address at edge ``k+2`` and its read data is valid in cycle ``k+2``. A gate and its enable are never shared between a macro and the registers that feed it.
+
+Weight image
+~~~~~~~~~~~~
+
+The image is 512 words of 128 bits, W0 first. It depends on ``N = MAC_COLUMNS``, which the ID register reports, and the model writes it for a given ``N``.
+
+Kernels are numbered by layer and input channel: L1 input channels 0 to 2 are kernels 0 to 2, L2 kernels 3 to 18, L3 kernels 19 to 34 and L4 kernels 35 to 50.
+
+Lane order
+  A kernel word, bias word, scale word and shift word holds all 16 output channels of a layer in column order, so each column draws on one contiguous band of lanes. Column ``c`` computes channels ``c, c + N, c + 2N`` and so on, ``n_c = ceil((16 - c) / N)`` channels. Channel ``o`` sits at position ``P(o) = n_0 + ... + n_(c-1) + o / N`` with ``c = o mod N``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory and words
+     - Contents
+     - Layout
+   * - W0 ``5k + t``, ``t`` = 0 to 4
+     - tap ``t`` of kernel ``k``
+     - byte ``P(o)`` is ``w[o][i][t]``
+   * - W0 255
+     - unused
+     -
+   * - W1 ``4k + t - 5``, ``t`` = 5 to 8
+     - tap ``t`` of kernel ``k``
+     - as W0
+   * - W1 ``204 + 5d + k``
+     - head weights of depth ``d``, logit ``k``
+     - byte ``c`` is ``hw[d][k][c]``, in channel order
+   * - W1 ``224 + 2l + h``
+     - biases of layer ``l`` (0 for L1 to 3 for L4)
+     - 16-bit lane ``j`` is the bias of the channel at position ``8h + j``
+   * - W1 ``232 + 2l + h``
+     - scales of layer ``l``
+     - as the biases
+   * - W1 ``240 + l``
+     - shifts of layer ``l``
+     - byte ``P(o)`` holds the shift of channel ``o`` in bits 4:0
+   * - W1 ``244 + h``, ``h`` = 0 to 2
+     - head biases
+     - 16-bit lane ``j`` is the bias of head ``m = 8h + j``, ``m = 5d + k``, lanes 4 to 7 of word 246 zero
+   * - W1 ``247 + h``
+     - head scales
+     - as the head biases
+   * - W1 ``250 + h``, ``h`` = 0 to 1
+     - head shifts
+     - byte ``j`` is the shift of head ``m = 16h + j`` in bits 4:0
+   * - W1 252 to 255
+     - unused
+     -
+
+The image fills 507 words. The model asserts at most 256 words for each memory and 507 in all.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Ingest
+     - ``cpc_ingest``
+     - clk
+     - west stream, skid buffer, beat counting and framing, 4 x 4 luma sums, cost shift and clamp, CTU memory writes and ownership
+   * - Sequencer
+     - ``cpc_sequencer``
+     - clk
+     - CTU, layer, tile, pass and channel loops, read addresses (R0), parameter loads, window-access grant, output credits
+   * - Window
+     - ``cpc_window``
+     - clk
+     - read-data registers (R2), footprint store and window register (R3), weight lane selection, broadcast to the columns
+   * - MAC array
+     - ``cpc_mac_array``, ``MAC_COLUMNS`` x ``cpc_mac_column``
+     - clk, gated for each column
+     - nine multipliers, adder tree, eight 24-bit accumulators, requantizer and write queue in each column, activation write arbitration
+   * - Head unit
+     - ``cpc_head``
+     - clk
+     - head weights and parameters of the current depth, 40 logit partial sums, depth-0 pooling, signed requantizer, sigmoid, output FIFO, east skid buffer
+   * - Registers
+     - ``cpc_regs``
+     - cfg_clk
+     - AXI4-Lite slave, register file, weight-window request path
+   * - Wrappers
+     - ``cpc_sram_256x128``, ``cpc_sram_256x64``, ``cpc_clock_gate``
+     -
+     - SRAMs and integrated clock gates. No other module instantiates a macro or a kit cell.
+
+``MAC_COLUMNS`` is a parameter of ``cpc`` from 3 to 5. Its value is set at the first synthesis to bring the placed cell count nearest 50,000 (runs record, first synthesis).
+
+Dataflow
+--------
+
+The array is output-stationary. A tile is eight consecutive output pixels in raster order, or the four pixels of L4. For each layer, tile, pass and input channel, every column holds the nine weights of its output channel for that input channel, and the array computes the tile's pixels one 3 x 3 window a cycle in a slot of eight cycles. In pass ``g`` column ``c`` computes output channel ``gN + c``, so a layer takes ``ceil(16 / N)`` passes and a column with no channel left in a pass is idle.
+
+Read pipeline
+  R0 is the memory's address register, R1 the macro's output, R2 the read-data register beside the macro pins, R3 the footprint and window register (or the next-weight register), and R4 the column's operand register. From R0 to R4 is four cycles. R3 and R4 give the two cycles for window assembly and for the broadcast to every column.
+
+Footprint
+  A tile needs at most six words of each input channel (three input rows of two words) from the one memory that holds that channel, and nine weight words (five from W0, four from W1). The footprint store holds two slots of six words, so the next input channel's words load while the current eight windows are formed. The kernel words for the next input channel load into the next-weight register in the same way, and each column takes the byte at position ``P(gN + c)`` of each kernel word.
+
+Column
+  Operands pass a product register (nine signed 16-bit products), two adder-tree stages and the accumulator. Each accumulator is updated in one cycle and takes a new sum every eighth cycle. On the first input channel of a pass the accumulator starts from the bias. After the last input channel the eight sums move to the requantizer, which writes one 64-bit word of eight results (four for L4) through the column's write queue while the next pass runs.
+
+Writes
+  The columns' words are written to the output side, bank ``o / 8`` for channel ``o``, one word a cycle for each bank, in column order. Reads use the input side, so a read and a write never meet on one bank. The head unit takes each word of L2, L3 and L4 as it is written.
+
+Column clock gates
+  Each column's clock gate is enabled while the column has a channel in the current or the next slot, while any valid bit in its pipeline (operand register to write queue) is set, and while the registered core reset is asserted, so a column never stops with work inside it and always sees the core reset.
+
+Head unit
+  The head unit holds the five weight words, biases, scales and shifts of the current depth, and 40 logit partial sums, eight nodes by five logits. Each word written by a column carries one channel of the eight pixels of a tile, and adds ``hw[d][k][c] * a`` into each of the 40 sums. When the tile's last pass has been written, the 40 sums are requantized, passed through the sigmoid and put in the output FIFO as eight records (four for L4, then the depth-0 record from the pooled channels). The output FIFO holds 16 records. The sequencer starts a tile of L2, L3 or L4 only when the FIFO has room for all of the tile's records, counting records still in flight, so ``split_out_ready`` reaches no logic beyond the east skid buffer and the FIFO counters.
+
+Schedule and throughput
+-----------------------
+
+Each memory reads at most one word a cycle. A slot of eight cycles reads at most six footprint words, five W0 words and four W1 words. W1 keeps four free cycles in every slot, which the sequencer uses for parameter words.
+
+L1 reads the CTU memory. Once L1 has read it, the memory passes back to ingest for the next CTU while L2 to L4 run. Ingest takes 2,304 beats, fewer than the cycles of L2 to L4 at every ``N``, so with both streams unstalled the array never waits for input after the first CTU.
+
+.. list-table:: Array cycles a CTU, slots only
+   :header-rows: 1
+
+   * - Layer
+     - Tiles
+     - Input channels
+     - N = 3 (6 passes)
+     - N = 4 (4 passes)
+     - N = 5 (4 passes)
+   * - L1
+     - 32
+     - 3
+     - 4,608
+     - 3,072
+     - 3,072
+   * - L2
+     - 8
+     - 16
+     - 6,144
+     - 4,096
+     - 4,096
+   * - L3
+     - 2
+     - 16
+     - 1,536
+     - 1,024
+     - 1,024
+   * - L4
+     - 1
+     - 16
+     - 768
+     - 512
+     - 512
+   * - Total
+     -
+     -
+     - 13,056
+     - 8,704
+     - 8,704
+
+Every slot is eight cycles, L4's too, so one slot counter serves every layer. Parameter loads, pipeline fill at each pass and the drain at the end of a layer add a few hundred cycles. The limit is ``108,000 / N`` cycles (27,000 at N = 4), and 4K60 allows 36,760. The testbench's workload run measures the figure as ``FIGURE ctu_cycles``, the mean interval between the last records of consecutive CTUs with both streams unstalled, and prints ``FIGURE mac_columns`` from the ID register.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Definition
+   * - ``clk``
+     - clock port
+     - 889 ps in ``func``, 5.0 ns in ``shift``
+   * - ``cfg_clk``
+     - clock port
+     - ``clk`` divided by two at the SoC top, rising edges aligned with ``clk``. A generated clock of ``clk`` on its port, 1.778 ns in ``func``. In ``shift`` the top gives it the 200 MHz test clock.
+   * - ``func``
+     - mode
+     - ``constraints/func.sdc``, ``scan_en`` held at 0
+   * - ``shift``
+     - mode
+     - ``constraints/shift.sdc``, ``scan_en`` held at 1
+
+Transfers between ``cfg_clk`` and ``clk`` are synchronous single-cycle paths of 889 ps, timed with no exception and no synchronizer. Every ``s_axi_`` output comes straight from a ``cfg_clk`` flip-flop, core state reaches the AXI logic only through a ``cfg_clk`` register, and no AXI input reaches an AXI output or a ``clk`` flip-flop without a register, because the AXI budgets leave no time for logic.
+
+Window-access path
+  The slave holds a request (address, lane, data, strobes, read or write) stable in ``cfg_clk`` registers and raises a request level. The core decides at once: it grants while the engine is idle and ENABLE is clear, and otherwise refuses. It returns the decision, and the read data, in ``clk`` registers with an acknowledge level, and for a granted write it writes the merged word in the cycle that it raises the acknowledge. The slave completes the access when it sees the acknowledge and drops the request, and the core drops the acknowledge when it sees the request low. This four-phase exchange never depends on the ratio of the clocks.
+
+Resets
+~~~~~~
+
+Each reset is registered on entry in its own domain. The registered core reset clears every ``clk`` flip-flop that holds state, opens every column clock gate, and is sampled by the slave through a ``cfg_clk`` register. The registered configuration reset clears every ``cfg_clk`` flip-flop, and drops the request level, which the core sees in the next ``clk`` cycle.
+
+Each side clears its half of the window-access exchange when it sees the other side's reset. The core, coming out of reset, takes a request only after it has seen the request level low, so a request held from before its reset is never taken twice. The slave ends a waiting window access with SLVERR when it sees the core reset.
+
+Minimum lengths
+  ``rst_n`` must be low for at least 4 ``clk`` cycles. One edge registers it, one edge lets the column clock gates open on the registered reset, and the slave samples core state only on alternate ``clk`` edges, so a registered reset of two ``clk`` cycles is the shortest that the slave always sees. Four cycles cover all three with the entry register.
+
+  ``cfg_rst_n`` must be low for at least 2 ``cfg_clk`` cycles. One edge registers it and one clears the AXI outputs. Each ``cfg_clk`` cycle spans two ``clk`` edges, so the core always sees it.
+
+Scan
+~~~~
+
+Every flip-flop is a scan flip-flop, on chains built per clock domain. Clock gates take ``scan_en`` as test enable, so in ``shift`` every register is clocked. The scan ports are declared in the RTL with ``scan_out`` tied low, and are connected when the chains are stitched after global placement. ``SCAN_CHAINS`` is set from the synthesized flip-flop count at about 500 flip-flops a chain.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle at 54% starting utilization, counted as the standard cells of the scan-inserted netlist at the floorplan plus the macros, over the core area. It is derived from the measured area of the first synthesis, and the runs record gives the figures.
+
+.. list-table:: Bands, west to east
+   :header-rows: 1
+
+   * - Band
+     - Width (um)
+     - Content
+   * - Ingest strip
+     - 18
+     - west pins, input skid buffer, beat counter, luma row sums, cost path, CTU write data, CTU read-data register
+   * - CTU memory
+     - 16.7
+     - pins west, facing ingest
+   * - A0 over A1 (side X)
+     - 16.7
+     - pins east, back to back with the CTU memory
+   * - Window channel
+     - about 25
+     - window unit, sequencer, activation write data
+   * - A2 over A3 (side Y)
+     - 16.7
+     - pins west
+   * - W0
+     - 16.7
+     - pins east, back to back with A2 and A3
+   * - Array channel
+     - at least 40
+     - MAC array
+   * - W1
+     - 16.7
+     - pins west, level with W0
+   * - Head strip
+     - 18
+     - head unit, output FIFO, east skid buffer, east pins
+
+The macros are 16.72 um wide, 84 um tall for 256 x 128 and 42 um for 256 x 64. No stack is taller than 84 um. Every row segment beside a macro is at least 16 um wide or blocked, because the tap rule leaves shorter rows without taps. Macro pins are on M4 on one long edge and macros obstruct M1 to M4, so signals cross a macro east to west on M6 and north to south on M5 or M7. The registers and AXI slave sit under the north edge and the scan logic along the south edge. W0 and W1 stand at the same height, so that their read-data pins (0.288 um pitch) share rows across the array.
+
+Slice placement
+  A script places each column's operand, product and accumulator registers in bit slices. Bit ``b`` of byte lane ``L`` lies on the row facing read-data pin ``8L + b`` of W0. Column ``c`` uses the band of lanes that its channels occupy, with its registers in pipeline order eastward from W0's pin edge. The script derives the slots from the synthesized netlist's register names and the macros' pin positions. After detailed placement and in the routed database each slotted register must lie within one row and 1 um of its slot.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps, with the block's supply pins on M9. Each macro is tied in from M5 over its M4 pins. Signals use M1 to M7. For IR analysis each 256 x 128 macro counts 4 mW and each 256 x 64 macro 2.5 mW, and the limit is 3% of the supply on each rail. The fakeram macros have a typical timing view only, so every figure that depends on their timing or power is an estimate.
+
+Clock gates are on the columns, on each SRAM's address and write-data registers, and on each SRAM's clock. SLVT cells are at most 25% of cells. Flip-flops and clock buffers are LVT.
