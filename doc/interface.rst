@@ -27,10 +27,10 @@ Clocks and resets
 
 Every port other than the clocks is sampled or driven on the rising edge of its clock. The ``ctu_in_``, ``split_out_`` and ``scan_`` ports belong to ``clk`` and the ``s_axi_`` ports to ``cfg_clk``.
 
-Both resets are registered on entry, so a reset takes effect one edge after it is sampled low and is released one edge after it is sampled high. The two resets are independent. Either can be asserted alone, in any cycle, for any length at or above its minimum.
+Both resets are registered on entry, so the logic behind a port is reset from the edge after the reset is sampled low until the edge after it is sampled high. The flip-flops that drive a port's handshake (``ctu_in_ready``, ``split_out_valid``, the AXI ready and valid outputs) are also cleared by the unregistered reset input, so they are low from the edge at which the reset is first sampled low. A transfer completed at that edge is the last one before the reset, and no transfer completes at any later edge while the reset lasts. The two resets are independent. Either can be asserted alone, in any cycle, for any length at or above its minimum.
 
 Core reset alone
-  Ingest, sequencer, MAC array, head unit and output FIFO return to idle. The CTU being received, stored or processed is dropped, and so are its records not yet sent. ``ctu_in_ready`` and ``split_out_valid`` are low from the first edge after ``rst_n`` is sampled low until the first edge after it is sampled high. STATUS, CTU_COUNT and FRAME_ERRORS are cleared, because they are core state. The weight memories keep their contents and the configuration registers (CTRL, COST_SHIFT) keep their values. The AXI slave stays available. A weight-window access that arrives while the core is in reset ends at once with SLVERR and no effect. An accepted window access that is still waiting for the core when the core reset is seen ends with SLVERR, and its word is either wholly old or wholly new.
+  Ingest, sequencer, MAC array, head unit and output FIFO return to idle. The CTU being received, stored or processed is dropped, and so are its records not yet sent. ``ctu_in_ready`` and ``split_out_valid`` are low from the edge at which ``rst_n`` is first sampled low until the first edge after it is sampled high. STATUS, CTU_COUNT and FRAME_ERRORS are cleared, because they are core state. The weight memories keep their contents and the configuration registers (CTRL, COST_SHIFT) keep their values. The AXI slave stays available. A weight-window access that arrives while the core is in reset ends at once with SLVERR and no effect. An accepted window access that is still waiting for the core when the core reset is seen ends with SLVERR, and its word is either wholly old or wholly new.
 
 Configuration reset alone
   CTRL and COST_SHIFT return to their defaults, so ENABLE is clear. ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low while it lasts. An access in progress is dropped without a response. A window write that the core has not yet acknowledged is not written. The core keeps running: a CTU being received or processed completes with the configuration that it started with, and its records are sent. No new CTU is accepted until ENABLE is set again.
@@ -89,10 +89,12 @@ Framing
   A CTU is accepted only if ``ctu_in_last`` is high on its beat 2,303 and on no earlier beat. If ``last`` comes early, the beats up to and including it are dropped. If beat 2,303 arrives without ``last``, it and every beat up to and including the next ``last`` are dropped. A dropped CTU is not processed and produces no records, STATUS.FRAME_ERROR is set and FRAME_ERRORS is incremented once for it. The next beat after a ``last`` is beat 0 of a new CTU.
 
 Start of a CTU
-  Beat 0 of a CTU is accepted only while CTRL.ENABLE is set. While ENABLE is clear, ``ctu_in_ready`` is low at a CTU boundary, and a CTU whose beat 0 was already accepted is received and processed to the end. COST_SHIFT is sampled when beat 0 is accepted and applies to that CTU's cost maps.
+  Beat 0 of a CTU is accepted only while CTRL.ENABLE is set. While ENABLE is clear, ``ctu_in_ready`` is low at a CTU boundary, and a CTU whose beat 0 was already accepted is received and processed to the end. COST_SHIFT applies to the cost maps of the CTU whose beat 0 follows it.
+
+  Exactly, a beat 0 accepted at ``clk`` edge ``t`` uses the ENABLE and COST_SHIFT values held at edge ``t-1``. CTRL and COST_SHIFT are written at the ``cfg_clk`` edge that raises ``s_axi_bvalid``, so a beat 0 accepted at the first ``clk`` edge after that edge still sees the old values, and one accepted later sees the new ones.
 
 Storage
-  The block stores one CTU while it processes the previous one. ``ctu_in_ready`` is low while the store is full, that is from the end of a CTU until the first layer of the CTU before it has read it. With both streams unstalled the input is never the bottleneck (specification, Schedule and throughput).
+  The block stores one CTU while it processes the previous one. ``ctu_in_ready`` is low while the store is full, that is from the end of a CTU until the first layer of that CTU has read it. With both streams unstalled the input is never the bottleneck (specification, Schedule and throughput).
 
 Split output (east edge)
 ------------------------
@@ -247,7 +249,7 @@ Register map
 Bits not listed read as zero and ignore writes. A write to ID, CTU_COUNT or FRAME_ERRORS, and any access to another address below 0x2000, ends in SLVERR with no effect. A write to STATUS ends in OKAY, and clears FRAME_ERROR where bit 1 of the data is 1 and strobe 0 is set. Writes to CTRL and COST_SHIFT take effect on the bytes that ``s_axi_wstrb`` selects.
 
 STATUS fields
-  IDLE is 1 when no CTU is being received, stored or processed, and no window access is being carried out. Records still in the output FIFO do not count. CORE_RESET is 1 while the core reset is seen. FRAME_ERROR is set on every dropped CTU. STATUS, CTU_COUNT and FRAME_ERRORS are sampled from the core through a ``cfg_clk`` register, so a read shows the core state of at most two ``clk`` cycles earlier.
+  IDLE is 1 when no CTU is being received, stored or processed, and no window access is being carried out. Records still in the output FIFO do not count. CORE_RESET is 1 while the core reset is seen. FRAME_ERROR is set on every dropped CTU. A STATUS write that clears FRAME_ERROR acts on one ``clk`` edge, and a CTU dropped at that same edge leaves FRAME_ERROR set. STATUS, CTU_COUNT and FRAME_ERRORS are sampled from the core through a ``cfg_clk`` register, so a read shows the core state of at most two ``clk`` cycles earlier.
 
 Weight window
 ~~~~~~~~~~~~~
@@ -284,7 +286,7 @@ Where requests meet
    * - COST_SHIFT written while a CTU is being received
      - That CTU keeps the value sampled at its beat 0. The next CTU uses the new value.
    * - Core reset during a window access
-     - One response for each accepted request: OKAY if the core acknowledged before it saw the reset, else SLVERR. The word is wholly old or wholly new.
+     - One response for each accepted request. OKAY if the slave saw the acknowledge, and the write has then been carried out. SLVERR if it saw the core reset first, and the word is then wholly old or wholly new.
    * - Configuration reset during a window access
      - No response. The word is wholly old or wholly new. After the reset, the first access is served normally.
    * - Core reset while ``split_out_valid`` is high

@@ -203,7 +203,7 @@ Dataflow
 The array is output-stationary. A tile is eight consecutive output pixels in raster order, or the four pixels of L4. For each layer, tile, pass and input channel, every column holds the nine weights of its output channel for that input channel, and the array computes the tile's pixels one 3 x 3 window a cycle in a slot of eight cycles. In pass ``g`` column ``c`` computes output channel ``gN + c``, so a layer takes ``ceil(16 / N)`` passes and a column with no channel left in a pass is idle.
 
 Read pipeline
-  R0 is the memory's address register, R1 the macro's output, R2 the read-data register beside the macro pins, R3 the footprint and window register (or the next-weight register), and R4 the column's operand register. From R0 to R4 is four cycles. R3 and R4 give the two cycles for window assembly and for the broadcast to every column.
+  R0 is the memory's address register, R1 the macro's output, R2 the read-data register beside the macro pins, R3 the footprint store and window register (or the next-weight register), and R4 the column's operand register. The path from R0 to R4 is four register stages, so a word in R2 reaches an operand register two edges after it is used. R3 and R4 give the two cycles for window assembly and for the broadcast to every column. A footprint or weight word may wait in R3 for its slot, which is the point of the double-buffered store.
 
 Footprint
   A tile needs at most six words of each input channel (three input rows of two words) from the one memory that holds that channel, and nine weight words (five from W0, four from W1). The footprint store holds two slots of six words, so the next input channel's words load while the current eight windows are formed. The kernel words for the next input channel load into the next-weight register in the same way, and each column takes the byte at position ``P(gN + c)`` of each kernel word.
@@ -212,7 +212,7 @@ Column
   Operands pass a product register (nine signed 16-bit products), two adder-tree stages and the accumulator. Each accumulator is updated in one cycle and takes a new sum every eighth cycle. On the first input channel of a pass the accumulator starts from the bias. After the last input channel the eight sums move to the requantizer, which writes one 64-bit word of eight results (four for L4) through the column's write queue while the next pass runs.
 
 Writes
-  The columns' words are written to the output side, bank ``o / 8`` for channel ``o``, one word a cycle for each bank, in column order. Reads use the input side, so a read and a write never meet on one bank. The head unit takes each word of L2, L3 and L4 as it is written.
+  The columns' words are written to the output side, bank ``o / 8`` for channel ``o``, one word a cycle in all, in column order. A pass of at least 24 cycles has room for the at most five words of the columns, and the head unit sees one word a cycle. Reads use the input side, so a read and a write never meet on one bank. The head unit takes each word of L2, L3 and L4 as it is written.
 
 Column clock gates
   Each column's clock gate is enabled while the column has a channel in the current or the next slot, while any valid bit in its pipeline (operand register to write queue) is set, and while the registered core reset is asserted, so a column never stops with work inside it and always sees the core reset.
@@ -294,7 +294,7 @@ Clocks, resets and modes
 Transfers between ``cfg_clk`` and ``clk`` are synchronous single-cycle paths of 889 ps, timed with no exception and no synchronizer. Every ``s_axi_`` output comes straight from a ``cfg_clk`` flip-flop, core state reaches the AXI logic only through a ``cfg_clk`` register, and no AXI input reaches an AXI output or a ``clk`` flip-flop without a register, because the AXI budgets leave no time for logic.
 
 Window-access path
-  The slave holds a request (address, lane, data, strobes, read or write) stable in ``cfg_clk`` registers and raises a request level. The core decides at once: it grants while the engine is idle and ENABLE is clear, and otherwise refuses. It returns the decision, and the read data, in ``clk`` registers with an acknowledge level, and for a granted write it writes the merged word in the cycle that it raises the acknowledge. The slave completes the access when it sees the acknowledge and drops the request, and the core drops the acknowledge when it sees the request low. This four-phase exchange never depends on the ratio of the clocks.
+  The slave holds a request (address, lane, data, strobes, read or write) in ``cfg_clk`` registers and raises a request level. The core copies the fields into ``clk`` registers when it takes the request and uses only the copy, because a configuration reset may clear the slave's registers one ``clk`` cycle before the core sees the request fall. The core decides at once: it grants while the engine is idle and ENABLE is clear, and otherwise refuses. It returns the decision, and the read data, in ``clk`` registers with an acknowledge level. For a granted write, the memory request that writes the merged word is registered in the wrapper at the same edge that raises the acknowledge, so an acknowledge seen by the slave always means that the word is written, even if a core reset follows at once. The slave completes the access when it sees the acknowledge and drops the request, and the core drops the acknowledge when it sees the request low. This four-phase exchange never depends on the ratio of the clocks.
 
 Resets
 ~~~~~~
@@ -308,6 +308,9 @@ Minimum lengths
 
   ``cfg_rst_n`` must be low for at least 2 ``cfg_clk`` cycles. One edge registers it and one clears the AXI outputs. Each ``cfg_clk`` cycle spans two ``clk`` edges, so the core always sees it.
 
+Clock relationship
+  ``cfg_clk`` must reach its port within 20 ps of ``clk``'s rising edge at the port, at every corner. The constraints add these 20 ps to the uncertainty of every path between the two clocks, for setup and for hold, so the block is closed for any such skew at the top.
+
 Scan
 ~~~~
 
@@ -317,6 +320,8 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle at 54% starting utilization, counted as the standard cells of the scan-inserted netlist at the floorplan plus the macros, over the core area. It is derived from the measured area of the first synthesis, and the runs record gives the figures.
+
+The fixed bands below add up to 184.6 um with the window channel at 25 um and the array channel at 40 um. The seven macros take 7,022 um2, so the 3:2 core is at least 184.6 um wide only when the standard cells take at least 5,250 um2. The array channel takes whatever width remains, and the window channel is never narrower than 16 um.
 
 .. list-table:: Bands, west to east
    :header-rows: 1

@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and worked concrete cases through it. A second set of cases was found later by reading the plan and the requirements, and the specification was reviewed again once written. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Testbench runs are named by their ``+test`` argument. No requirement was eased.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - One clock gate and one enable drove both an SRAM and its address and write-data registers. The register loaded on the same edge on which the macro sampled, so every access used the previous address: a fifth weight word was never read and the last write of every burst was lost.
+     - serious
+     - The address and data registers load through a gate enabled by the request. A registered copy of the request, outside any gate and reset to 0, drives ``ce_in``, ``we_in`` and the macro's own gate one cycle later.
+     - ``axi`` (single window accesses and bursts of 1, 4 and 5 words on W0 and W1, whole image read back), ``workload`` against the model, gate-level simulation in sign-off
+   * - P2
+     - Column clock gates were enabled only for passes in which the column has a channel. Channels still in a column's pipeline were lost when the gate closed, the last records of a CTU followed by idle were never sent, and a gated column missed the core reset.
+     - serious
+     - The gate is enabled by a channel in the current or next slot, by any valid bit in the column pipeline, or by the registered core reset.
+     - ``enable`` (one CTU, idle, then a second CTU), the model comparison at ``MAC_COLUMNS`` = 3, 4 and 5 in the project's own simulation, ``core_reset`` (resets during the last layer's last pass)
+   * - P3
+     - Weight words were staged from four 32-bit writes and committed by the write to lane 3. A lone lane-3 write committed stale lanes, a lone lane-1 write did nothing, descending order shifted the word, and a configuration reset between lanes committed stale bytes.
+     - serious
+     - Each window write is a read-modify-write of its 128-bit word with the strobed bytes, carried out while the engine is idle.
+     - ``axi`` (lane-3-only, lane-1-only, descending lanes, ``wstrb`` 0011, each read back in full), ``cfg_reset`` (reset between lanes)
+   * - P4
+     - A weight access accepted while idle could still be in flight when a write set ENABLE, so the access and L1's first W0 read met on one single-port macro with no arbiter.
+     - serious
+     - One serialized request path. The core grants only while idle with ENABLE clear, decides at the grant, and starts no CTU while a granted access is carried out.
+     - ``enable`` (window read and write at offsets -2 to +6 ``cfg_clk`` cycles around the ENABLE write with a CTU waiting), ``axi`` (read and write of one word in one cycle)
+   * - P5
+     - A core reset during an accepted weight access cleared the core's half, so no response was returned and the bus hung. Refusing window accesses for as long as the core was in reset stalled later writes.
+     - serious
+     - Window accesses during core reset end at once with SLVERR. An access waiting when the core reset is seen ends with SLVERR. The word is written only in the acknowledge cycle.
+     - ``core_reset`` (reset at each ``clk`` offset 0 to 8 from a window read and write, at minimum length and held long, with an access in the first cycle after)
+   * - P6
+     - Rows 11 to 12 um wide were left between the outer macros and the core edges. Such rows get no taps.
+     - serious
+     - Every row segment beside a macro is at least 16 um wide or blocked. The west and east strips are 18 um.
+     - floorplan check in CI, ``signoff run --early`` on the placed design
+   * - P7
+     - The outline was sized from placed cells, but the floorplan counts the netlist at the floorplan, giving a core too short for the planned 126 um macro stacks.
+     - serious
+     - No stack is taller than 84 um, and the outline is derived from the measured synthesized area.
+     - floorplan stage on the first synthesized netlist, CI floorplan check
+   * - P8
+     - The AXI budgets of 890 ps in and out of a 1,778 ps period leave no time for a path from input to output or from a ``clk`` register to an AXI output.
+     - moderate
+     - Every ``s_axi_`` output comes from a ``cfg_clk`` flip-flop, core state reaches AXI logic only through a ``cfg_clk`` register, and no AXI input reaches an output or a ``clk`` flip-flop unregistered.
+     - sign-off timing of the ``s_axi_`` ports in ``func`` at SS, placed timing report
+   * - P9
+     - W1 held head weights in the kernel layout, which needs 292 words in a 256-word memory.
+     - moderate
+     - Head weights are one word for each logit with its 16 input-channel weights (20 words). The image layout is a table in the specification.
+     - the model's image writer asserts the word counts; ``workload`` loads the image through AXI and matches the model
+   * - P10
+     - A footprint store of one slot could not hold the next input channel's words while the current tile still needed its own.
+     - moderate
+     - The footprint store holds two slots of six words.
+     - ``workload`` and ``stalls`` against the model
+   * - P11
+     - East-west crossings of the macro stacks were planned on M5 to M7, but only M6 runs east to west.
+     - moderate
+     - East-west crossings use M6.
+     - global-route overflow map of the first routed run
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A weight-window access while ENABLE is set waited for a grant that could never come, because the engine was held by ENABLE and could not start the next CTU while the request was pending. The bus and the engine hung until a reset.
+     - serious
+     - Every window access is answered at once: OKAY only if the engine is idle and ENABLE is clear, otherwise SLVERR with no effect. A CTU start is delayed only while a granted access is carried out.
+     - ``axi`` (window access while ENABLE is set and while a CTU runs, both SLVERR at once with the CTU unaffected)
+   * - S2
+     - A CTU received before a reconfiguration was processed with its old cost shift and the new weights, because ENABLE gated only the sequencer and the cost shift was applied at ingest.
+     - serious
+     - ENABLE gates beat 0 at ingest and COST_SHIFT is sampled there. A CTU begun runs to completion, and the engine counts as idle only when no CTU is arriving, stored or running, so weights can change only between CTUs.
+     - ``enable`` (COST_SHIFT written mid-CTU, ENABLE cleared and set mid-CTU), ``shifts`` case of the model
+   * - S3
+     - Five logit accumulators could not hold the partial sums of the eight nodes of a tile, whose 16 channels arrive over several passes, and rereading the activation memory for the heads would meet the next layer's reads.
+     - serious
+     - The head unit holds 40 partial sums, eight nodes by five logits, updated from each requantized word as the columns write it.
+     - ``workload`` at ``MAC_COLUMNS`` = 3, 4 and 5 against the model
+
+Review of the specification
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The core raised the acknowledge of a window write at edge 7, a core reset sampled at edge 7 cleared the wrapper's registered request at edge 8, and the slave answered OKAY for a word that was never written.
+     - serious
+     - The wrapper's write request is registered at the same edge that raises the acknowledge, so an acknowledge seen by the slave means the word is written. The slave answers from the acknowledge when it sees one.
+     - ``core_reset`` (reset at each ``clk`` offset 0 to 8 from a window write, word read back wholly old or new and consistent with the response)
+   * - R2
+     - A configuration reset cleared the slave's request fields one ``clk`` cycle before the core saw the request fall, so a write granted in that cycle went to word 0.
+     - moderate
+     - The core copies the request fields into ``clk`` registers when it takes the request and uses only the copy.
+     - ``cfg_reset`` (reset between lanes of a weight write and at each offset of a window write, whole image read back)
+   * - R3
+     - A port's handshake flip-flop cleared one edge after the registered reset rose, so one beat or record could complete while the logic behind it was already in reset.
+     - moderate
+     - The handshake flip-flops of ``ctu_in_ready``, ``split_out_valid`` and the AXI ready and valid outputs are also cleared by the unregistered reset input.
+     - ``core_reset``, ``cfg_reset`` and ``both_resets`` (no handshake while a reset is low, an access in the first cycle after)
+   * - R4
+     - The fixed bands need a core 184.6 um wide, which a 3:2 outline at 54% reaches only with at least 5,250 um2 of standard cells.
+     - moderate
+     - The array channel takes the remaining width, the window channel is at least 16 um, and the floor on the cell area is stated.
+     - floorplan stage and the CI floorplan check
+   * - R5
+     - No skew between ``clk`` and ``cfg_clk`` at the ports was budgeted, so a block closed at zero skew could fail hold at the top on every single-cycle crossing.
+     - moderate
+     - The top delivers ``cfg_clk`` within 20 ps of ``clk``, and the constraints add 20 ps to the uncertainty between the two clocks.
+     - sign-off timing of the paths between ``clk`` and ``cfg_clk`` in ``func``
+   * - R6
+     - A STATUS write clearing FRAME_ERROR spanned two ``clk`` edges, so a CTU dropped at the first could be cleared at the second and vanish from STATUS.
+     - minor
+     - The clear acts on one ``clk`` edge and a set at that edge wins.
+     - ``framing`` (clear written while errors are arriving)
+   * - R7
+     - Two columns could write to the two banks of one side in one cycle, but the head unit takes one word a cycle.
+     - minor
+     - One activation write a cycle in all.
+     - ``workload`` at ``MAC_COLUMNS`` = 3 and 5 against the model
+   * - R8
+     - The effect of clearing ENABLE and of writing COST_SHIFT on a beat 0 in flight was not bounded.
+     - minor
+     - A beat 0 accepted at edge ``t`` uses the values held at ``t-1``, and the registers are written at the edge that raises ``s_axi_bvalid``.
+     - ``enable`` (COST_SHIFT and ENABLE written around beat 0)
+   * - R9
+     - The interface manual said the CTU store frees when the previous CTU's first layer has read it, which is always true in steady state.
+     - minor
+     - It frees when the stored CTU's own first layer has read it.
+     - ``stalls`` (ready low while the store is full)
+   * - R10
+     - The four-cycle read latency was stated as a count of cycles, while footprint words wait in the store for their slot.
+     - minor
+     - The latency is stated as four register stages from R0 to R4, with the footprint store as R3.
+     - not a behaviour, a wording fix
