@@ -86,7 +86,7 @@ A CTU is 2,304 beats. ``ctu_in_valid`` may be low between any two beats, and ``c
      - As map A.
 
 Framing
-  A CTU is accepted only if ``ctu_in_last`` is high on its beat 2,303 and on no earlier beat. If ``last`` comes early, the beats up to and including it are dropped. If beat 2,303 arrives without ``last``, it and every beat up to and including the next ``last`` are dropped. A dropped CTU is not processed and produces no records, STATUS.FRAME_ERROR is set and FRAME_ERRORS is incremented once for it. The next beat after a ``last`` is beat 0 of a new CTU.
+  A CTU is accepted only if ``ctu_in_last`` is high on its beat 2,303 and on no earlier beat. If ``last`` comes early, the beats up to and including it are dropped. If beat 2,303 arrives without ``last``, it and every beat up to and including the next ``last`` are dropped. A dropped CTU is not processed and produces no records. STATUS.FRAME_ERROR is set and FRAME_ERRORS is incremented once for it, at the beat that decides the drop: the early ``last``, or beat 2,303 arriving without ``last``. The next beat after a ``last`` is beat 0 of a new CTU.
 
 Start of a CTU
   Beat 0 of a CTU is accepted only while CTRL.ENABLE is set. While ENABLE is clear, ``ctu_in_ready`` is low at a CTU boundary, and a CTU whose beat 0 was already accepted is received and processed to the end. COST_SHIFT applies to the cost maps of the CTU whose beat 0 follows it.

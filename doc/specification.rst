@@ -53,7 +53,7 @@ Requantizer
   ``q = clamp((acc * scale + r) >> shift, 0, 255)``, with ``scale`` unsigned 16 bit, ``shift`` from 0 to 31, ``r = 2^(shift - 1)`` for a shift above 0 and 0 otherwise, and ``>>`` an arithmetic shift (floor). The product needs 41 bits.
 
 Heads
-  Depth 3 uses the L2 output at each of its 64 pixels, depth 2 the L3 output and depth 1 the L4 output. The depth-0 input is the L4 output pooled over its four pixels, ``(sum + 2) >> 2`` for each channel. For logit ``k`` of depth ``d``, ``acc = hbias[d][k] + sum over c of hw[d][k][c] * a[c]``, and the logit is ``clamp((acc * hscale[d][k] + r) >> hshift[d][k], -128, 127)`` with ``r`` as above. Logit order is QT, BT-H, BT-V, TT-H, TT-V.
+  Depth 3 uses the L2 output at each of its 64 pixels, depth 2 the L3 output and depth 1 the L4 output. The depth-0 input is the L4 output pooled over its four pixels, ``(sum + 2) >> 2`` for each channel. For logit ``k`` of depth ``d``, ``acc = hbias[d][k] + sum over c of hw[d][k][c] * a[c]``, and the logit is ``clamp((acc * hscale[d][k] + r) >> hshift[d][k], -128, 127)`` with ``r`` as above. The head accumulator is 24 bits wide. Its largest magnitude, 16 x 127 x 255 + 32,768 = 550,928, needs 21. Logit order is QT, BT-H, BT-V, TT-H, TT-V.
 
 Sigmoid
   The logit is read as signed Q4.4, from -8.0 to 7.9375. With ``u = logit + 128``, segment ``j = u >> 4`` and fraction ``f = u mod 16``, the probability is ``K[j] + ((K[j+1] - K[j]) * f + 8) >> 4``. The 17 knots are ``K[j] = floor(255 / (1 + exp(8 - j)) + 0.5)``:
@@ -154,7 +154,7 @@ Lane order
      - unused
      -
 
-The image fills 507 words. The model asserts at most 256 words for each memory and 507 in all.
+The image fills 507 words. The model asserts at most 256 words for each memory and 507 in all. Unused words, bits 7:5 of every shift byte and the unused lanes of the head parameter words are written as zero by the model and ignored by the design. A scale of 0 is allowed and gives 0.
 
 Units
 -----
