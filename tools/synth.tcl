@@ -1,0 +1,85 @@
+set out $env(SYNTH_OUT)
+set libs $env(FLOW_HOME)/platforms/asap7/lib/NLDM
+file mkdir $out
+
+set_thread_count $env(THREADS)
+
+# slow corner libraries
+# Sequential cells come from the LVT library alone, so every flip-flop and
+# clock gate is LVT. The macros go last because the first library sets the units.
+read_liberty $libs/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+foreach vt {LVT RVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty [glob $libs/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+}
+read_liberty $libs/fakeram_256x128.lib
+read_liberty $libs/fakeram_256x64.lib
+
+# barred cells
+# The platform bars the smallest drive strengths. DFFHQx4 has no scan twin,
+# and neither have the negative-edge, set-reset and latch cells.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+
+# design
+set parameters {}
+if {$env(MAC_COLUMNS) ne ""} {
+    lappend parameters -parameter MAC_COLUMNS=$env(MAC_COLUMNS)
+}
+read_rtl -top cpc {*}$parameters {*}$env(RTL_FILES)
+
+# Registers keep their names and polarity, and constant or equal ones stay,
+# so that the flow's scripts and the equivalence checks can pair them with the RTL.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+# clock gates of the wrappers
+set_dont_touch [get_cells -hierarchical *u_icg]
+
+synthesize -effort high -stages $out/stages
+
+write_netlist $out/synth.v
+write_register_record $out/registers.tsv
+
+# reports
+report_results > $out/results.txt
+report_estimate > $out/estimate.txt
+report_checks -path_count 20 > $out/paths.txt
+report_cell_usage -flat > $out/cells.txt
+
+set total 0
+set area 0.0
+set flops 0
+set slvt 0
+set macros 0
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {[get_property $cell is_macro]} {
+        incr macros
+        continue
+    }
+    incr total
+    set area [expr {$area + [get_property $cell area]}]
+    if {[string match DFF* $master]} {
+        incr flops
+    }
+    if {[string match *_SL $master]} {
+        incr slvt
+    }
+}
+
+set summary [open $out/summary.txt w]
+if {$env(MAC_COLUMNS) ne ""} {
+    puts $summary "mac_columns $env(MAC_COLUMNS)"
+}
+puts $summary "cells $total"
+puts $summary "macros $macros"
+puts $summary "flops $flops"
+puts $summary "slvt_cells $slvt"
+puts $summary "slvt_pct [format %.1f [expr {100.0 * $slvt / $total}]]"
+puts $summary "cell_area_um2 [format %.1f $area]"
+puts $summary "setup_slack_ps [format %.1f [worst_slack -max]]"
+close $summary
