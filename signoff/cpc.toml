@@ -2,7 +2,7 @@ include = "signoff/cpc.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/cpc/synth.v"
+synth = "build/synth/synth.v"
 def = "build/cpc/final.def"
 gds = "build/cpc/final.gds"
 
@@ -16,14 +16,50 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# resets: half of their own clock's period
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.4445]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.889]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# scan ports in func: held by the tester, budgeted like the west stream
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*clk"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# shift: every port at half of the 5 ns test clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10

@@ -1,0 +1,117 @@
+source [file join [file dirname [info script]] stage.tcl]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_libraries
+read_verilog $::env(LAYOUT_NETLIST)
+link_design cpc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# area after scan insertion
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    lappend macros $inst
+    continue
+  }
+  set twin [scan_twin_of [$master getName]]
+  if {$twin ne ""} {
+    set master [$db findMaster $twin]
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "scan-inserted cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
+
+# outline
+# The die is 3:2 and the core lies a fixed margin inside it, so the core
+# height solves aspect*h^2 + 2*margin*(aspect - 1)*h = area.
+set target_area [expr {($cell_area + $macro_area) / $utilization}]
+set linear [expr {2.0 * $core_margin * ($aspect_ratio - 1.0)}]
+set core_height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect_ratio * $target_area)) / (2.0 * $aspect_ratio)}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width [expr {$aspect_ratio * ($core_height + 2.0 * $core_margin) - 2.0 * $core_margin}]
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2.0 * $core_margin}]
+set die_height [expr {$core_height + 2.0 * $core_margin}]
+set core_x $core_margin
+set core_y $core_margin
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]] \
+  -site $site
+source $tracks_script
+
+puts [format "die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" \
+  $die_width $die_height $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# macro bands
+# Width beyond the planned bands goes to the array channel, and a shortfall
+# comes out of the window channel. Macro edges go to site boundaries, so that
+# back-to-back macros keep a gap of under one site, inside their keep-outs.
+proc site_ceil {x} {
+  return [expr {$::core_x + ceil(($x - $::core_x) / $::site_width - 1e-6) * $::site_width}]
+}
+
+proc site_floor {x} {
+  return [expr {$::core_x + floor(($x - $::core_x) / $::site_width + 1e-6) * $::site_width}]
+}
+
+set macro_width [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
+set slack [expr {$core_width - 2 * $strip_width - 5 * $macro_width - $window_channel - $array_channel_min}]
+set array [expr {$array_channel_min + max($slack, 0.0)}]
+set x(ctu) [site_ceil [expr {$core_x + $strip_width}]]
+set x(side_x) [site_ceil [expr {$x(ctu) + $macro_width}]]
+set x(weight_east) [site_floor [expr {$core_x + $core_width - $strip_width - $macro_width}]]
+set x(weight_west) [site_floor [expr {$x(weight_east) - $array - $macro_width}]]
+set x(side_y) [site_floor [expr {$x(weight_west) - $macro_width}]]
+set window [expr {$x(side_y) - $x(side_x) - $macro_width}]
+set array [expr {$x(weight_east) - $x(weight_west) - $macro_width}]
+if {$window < $window_channel_min || $array < $array_channel_min} {
+  error [format "core width %.2f um cannot hold the bands" $core_width]
+}
+puts [format "window channel %.2f um, array channel %.2f um, head strip %.2f um" \
+  $window $array [expr {$core_x + $core_width - $x(weight_east) - $macro_width}]]
+
+# Stacks start on a multiple of 4.32 um from the core edge, which keeps them
+# on the row grid and the macro pins on M4 tracks.
+set y_stack [expr {$core_y + round(($core_height - $stack_height_max) / 2.0 / 4.32) * 4.32}]
+
+foreach {name band y_offset orient} $macro_plan {
+  set found {}
+  foreach inst $macros {
+    if {[regexp "^${name}\[./\]" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one macro under $name, found [llength $found]"
+  }
+  set inst [lindex $found 0]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x($band) * $dbu)}] [expr {round(($y_stack + $y_offset) * $dbu)}]
+  $inst setPlacementStatus FIRM
+  puts [format "%-14s %-24s %8.3f %8.3f %s" $name [$inst getName] $x($band) [expr {$y_stack + $y_offset}] $orient]
+}
+
+# keep-outs and rows
+foreach inst $macros {
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+save_stage 1_floorplan

@@ -1,0 +1,13 @@
+source [file join [file dirname [info script]] stage.tcl]
+
+open_stage 6_slices
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+estimate_parasitics -placement
+report_placed_timing 7_global_place
+
+save_stage 7_global_place

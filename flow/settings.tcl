@@ -1,0 +1,95 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# kit
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $platform/lef/fakeram_256x128.lef \
+  $platform/lef/fakeram_256x64.lef]
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend slow_libs \
+    $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_libs $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set rc_script $platform/setRC.tcl
+set tracks_script $platform/openRoad/make_tracks.tcl
+
+# Repair keeps to LVT and RVT, so that the SLVT share stays with synthesis.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* *_ASAP7_75t_SL}
+
+# floorplan
+set aspect_ratio 1.5
+set utilization 0.54
+set core_margin 2.16
+set strip_width 18.0
+set window_channel 25.0
+set window_channel_min 20.0
+set array_channel_min 40.0
+set stack_height_max 84.0
+set macro_halo 1.08
+set row_min_width 16.0
+
+# Each macro: instance, band, height above the stack's foot, orientation.
+# R0 puts the pins on the west edge and MY on the east.
+set macro_plan {
+  u_ctu_ram     ctu           0 R0
+  u_act_ram1    side_x        0 MY
+  u_act_ram0    side_x       42 MY
+  u_act_ram3    side_y        0 R0
+  u_act_ram2    side_y       42 R0
+  u_weight_ram0 weight_west   0 MY
+  u_weight_ram1 weight_east   0 R0
+}
+
+# pins
+set pin_sides {
+  left   {ctu_in_*}
+  right  {split_out_*}
+  top    {s_axi_* clk cfg_clk rst_n cfg_rst_n}
+  bottom {scan_*}
+}
+set pin_layers_horizontal M4
+set pin_layers_vertical M5
+set pin_corner_avoidance 4.0
+
+# power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.256 pitch 10.8 offset 4.0}
+set m8_strap {width 1.6 spacing 1.0 pitch 10.8 offset 2.0}
+set m9_strap {width 1.6 spacing 1.0 pitch 10.8 offset 2.0}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+set supply_pin_layer M9
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# scan
+set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_stripe_height 5.4
+
+# slices
+set slice_offset 6.0
+set slice_group_gap 2.0
+set slice_tolerance 1.0
+
+# placement and routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set clock_wire_layer M5
