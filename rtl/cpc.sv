@@ -1,6 +1,6 @@
 module cpc #(
-  parameter int MAC_COLUMNS = 4,
-  parameter int SCAN_CHAINS = 16
+  parameter int MAC_COLUMNS = 3,
+  parameter int SCAN_CHAINS = 21
 ) (
   input  logic                   clk,
   input  logic                   cfg_clk,
