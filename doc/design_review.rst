@@ -114,7 +114,7 @@ Review of the specification
    * - R1
      - The core raised the acknowledge of a window write at edge 7, a core reset sampled at edge 7 cleared the wrapper's registered request at edge 8, and the slave answered OKAY for a word that was never written.
      - serious
-     - The wrapper's write request is registered at the same edge that raises the acknowledge, so an acknowledge seen by the slave means the word is written. The slave answers from the acknowledge when it sees one.
+     - The wrapper's write request is registered at the same edge that raises the acknowledge, so an acknowledge means the word is written. The slave answers OKAY only from an acknowledge seen before the core reset, and SLVERR otherwise, with the word wholly old or new.
      - ``core_reset`` (reset at each ``clk`` offset 0 to 8 from a window write, word read back wholly old or new and consistent with the response)
    * - R2
      - A configuration reset cleared the slave's request fields one ``clk`` cycle before the core saw the request fall, so a write granted in that cycle went to word 0.
@@ -161,3 +161,8 @@ Review of the specification
      - minor
      - The latency is stated as four register stages from R0 to R4, with the footprint store as R3.
      - not a behaviour, a wording fix
+   * - R11
+     - ENABLE cleared on the cycle in which beat 0 was accepted, and the engine counts a CTU as arriving only two cycles later. A window write decided in between was granted, so a CTU whose beat 0 had been accepted could be processed with weights written after it began to arrive.
+     - moderate
+     - A window access is granted only after ENABLE has been clear for three ``clk`` cycles.
+     - ``enable`` (window write at offsets around the write that clears ENABLE with a CTU waiting)

@@ -89,7 +89,7 @@ Framing
   A CTU is accepted only if ``ctu_in_last`` is high on its beat 2,303 and on no earlier beat. If ``last`` comes early, the beats up to and including it are dropped. If beat 2,303 arrives without ``last``, it and every beat up to and including the next ``last`` are dropped. A dropped CTU is not processed and produces no records. STATUS.FRAME_ERROR is set and FRAME_ERRORS is incremented once for it, at the beat that decides the drop: the early ``last``, or beat 2,303 arriving without ``last``. The next beat after a ``last`` is beat 0 of a new CTU.
 
 Start of a CTU
-  Beat 0 of a CTU is accepted only while CTRL.ENABLE is set. While ENABLE is clear, ``ctu_in_ready`` is low at a CTU boundary, and a CTU whose beat 0 was already accepted is received and processed to the end. COST_SHIFT applies to the cost maps of the CTU whose beat 0 follows it.
+  Beat 0 of a CTU is accepted only while CTRL.ENABLE is set. While ENABLE is clear, ``ctu_in_ready`` is low at a CTU boundary, and a CTU whose beat 0 was already accepted is received and processed to the end, at up to one beat every two cycles. COST_SHIFT applies to the cost maps of the CTU whose beat 0 follows it.
 
   Exactly, a beat 0 accepted at ``clk`` edge ``t`` uses the ENABLE and COST_SHIFT values held at edge ``t-1``. CTRL and COST_SHIFT are written at the ``cfg_clk`` edge that raises ``s_axi_bvalid``, so a beat 0 accepted at the first ``clk`` edge after that edge still sees the old values, and one accepted later sees the new ones.
 
@@ -258,7 +258,7 @@ Word ``w`` of the image (0 to 511) is at byte address ``0x2000 + 16w``. Words 0 
 
 Each window access is passed to the core over one serialized request path and answered by the core.
 
-* A window access is granted only while the engine is idle (STATUS.IDLE) and CTRL.ENABLE is clear, both as the core sees them in the cycle of the decision. A granted read returns its lane with OKAY. A granted write replaces the bytes of its lane that ``s_axi_wstrb`` selects and keeps every other byte of the 128-bit word. The word is written in one cycle, so it is always wholly old or wholly new.
+* A window access is granted only while the engine is idle (STATUS.IDLE) and CTRL.ENABLE has been clear for the three ``clk`` cycles before the decision. The three cycles cover a beat 0 accepted on the last cycle of ENABLE, which the engine counts as arriving two cycles later. A granted read returns its lane with OKAY. A granted write replaces the bytes of its lane that ``s_axi_wstrb`` selects and keeps every other byte of the 128-bit word. The word is written in one cycle, so it is always wholly old or wholly new.
 * An access that is not granted ends with SLVERR and no effect. It is answered at once and never waits for the engine.
 * An access while the core is in reset ends with SLVERR and is not passed to the core.
 * A granted access delays the start of a CTU until it has been carried out. A CTU whose beat 0 is accepted while an access is being carried out waits for it.
@@ -286,7 +286,7 @@ Where requests meet
    * - COST_SHIFT written while a CTU is being received
      - That CTU keeps the value sampled at its beat 0. The next CTU uses the new value.
    * - Core reset during a window access
-     - One response for each accepted request. OKAY if the slave saw the acknowledge, and the write has then been carried out. SLVERR if it saw the core reset first, and the word is then wholly old or wholly new.
+     - One response for each accepted request. OKAY if the slave saw the acknowledge before the core reset, and a write has then been carried out. SLVERR if it saw the core reset no later than the acknowledge, and the word is then wholly old or wholly new.
    * - Configuration reset during a window access
      - No response. The word is wholly old or wholly new. After the reset, the first access is served normally.
    * - Core reset while ``split_out_valid`` is high

@@ -212,6 +212,7 @@ module cpc_sequencer #(
   logic         access_idle;
   logic         access_take;
   logic         access_allowed;
+  logic [1:0]   enable_history_q;
   logic [127:0] access_word;
 
   // layer shape
@@ -576,7 +577,17 @@ module cpc_sequencer #(
   // window access: grant, read-modify-write and acknowledge
   assign access_idle = access_step_q == '0;
   assign access_take = window_request && armed_q && !acknowledge_q && access_idle;
-  assign access_allowed = !enable && (state_q == IDLE) && !ctu_arriving && !ctu_stored && !head_busy;
+  // A beat 0 taken on the last ENABLE still shows in ctu_arriving only two
+  // cycles later, so ENABLE must have been clear for three cycles.
+  assign access_allowed = !enable && (enable_history_q == 2'b00) && (state_q == IDLE) && !ctu_arriving && !ctu_stored && !head_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enable_history_q <= 2'b11;
+    end else begin
+      enable_history_q <= {enable_history_q[0], enable};
+    end
+  end
   assign access_word = window_word[8] ? weight1_word : weight0_word;
 
   always_comb begin
