@@ -1,0 +1,38 @@
+SIM ?= poppy
+SIM_SEED ?= 1
+SIM_THREADS ?= 2
+SIM_TESTS ?= workload stalls axi framing enable enable_race core_reset last_pass cfg_reset both_resets
+SIM_X_TESTS ?= both_resets workload
+SIM_PERIOD_NS ?= 0.889
+SIM_DIR = build/tb/poppy
+SIM_FILES = $(wildcard tb/models/*.sv) \
+            $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+            tb/cpc_tb.sv
+
+# $(call sim_runs,TESTS,OPTIONS,SUFFIX): one run a test, passed when it exits 0 and ends on BENCH PASS
+define sim_runs
+	mkdir -p $(SIM_DIR)
+	printf '%s\n' $(SIM_FILES) > $(SIM_DIR)/files.f
+	@failed=0; \
+	for test in $(1); do \
+	  log=$(SIM_DIR)/$$test$(3).log; \
+	  if $(SIM) sim -f $(SIM_DIR)/files.f --top cpc_tb --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) $(2) \
+	       +test=$$test +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 \
+	     && ! grep -q 'BENCH FAIL' $$log && [ "$$(grep -v '^[[:space:]]*$$' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "$$test$(3): pass"; \
+	  else \
+	    echo "$$test$(3): FAIL, see $$log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+endef
+
+.PHONY: sim-poppy sim-poppy-x
+
+# every run starts the design from random flop and memory values
+sim-poppy:
+	$(call sim_runs,$(SIM_TESTS),--two-state=random:$(SIM_SEED) --two-state-module cpc,)
+
+# four-state from unknown flops, so any control output left unknown by the resets fails the run
+sim-poppy-x:
+	$(call sim_runs,$(SIM_X_TESTS),,-x)
