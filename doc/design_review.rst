@@ -24,7 +24,7 @@ Plan review
      - Column clock gates were enabled only for passes in which the column has a channel. Channels still in a column's pipeline were lost when the gate closed, the last records of a CTU followed by idle were never sent, and a gated column missed the core reset.
      - serious
      - The gate is enabled by a channel in the current or next slot, by any valid bit in the column pipeline, or by the registered core reset.
-     - ``enable`` (one CTU, idle, then a second CTU), the model comparison at ``MAC_COLUMNS`` = 3, 4 and 5 in the project's own simulation, ``core_reset`` (resets during the last layer's last pass)
+     - ``enable`` (one CTU, idle, then a second CTU), the model comparison at ``MAC_COLUMNS`` = 3, 4 and 5 in the project's own simulation, ``last_pass`` (core resets spread over the last layer's last pass, then two CTUs checked)
    * - P3
      - Weight words were staged from four 32-bit writes and committed by the write to lane 3. A lone lane-3 write committed stale lanes, a lone lane-1 write did nothing, descending order shifted the word, and a configuration reset between lanes committed stale bytes.
      - serious
@@ -34,7 +34,7 @@ Plan review
      - A weight access accepted while idle could still be in flight when a write set ENABLE, so the access and L1's first W0 read met on one single-port macro with no arbiter.
      - serious
      - One serialized request path. The core grants only while idle with ENABLE clear, decides at the grant, and starts no CTU while a granted access is carried out.
-     - ``enable`` (window read and write at offsets -2 to +6 ``cfg_clk`` cycles around the ENABLE write with a CTU waiting), ``axi`` (read and write of one word in one cycle)
+     - ``enable_race`` (window read and write at offsets -2 to +6 ``cfg_clk`` cycles around the ENABLE write with a CTU waiting), ``axi`` (read and write of one word in one cycle)
    * - P5
      - A core reset during an accepted weight access cleared the core's half, so no response was returned and the bus hung. Refusing window accesses for as long as the core was in reset stalled later writes.
      - serious
@@ -165,4 +165,4 @@ Review of the specification
      - ENABLE cleared on the cycle in which beat 0 was accepted, and the engine counts a CTU as arriving only two cycles later. A window write decided in between was granted, so a CTU whose beat 0 had been accepted could be processed with weights written after it began to arrive.
      - moderate
      - A window access is granted only after ENABLE has been clear for three ``clk`` cycles.
-     - ``enable`` (window write at offsets around the write that clears ENABLE with a CTU waiting)
+     - ``enable_race`` (window write at offsets around the write that clears ENABLE with a CTU waiting)
