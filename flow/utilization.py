@@ -1,0 +1,79 @@
+import argparse
+import sys
+
+from layout_db import flow_settings, read_layout
+
+
+def area(master, dbu):
+    return master.getWidth() * master.getHeight() / dbu / dbu
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True,
+                        help="DEF of the floorplan once the scan flip-flops are swapped in")
+    parser.add_argument("--target", type=float, default=54.0, help="starting utilization, percent")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="percentage points either side")
+    parser.add_argument("--aspect", type=float, default=1.5, help="die width over height")
+    args = parser.parse_args()
+
+    settings = flow_settings()
+    block = read_layout(args.def_path, settings)
+    dbu = block.getDbUnitsPerMicron()
+
+    # Taps are counted out, because the floorplan is sized before they exist.
+    cells = 0.0
+    macros = 0.0
+    flops = 0
+    scan_flops = 0
+    placed = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        name = master.getName()
+        if master.isBlock():
+            macros += area(master, dbu)
+            continue
+        if name.startswith("TAPCELL"):
+            continue
+        if name.startswith(("FILLER", "DECAP")):
+            sys.exit(f"utilization: {args.def_path} holds {name} cells, so it is not a floorplan")
+        cells += area(master, dbu)
+        flops += name.startswith(("DFF", "SDF"))
+        scan_flops += name.startswith("SDF")
+        placed += inst.getPlacementStatus() not in ("NONE", "UNPLACED")
+    if cells == 0.0 or macros == 0.0:
+        sys.exit(f"utilization: {args.def_path} holds no standard cells or no macros")
+    if flops == 0 or scan_flops != flops:
+        sys.exit(f"utilization: {scan_flops} of {flops} flip-flops are scan flip-flops, so scan is not inserted")
+    if placed:
+        sys.exit(f"utilization: {placed} standard cells are placed, so {args.def_path} is not a floorplan")
+
+    core = block.getCoreArea()
+    die = block.getDieArea()
+    core_area = core.dx() * core.dy() / dbu / dbu
+    utilization = 100.0 * (cells + macros) / core_area
+    ratio = die.dx() / die.dy()
+
+    print(f"outline of {args.def_path}: die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um ({ratio:.4f}:1), "
+          f"core {core.dx() / dbu:.3f} x {core.dy() / dbu:.3f} um ({core_area:.1f} um2)")
+    print(f"utilization: cells {cells:.1f} um2 and macros {macros:.1f} um2, {utilization:.2f}% of the core, "
+          f"target {args.target:.0f}% +-{args.tolerance}")
+    print(f"FIGURE start_utilization_pct {utilization:.2f}")
+    print(f"FIGURE outline_aspect {ratio:.4f}")
+
+    failures = []
+    if abs(utilization - args.target) > args.tolerance:
+        failures.append(f"utilization {utilization:.2f}% is more than {args.tolerance} points "
+                        f"from {args.target:.0f}%")
+
+    # Snapping the die to whole rows and sites moves the ratio by well under 0.2%.
+    if abs(ratio / args.aspect - 1.0) > 0.002:
+        failures.append(f"outline is {ratio:.4f}:1, not {args.aspect}:1")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        sys.exit(f"utilization: {len(failures)} failures")
+
+
+if __name__ == "__main__":
+    main()
