@@ -5,9 +5,8 @@ SIM_TESTS ?= workload stalls axi framing enable enable_race core_reset last_pass
 SIM_X_TESTS ?= both_resets workload
 SIM_PERIOD_NS ?= 0.889
 SIM_DIR = build/tb/poppy
-SIM_FILES = $(wildcard tb/models/*.sv) \
-            $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-            tb/cpc_tb.sv
+SIM_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_FILES = $(wildcard tb/models/*.sv) $(SIM_RTL) tb/cpc_tb.sv
 
 # $(call sim_runs,TESTS,OPTIONS,SUFFIX): one run a test, passed when it exits 0 and ends on BENCH PASS
 define sim_runs
@@ -27,12 +26,32 @@ define sim_runs
 	exit $$failed
 endef
 
-.PHONY: sim-poppy sim-poppy-x
+.PHONY: sim-poppy sim-poppy-x xcheck
 
 # every run starts the design from random flop and memory values
 sim-poppy:
 	$(call sim_runs,$(SIM_TESTS),--two-state=random:$(SIM_SEED) --two-state-module cpc,)
 
-# four-state from unknown flops, so any control output left unknown by the resets fails the run
+# the same runs in four states from unknown flops
 sim-poppy-x:
 	$(call sim_runs,$(SIM_X_TESTS),,-x)
+
+XCHECK_DIR ?= build/xcheck
+XCHECK_SECONDS ?= 900
+XCHECK_FILES = $(wildcard tb/models/*.sv) $(SIM_RTL) tb/cpc_xcheck_tb.sv
+
+# one CTU in four states from unknown flops and memories after both resets at
+# their minimum length, judged on the bench's own verdict line
+xcheck:
+	@command -v $(SIM) > /dev/null || { echo "xcheck: FAIL, $(SIM) is not installed"; exit 1; }
+	mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(XCHECK_FILES) > $(XCHECK_DIR)/files.f
+	@log=$(XCHECK_DIR)/xcheck.log; status=0; \
+	timeout $(XCHECK_SECONDS) $(SIM) sim -f $(XCHECK_DIR)/files.f --top cpc_xcheck_tb --timescale 1ns/1ps \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) > $$log 2>&1 || status=$$?; \
+	verdict=$$(grep -E '^XCHECK (PASS|FAIL)' $$log | tail -n 1); \
+	if [ $$status -eq 124 ]; then echo "xcheck: FAIL, no end within $(XCHECK_SECONDS) s, see $$log"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "xcheck: FAIL, $(SIM) exited with $$status, see $$log"; exit 1; fi; \
+	if [ -z "$$verdict" ]; then echo "xcheck: FAIL, no verdict in $$log"; exit 1; fi; \
+	grep -E '^(fault|XCHECK|records)' $$log; \
+	if grep -q '^XCHECK FAIL' $$log || [ "$$verdict" != "XCHECK PASS" ]; then exit 1; fi
