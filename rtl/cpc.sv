@@ -178,6 +178,7 @@ module cpc #(
   cpc_ingest u_ingest (
     .clk                (clk),
     .rst                (core_reset_q),
+    .port_rst_n         (rst_n),
     .ctu_in_data        (ctu_in_data),
     .ctu_in_valid       (ctu_in_valid),
     .ctu_in_last        (ctu_in_last),
@@ -329,6 +330,7 @@ module cpc #(
   cpc_head u_head (
     .clk                 (clk),
     .rst                 (core_reset_q),
+    .port_rst_n          (rst_n),
     .act_write_valid     (head_write_valid),
     .act_write_layer     (head_write_layer),
     .act_write_channel   (head_write_channel),

@@ -1,6 +1,7 @@
 module cpc_head (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst_n,
   input  logic         act_write_valid,
   input  logic [1:0]   act_write_layer,
   input  logic [3:0]   act_write_channel,
@@ -496,7 +497,7 @@ module cpc_head (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !port_rst_n) begin
       split_out_valid <= 1'b0;
       port_valid <= 1'b0;
       skid_valid <= 1'b0;

@@ -1,6 +1,7 @@
 module cpc_ingest (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst_n,
   input  logic [127:0] ctu_in_data,
   input  logic         ctu_in_valid,
   input  logic         ctu_in_last,
@@ -140,7 +141,7 @@ module cpc_ingest (
   assign ready_next = ~store_claimed & ~(ctu_in_ready & next_at_end) & (enable | (~ctu_in_ready & ~next_at_boundary));
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !port_rst_n) begin
       ctu_in_ready <= 1'b0;
     end else begin
       ctu_in_ready <= ready_next;

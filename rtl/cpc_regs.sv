@@ -148,7 +148,7 @@ module cpc_regs #(
   assign ar_held_next = (ar_held | ar_fire) & ~r_fire;
 
   always_ff @(posedge cfg_clk) begin
-    if (cfg_rst) begin
+    if (cfg_rst || !cfg_rst_n) begin
       aw_held <= 1'b0;
       w_held <= 1'b0;
       ar_held <= 1'b0;
@@ -291,7 +291,7 @@ module cpc_regs #(
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (cfg_rst) begin
+    if (cfg_rst || !cfg_rst_n) begin
       write_started <= 1'b0;
       read_started <= 1'b0;
       s_axi_bvalid <= 1'b0;
@@ -305,6 +305,10 @@ module cpc_regs #(
   end
 
   always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) begin
+      s_axi_bresp <= 2'b00;
+      s_axi_rresp <= 2'b00;
+    end
     if (write_respond) begin
       s_axi_bresp <= write_response;
     end

@@ -332,12 +332,14 @@ module cpc_tb;
   always @(posedge clk) begin : core_monitor
     bit reset_effect;
     bit reset_start;
+    bit handshake_held;
     bit beat_taken;
     bit record_taken;
     bit presenting;
     reset_effect = !rst_n_history[1];
     reset_start = reset_effect && rst_n_history[2];
-    if (!core_armed && reset_effect) core_armed = 1'b1;
+    handshake_held = !rst_n_history[0] || reset_effect;
+    if (!core_armed && handshake_held) core_armed = 1'b1;
     beat_taken = 1'b0;
     record_taken = 1'b0;
 
@@ -345,8 +347,8 @@ module cpc_tb;
 
     if (core_armed) begin
       if ($isunknown(ctu_in_ready) || $isunknown(split_out_valid)) fail($sformatf("ctu_in_ready (%b) or split_out_valid (%b) unknown after reset", ctu_in_ready, split_out_valid));
-      if (reset_effect) begin
-        if (ctu_in_ready || split_out_valid) fail("ctu_in_ready or split_out_valid high during the core reset");
+      if (handshake_held) begin
+        if (ctu_in_ready || split_out_valid) fail("ctu_in_ready or split_out_valid high after the edge that sampled rst_n low");
         output_pending = 1'b0;
       end
       if (reset_start) begin
@@ -360,7 +362,7 @@ module cpc_tb;
         frame_dropping = 1'b0;
         source_busy = 1'b0;
       end
-      if (!reset_effect) begin
+      if (!handshake_held) begin
         beat_taken = ctu_in_valid && ctu_in_ready;
         record_taken = split_out_valid && split_out_ready;
         if (output_pending && (!split_out_valid || split_out_data !== output_pending_data))
@@ -463,16 +465,16 @@ module cpc_tb;
   // axi side: reset, responses, readiness
 
   always @(posedge cfg_clk) begin : axi_monitor
-    bit reset_effect;
-    reset_effect = !cfg_rst_n_history[1];
-    if (!axi_armed && reset_effect) axi_armed = 1'b1;
+    bit handshake_held;
+    handshake_held = !cfg_rst_n_history[0] || !cfg_rst_n_history[1];
+    if (!axi_armed && handshake_held) axi_armed = 1'b1;
 
     if (axi_armed) begin
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
         fail($sformatf("AXI awready, wready, arready, bvalid, rvalid (%b) unknown after reset", {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}));
-      if (reset_effect) begin
+      if (handshake_held) begin
         if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
-          fail("an AXI ready or valid output is high during the configuration reset");
+          fail("an AXI ready or valid output is high after the edge that sampled cfg_rst_n low");
         write_address_open = 1'b0;
         write_data_open = 1'b0;
         read_open = 1'b0;
@@ -1441,6 +1443,109 @@ module cpc_tb;
         expect_word(write_word, $sformatf("after the write at offset %0d answered %0d", offset, written.response));
       end
       $display("window accesses granted around the ENABLE write: %0d of 18", granted);
+      clear_race();
+    endtask
+
+    // ENABLE set and cleared at once while beat 0 arrives. A weight write follows
+    // the clearing write, and a window read is accepted while the clearing write
+    // is in flight. Once beat 0 is in, nothing decided after ENABLE rose may be
+    // granted, and a write granted to a held CTU is undone before the CTU runs.
+    static task clear_race();
+      int ctu;
+      int word;
+      int lane;
+      int start;
+      int lands;
+      int beats;
+      int completed;
+      int started;
+      int held;
+      int last_start;
+      int read_checks;
+      logic [31:0] old;
+      access_t raised;
+      access_t cleared;
+      access_t written;
+      access_t read;
+
+      // clk cycles from the start to the clearing write's response
+      sync_cfg();
+      start = clk_cycle;
+      set_enable(1'b1);
+      axi_write(CTRL, 32'h0, 4'hF, TOGETHER, 1'b0, cleared);
+      lands = cleared.answered - start;
+      wait_idle("before the clearing races");
+
+      // beat 0 offered at clk offsets around that response. An offer at -2 is
+      // taken on ENABLE's last cycle, and is repeated with the read at each wait.
+      started = 0;
+      held = 0;
+      last_start = -lands;
+      read_checks = 0;
+      for (int offset = -6; offset <= 2; offset++)
+        for (int read_wait = 0; read_wait < (offset == -2 ? 6 : 1); read_wait++) begin
+          ctu = case_first[WORKLOAD] + (offset + 6 + read_wait) % case_ctus[WORKLOAD];
+          word = (offset + read_wait) % 2 == 0 ? 0 : 256;
+          lane = (offset + 6 + read_wait) % 4;
+          old = image_lane(word, lane);
+          beats = beats_accepted;
+          completed = ctus_completed_total;
+          sync_cfg();
+          start = clk_cycle;
+          fork
+            begin
+              axi_write(CTRL, 32'h1, 4'hF, TOGETHER, 1'b0, raised);
+              axi_write(CTRL, 32'h0, 4'hF, TOGETHER, 1'b0, cleared);
+              write_lane(word, lane, ~old, 4'hF, TOGETHER, 1'b0, written);
+            end
+            begin
+              cfg_cycles(read_wait + 1);
+              read_lane(word ^ 1, lane, 1'b0, read);
+            end
+            begin
+              while (clk_cycle < start + lands + offset) @(posedge clk);
+              queue_ctu(ctu, 1'b0);
+            end
+          join
+          clk_cycles(8);
+          if (read.response == OKAY)
+            check(read.data === image_lane(word ^ 1, lane), $sformatf("offset %0d: word %0d lane %0d reads %h, expected %h",
+                                                                      offset, word ^ 1, lane, read.data, image_lane(word ^ 1, lane)));
+
+          if (beats_accepted > beats) begin
+            started++;
+            if (beat0_cycle - cleared.answered > last_start) last_start = beat0_cycle - cleared.answered;
+            check(written.response == SLVERR,
+                  $sformatf("offset %0d: weight write granted %0d clk cycles after beat 0 was accepted", offset, written.accepted - beat0_cycle));
+            if (read.accepted >= raised.answered) begin
+              read_checks++;
+              check(read.response == SLVERR,
+                    $sformatf("offset %0d, read wait %0d: window read granted with beat 0 accepted %0d clk cycles before the clearing response",
+                              offset, read_wait, cleared.answered - beat0_cycle));
+            end
+            wait_completed(completed + 1, 60000, $sformatf("CTU started as ENABLE was cleared, offset %0d", offset));
+            wait_idle("after a clearing race");
+            expect_word(word, $sformatf("after the write refused at offset %0d", offset));
+          end else begin
+            held++;
+            check(written.response == OKAY, $sformatf("offset %0d: weight write refused with the CTU held at beat 0", offset));
+            check(source_busy && source_beat == 0 && ctu_in_valid, $sformatf("offset %0d: the CTU is not waiting at beat 0", offset));
+            write_lane(word, lane, old, 4'hF, TOGETHER, 1'b0, written);
+            check(written.response == OKAY, $sformatf("offset %0d: the old weight was not written back", offset));
+            set_enable(1'b1);
+            wait_completed(completed + 1, 60000, $sformatf("CTU held over a weight write, offset %0d", offset));
+            set_enable(1'b0);
+            wait_idle("after a clearing race");
+          end
+        end
+
+      // beat 0 on the first cycle after the clearing edge is ENABLE's last
+      $display("clearing races: %0d CTUs started, %0d held, last beat 0 %0d clk cycles before the response, %0d reads judged",
+               started, held, -last_start, read_checks);
+      check(started > 0 && held > 0, "the clearing races never split between a started and a held CTU");
+      check(last_start < 0, $sformatf("beat 0 accepted %0d clk cycles after ENABLE was cleared", last_start + 2));
+      check(last_start == -1, $sformatf("no clearing race took beat 0 on ENABLE's last cycle, the latest came %0d clk cycles before the response", -last_start));
+      check(read_checks > 0, "no window read of the clearing races was judged");
     endtask
 
     static task test_core_reset();
