@@ -125,7 +125,7 @@ Review of the specification
      - A port's handshake flip-flop cleared one edge after the registered reset rose, so one beat or record could complete while the logic behind it was already in reset.
      - moderate
      - The handshake flip-flops of ``ctu_in_ready``, ``split_out_valid`` and the AXI ready and valid outputs are also cleared by the unregistered reset input.
-     - ``core_reset``, ``cfg_reset`` and ``both_resets`` (no handshake while a reset is low, an access in the first cycle after)
+     - the four-state reset check (``make xcheck``), and every bench run, which fails on a handshake from the edge that samples a reset low; ``core_reset``, ``cfg_reset`` and ``both_resets`` with an access in the first cycle after
    * - R4
      - The fixed bands need a core 184.6 um wide, which a 3:2 outline at 54% reaches only with at least 5,250 um2 of standard cells.
      - moderate
@@ -165,4 +165,4 @@ Review of the specification
      - ENABLE cleared on the cycle in which beat 0 was accepted, and the engine counts a CTU as arriving only two cycles later. A window write decided in between was granted, so a CTU whose beat 0 had been accepted could be processed with weights written after it began to arrive.
      - moderate
      - A window access is granted only after ENABLE has been clear for three ``clk`` cycles.
-     - ``enable_race`` (window write at offsets around the write that clears ENABLE with a CTU waiting)
+     - ``enable_race`` (beat 0 offered at nine offsets around the write that clears ENABLE, with a window write and a window read in flight; seen to fail on a copy without the three-cycle rule)
