@@ -19,6 +19,9 @@ SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/synth.v
 EQ_DIR = build/eqcheck
 
+# options that only the router knows, sourced by flow/stage.tcl
+export LAYOUT_TOOL_OPTIONS = tools/layout_options.tcl
+
 # layout stage: $(call run_layout,SCRIPT,LOG)
 run_layout = $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
 
