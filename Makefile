@@ -3,11 +3,14 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include tools/sim.mk
+include tools/scan.mk
 include flow/layout.mk
 
 PLACED_DEF = $(LAYOUT_DIR)/9_detail_place.def
+SIGNOFF_CORES ?= 8
 
-.PHONY: synth floorplan place early check bench ci signoff views clean
+.PHONY: synth floorplan place route early check model-test bench ci signoff own-checks slvt-check utilization-check views picture clean
 
 synth: $(SYNTH_NETLIST)
 
@@ -15,21 +18,38 @@ floorplan: $(LAYOUT_DIR)/4_taps.odb
 
 place: $(LAYOUT_DIR)/9_detail_place.odb
 
-early: $(LAYOUT_DIR)/9_detail_place.odb
-	signoff run signoff/cpc.toml --early $(PLACED_DEF)
+route: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 
-check: layout-check slice-check
+early: $(LAYOUT_DIR)/9_detail_place.odb
+	signoff run signoff/cpc.toml --early $(PLACED_DEF) --out build/signoff/early
+
+check: layout-check slice-check utilization-check
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 bench:
-	signoff run signoff/cpc.toml --only lock,design,bench
+	signoff run signoff/cpc.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function
 
-ci: bench place check early eqcheck
+# the test command: model, bench, flow through placement, its checks and the equivalence proof
+ci: model-test bench xcheck place check early eqcheck
 
-signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
-	signoff run signoff/cpc.toml
+slvt-check: $(LAYOUT_DIR)/final.def flow/slvt_share.py
+	$(LAYOUT_PYTHON) flow/slvt_share.py --def $(LAYOUT_DIR)/final.def
+
+utilization-check: $(LAYOUT_DIR)/5_scan_swap.odb flow/utilization.py
+	$(LAYOUT_PYTHON) flow/utilization.py --def $(LAYOUT_DIR)/5_scan_swap.def
+
+# the checks that sign-off leaves to the project
+own-checks: xcheck scan-sim routed-check slvt-check utilization-check
+
+signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds picture own-checks
+	signoff run signoff/cpc.toml -j $(SIGNOFF_CORES)
 
 views: $(VIEWS)
 	@test -n "$(VIEWS)" || { echo "no hand-off views are defined"; exit 1; }
 
+picture: $(LAYOUT_DIR)/layout.png
+
 clean:
-	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(LAYOUT_DIR) build/signoff
+	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(LAYOUT_DIR) build/signoff build/xcheck build/owncheck

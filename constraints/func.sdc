@@ -12,6 +12,14 @@ create_generated_clock -name cfg_clk -source [get_ports clk] -divide_by 2 [get_p
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# skew of cfg_clk against clk at the ports
+# The top delivers cfg_clk within 20 ps of clk's edge, so every path between
+# the two clocks carries those 20 ps on top of the common uncertainty.
+foreach {from to} {clk cfg_clk cfg_clk clk} {
+    set_clock_uncertainty -setup 45 -from $from -to $to
+    set_clock_uncertainty -hold 28 -from $from -to $to
+}
+
 if {[info exists clock_tree_built] && $clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -30,8 +38,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 set_case_analysis 0 [get_ports scan_en]
 
 # port loads and drivers
+# The block's own timing views are written without the driver, which the
+# model would otherwise count into every arc of the ports.
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+if {![info exists timing_views] || !$timing_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -121,18 +121,19 @@ def check_macros(block, settings):
           f"bands: window channel {widths['window channel']:.2f} um")
     check(widths["array channel"] >= float(settings["array_channel_min"]),
           f"bands: array channel {widths['array channel']:.2f} um")
-    check(0 <= side_x.xMin() - ctu.xMax() < site * dbu and 0 <= west.xMin() - side_y.xMax() < site * dbu,
-          "bands: back-to-back macros do not abut")
+    gap = round(float(settings["macro_gap"]) * dbu)
+    check(all(gap <= space < gap + site * dbu for space in (side_x.xMin() - ctu.xMax(), west.xMin() - side_y.xMax())),
+          f"bands: back-to-back macros are not {settings['macro_gap']} um to one site apart")
     check(west.yMin() == east.yMin(), "bands: W0 and W1 are not level")
-    check(box("u_act_ram0").yMin() == side_x.yMax() and box("u_act_ram2").yMin() == side_y.yMax(),
-          "bands: A0 is not over A1, or A2 not over A3")
+    check(box("u_act_ram0").yMin() - side_x.yMax() == gap and box("u_act_ram2").yMin() - side_y.yMax() == gap,
+          f"bands: A0 is not {settings['macro_gap']} um over A1, or A2 not over A3")
 
     # stacks
     boxes = sorted((macro.getBBox() for macro, _, _, _ in macros.values()), key=lambda b: (b.xMin(), b.yMin()))
     stacks = []
     for macro_box in boxes:
         for stack in stacks:
-            if macro_box.xMin() < stack[1] and stack[0] < macro_box.xMax() and macro_box.yMin() <= stack[3] + dbu:
+            if macro_box.xMin() < stack[1] and stack[0] < macro_box.xMax() and macro_box.yMin() <= stack[3] + gap + dbu:
                 stack[1] = max(stack[1], macro_box.xMax())
                 stack[3] = max(stack[3], macro_box.yMax())
                 break

@@ -5,14 +5,25 @@ open_stage 8_scan_stitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
+# port buffers
+# The functional constraints hold scan_en constant, so buffer_ports passes it
+# by and it gets its buffer by name.
+buffer_ports -buffer_cell $port_buffer
+insert_buffer -buffer_cell $port_buffer -net scan_en -buffer_name scan_en_port -net_name scan_en_port
+estimate_parasitics -placement
+repair_design
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_macros
+check_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
 
 estimate_parasitics -placement
-report_placed_timing 9_detail_place
+check_constraints
+report_stage 9_detail_place
 
 save_stage 9_detail_place
 write_verilog $layout_dir/9_detail_place.v

@@ -57,8 +57,8 @@ puts [format "die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" \
 
 # macro bands
 # Width beyond the planned bands goes to the array channel, and a shortfall
-# comes out of the window channel. Macro edges go to site boundaries, so that
-# back-to-back macros keep a gap of under one site, inside their keep-outs.
+# comes out of the window channel. Macro edges go to site boundaries, and
+# back-to-back macros stand at least the macro gap apart, inside their keep-outs.
 proc site_ceil {x} {
   return [expr {$::core_x + ceil(($x - $::core_x) / $::site_width - 1e-6) * $::site_width}]
 }
@@ -68,13 +68,13 @@ proc site_floor {x} {
 }
 
 set macro_width [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
-set slack [expr {$core_width - 2 * $strip_width - 5 * $macro_width - $window_channel - $array_channel_min}]
+set slack [expr {$core_width - 2 * $strip_width - 5 * $macro_width - 2 * $macro_gap - $window_channel - $array_channel_min}]
 set array [expr {$array_channel_min + max($slack, 0.0)}]
 set x(ctu) [site_ceil [expr {$core_x + $strip_width}]]
-set x(side_x) [site_ceil [expr {$x(ctu) + $macro_width}]]
+set x(side_x) [site_ceil [expr {$x(ctu) + $macro_width + $macro_gap}]]
 set x(weight_east) [site_floor [expr {$core_x + $core_width - $strip_width - $macro_width}]]
 set x(weight_west) [site_floor [expr {$x(weight_east) - $array - $macro_width}]]
-set x(side_y) [site_floor [expr {$x(weight_west) - $macro_width}]]
+set x(side_y) [site_floor [expr {$x(weight_west) - $macro_gap - $macro_width}]]
 set window [expr {$x(side_y) - $x(side_x) - $macro_width}]
 set array [expr {$x(weight_east) - $x(weight_west) - $macro_width}]
 if {$window < $window_channel_min || $array < $array_channel_min} {

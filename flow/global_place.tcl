@@ -7,7 +7,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+check_macros
+check_supplies
+
+# Scan inputs stay open until the chains are stitched, so endpoints are
+# checked from the next stage on.
 estimate_parasitics -placement
-report_placed_timing 7_global_place
+report_stage 7_global_place
 
 save_stage 7_global_place

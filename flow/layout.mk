@@ -2,8 +2,9 @@ LAYOUT_DIR ?= build/cpc
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= constraints/func.sdc
 OPENROAD ?= openroad
+STREAM ?= python3
 
-LAYOUT_SCRIPTS = flow/settings.tcl flow/stage.tcl
+LAYOUT_SCRIPTS = flow/settings.tcl flow/stage.tcl $(LAYOUT_TOOL_OPTIONS)
 LAYOUT_PYTHON = $(OPENROAD) -python -no_init -no_splash -exit
 
 export LAYOUT_DIR
@@ -42,8 +43,60 @@ $(LAYOUT_DIR)/8_scan_stitch.odb: flow/scan_stitch.tcl $(LAYOUT_SCRIPTS) $(LAYOUT
 $(LAYOUT_DIR)/9_detail_place.odb $(LAYOUT_DIR)/9_detail_place.v &: flow/detail_place.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/8_scan_stitch.odb
 	$(call run_layout,$<,$(LAYOUT_DIR)/logs/9_detail_place.log)
 
+$(LAYOUT_DIR)/10_clock_tree.odb: flow/clock_tree.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/9_detail_place.odb
+	$(call run_layout,$<,$(LAYOUT_DIR)/logs/10_clock_tree.log)
+
+$(LAYOUT_DIR)/11_global_route.odb: flow/global_route.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/10_clock_tree.odb
+	$(call run_layout,$<,$(LAYOUT_DIR)/logs/11_global_route.log)
+
+$(LAYOUT_DIR)/12_route.odb $(LAYOUT_DIR)/12_route.def $(LAYOUT_DIR)/12_route.v $(LAYOUT_DIR)/12_route.spef &: flow/route.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/11_global_route.odb
+	$(call run_layout,$<,$(LAYOUT_DIR)/logs/12_route.log)
+
+$(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco.def $(LAYOUT_DIR)/eco.v $(LAYOUT_DIR)/eco.spef &: flow/eco.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/12_route.odb
+	$(call run_layout,$<,$(LAYOUT_DIR)/logs/eco.log)
+
+# hand-off layout
+# It is the ECO's, or the routed one where the flow has no ECO.
+HANDOFF_STAGE = $(if $(wildcard flow/eco.tcl),eco,12_route)
+HANDOFF_FILES = odb def v spef
+
+$(addprefix $(LAYOUT_DIR)/final.,$(HANDOFF_FILES)) &: $(addprefix $(LAYOUT_DIR)/$(HANDOFF_STAGE).,$(HANDOFF_FILES))
+	for kind in $(HANDOFF_FILES); do cp $(LAYOUT_DIR)/$(HANDOFF_STAGE).$$kind $(LAYOUT_DIR)/final.$$kind; done
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py flow/settings.tcl
+	$(STREAM) flow/gds.py --def $< --out $@
+
+# views
+VIEW_DIR = $(LAYOUT_DIR)/views
+VIEW_CORNERS = slow typical fast
+VIEWS = $(addprefix $(VIEW_DIR)/,cpc.gds cpc.lef cpc.v cpc.sdc $(VIEW_CORNERS:%=cpc_%.lib) $(VIEW_CORNERS:%=cpc_%.spef) \
+  scan_chains.tsv slices.tsv) flow/slices.tcl
+export VIEW_DIR
+
+$(VIEW_DIR)/cpc_%.lib: flow/timing_view.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/final.odb $(LAYOUT_SDC)
+	mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=$* $(call run_layout,$<,$(LAYOUT_DIR)/logs/view_$*.log)
+
+$(VIEW_DIR)/cpc.lef $(VIEW_DIR)/cpc.sdc &: flow/abstract.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/final.odb $(LAYOUT_SDC)
+	mkdir -p $(VIEW_DIR)
+	$(call run_layout,$<,$(LAYOUT_DIR)/logs/view_abstract.log)
+
+$(VIEW_DIR)/cpc.%: $(LAYOUT_DIR)/final.%
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+# The kit's extraction rules hold one corner, so every corner gets the same
+# parasitics.
+$(VIEW_DIR)/cpc_%.spef: $(LAYOUT_DIR)/final.spef
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/%.tsv: $(LAYOUT_DIR)/%.tsv $(LAYOUT_DIR)/final.odb
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
 # checks
-.PHONY: place layout-check slice-check layout-picture
+.PHONY: place layout-check slice-check routed-check layout-picture
 place: $(LAYOUT_DIR)/9_detail_place.odb
 
 layout-check: $(LAYOUT_DIR)/9_detail_place.odb flow/check_floorplan.py
@@ -53,8 +106,15 @@ layout-check: $(LAYOUT_DIR)/9_detail_place.odb flow/check_floorplan.py
 slice-check: $(LAYOUT_DIR)/9_detail_place.odb flow/slice_check.py
 	$(LAYOUT_PYTHON) flow/slice_check.py --plan $(LAYOUT_DIR)/slices.tsv --def $(LAYOUT_DIR)/9_detail_place.def
 
+routed-check: $(LAYOUT_DIR)/final.def flow/slice_check.py
+	$(LAYOUT_PYTHON) flow/slice_check.py --plan $(LAYOUT_DIR)/slices.tsv --def $(LAYOUT_DIR)/final.def
+
 layout-picture: $(LAYOUT_DIR)/9_detail_place.odb
-	PICTURE_DEF=$(LAYOUT_DIR)/9_detail_place.def PICTURE=$(LAYOUT_DIR)/9_detail_place.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(LAYOUT_DIR)/9_detail_place.def PICTURE=$(LAYOUT_DIR)/9_detail_place.png PICTURE_WIDTH=1600 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
+
+$(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
 
 EQ_NETLIST = $(LAYOUT_DIR)/9_detail_place.v

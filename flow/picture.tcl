@@ -6,11 +6,10 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells, macros and pins, without the wiring that would hide them
-set options {}
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] in {ROUTING CUT}} {
-    lappend options -display_option [list Layers/[$layer getName] false]
-  }
+# cells, macros, pins and signal wires, without the supply grid that would
+# hide them
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+foreach layer {M8 M9 V7 V8} {
+  lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 1600 {*}$options $::env(PICTURE)
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE)

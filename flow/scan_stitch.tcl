@@ -184,5 +184,6 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-report_placed_timing 8_scan_stitch
+check_constraints
+report_stage 8_scan_stitch
 save_stage 8_scan_stitch

@@ -9,21 +9,30 @@ set cell_lefs [list \
 set macro_lefs [list \
   $platform/lef/fakeram_256x128.lef \
   $platform/lef/fakeram_256x64.lef]
-set slow_libs {}
-foreach vt {LVT RVT SLVT} {
-  lappend slow_libs \
-    $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+
+# libraries by corner
+# The macros have one typical view, which serves every corner.
+set corner_libs {}
+foreach {corner tag} {slow SS typical TT fast FF} {
+  set libs {}
+  foreach vt {LVT RVT SLVT} {
+    lappend libs \
+      $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  lappend libs $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib
+  dict set corner_libs $corner $libs
 }
-lappend slow_libs $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib
+set slow_libs [dict get $corner_libs slow]
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
 set rc_script $platform/setRC.tcl
 set tracks_script $platform/openRoad/make_tracks.tcl
+set rcx_rules $platform/rcx_patterns.rules
 
 # Repair keeps to LVT and RVT, so that the SLVT share stays with synthesis.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* *_ASAP7_75t_SL}
@@ -36,18 +45,23 @@ set strip_width 18.0
 set window_channel 25.0
 set window_channel_min 20.0
 set array_channel_min 40.0
-set stack_height_max 84.0
+set stack_height_max 84.1
 set macro_halo 1.08
 set row_min_width 16.0
+
+# Facing edges of neighbouring macros stand this far apart, two M4 tracks.
+# The macros' M4 obstructions and some of their pins reach their edges, and
+# touching macros break M4 spacing there.
+set macro_gap 0.096
 
 # Each macro: instance, band, height above the stack's foot, orientation.
 # R0 puts the pins on the west edge and MY on the east.
 set macro_plan {
   u_ctu_ram     ctu           0 R0
   u_act_ram1    side_x        0 MY
-  u_act_ram0    side_x       42 MY
+  u_act_ram0    side_x   42.096 MY
   u_act_ram3    side_y        0 R0
-  u_act_ram2    side_y       42 R0
+  u_act_ram2    side_y   42.096 R0
   u_weight_ram0 weight_west   0 MY
   u_weight_ram1 weight_east   0 R0
 }
@@ -92,4 +106,34 @@ set slice_tolerance 1.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
+set port_buffer BUFx4_ASAP7_75t_R
 set clock_wire_layer M5
+
+# clock tree
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_skew_max 30
+# tree options of the installed tool, which its own options file sets
+set clock_tree_options {}
+set hold_margin 10
+set slvt_share_max 0.25
+
+# routing
+# Detailed routing starts only where global routing leaves setup within 2% of
+# the period.
+set route_setup_floor -18
+set fill_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+
+# stream
+set layer_map_tech $platform/KLayout/asap7.lyt
+set cell_gds [list \
+  $platform/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform/gds/asap7sc7p5t_28_R_220121a.gds \
+  $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+
+# eco
+# On extracted wires the ECO repairs hold below a smaller margin, so that it
+# takes up only what routing left behind.
+set eco_hold_margin 3

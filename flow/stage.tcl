@@ -1,18 +1,47 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# options of the installed tool
+if {[info exists ::env(LAYOUT_TOOL_OPTIONS)]} {
+  source $::env(LAYOUT_TOOL_OPTIONS)
+}
+
 set layout_dir $::env(LAYOUT_DIR)
 file mkdir $layout_dir
+set stage_start [clock seconds]
 
-proc read_libraries {} {
-  foreach lib $::slow_libs {
-    read_liberty $lib
+# One corner is read as the default corner. Several are defined by name, and
+# every library is read into each of them.
+proc read_libraries {{corners slow}} {
+  if {[llength $corners] == 1} {
+    foreach lib [dict get $::corner_libs $corners] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $::corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
-proc open_stage {name} {
-  read_libraries
+# A constraint that matches nothing stops the stage, because whatever it
+# meant to name would go untimed.
+proc read_constraints {} {
+  with_output_to_variable messages {
+    read_sdc $::env(LAYOUT_SDC)
+  }
+  puts -nonewline $messages
+  if {[regexp -line {^.*(not found|does nothing).*$} $messages line]} {
+    error "constraints match nothing: $line"
+  }
+}
+
+proc open_stage {name {corners slow}} {
+  read_libraries $corners
   read_db $::layout_dir/$name.odb
-  read_sdc $::env(LAYOUT_SDC)
+  read_constraints
   source $::rc_script
   foreach {layer resistance} $::top_layer_resistance {
     set_layer_rc -layer $layer -resistance $resistance
@@ -23,6 +52,88 @@ proc open_stage {name} {
 proc save_stage {name} {
   write_db $::layout_dir/$name.odb
   write_def $::layout_dir/$name.def
+}
+
+# unconstrained endpoints, unclocked registers and loops
+proc check_constraints {} {
+  with_output_to_variable messages {
+    check_setup -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops
+  }
+  puts -nonewline $messages
+  if {[regexp -line {^Warning: There (is|are) \d+ .*$} $messages line]} {
+    error "the constraints leave parts of the design untimed: $line"
+  }
+}
+
+# Every macro is fixed, inside the core, on the manufacturing grid and clear
+# of the others.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+  set core [$block getCoreArea]
+  set faults {}
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach {other other_box} $placed {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    lappend placed $name $box
+  }
+  if {[llength $faults]} {
+    error "illegal macros: [join $faults {, }]"
+  }
+}
+
+# every supply pin on a supply net of its own kind
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set supply_pins {}
+  set faults 0
+  set first ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {![dict exists $supply_pins $master_name]} {
+      set pins {}
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          lappend pins [$mterm getName] [$mterm getSigType]
+        }
+      }
+      dict set supply_pins $master_name $pins
+    }
+    foreach {pin type} [dict get $supply_pins $master_name] {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        incr faults
+        if {$first eq ""} {
+          set first "[$inst getName]/$pin"
+        }
+      }
+    }
+  }
+  if {$faults} {
+    error "$faults supply pins are not on a supply net of their kind, the first $first"
+  }
 }
 
 # scan twin of a flip-flop master, or an empty string
@@ -36,40 +147,93 @@ proc scan_twin_of {master_name} {
   return "[dict get $::scan_twin $function]_ASAP7_75t_$vt"
 }
 
-# setup slack of each clock at the slow corner, and the area, into the log and
-# a report beside the checkpoint
-proc report_placed_timing {name} {
-  set lines {}
-  foreach clock {clk cfg_clk} {
-    set worst [find_timing_paths -path_group $clock -group_path_count 1 -sort_by_slack]
-    set failing [find_timing_paths -path_group $clock -group_path_count 1000000 \
-      -endpoint_path_count 1 -slack_max 0]
-    set total 0.0
-    foreach path $failing {
-      set total [expr {$total + [get_property $path slack]}]
+proc check_slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
     }
-    set wns [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "none"}]
-    lappend lines [format "%s wns %s ps tns %.1f ps failing endpoints %d" $clock $wns $total [llength $failing]]
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
   }
+  if {$slvt > $::slvt_share_max * $cells} {
+    error [format "SLVT cells are %.1f%% of %d, over %.0f%%" [expr {100.0 * $slvt / $cells}] $cells \
+      [expr {100.0 * $::slvt_share_max}]]
+  }
+}
+
+# Setup and hold slack of each corner, the setup slack of each clock at the
+# first corner, cells, area and the SLVT share, and once the tree is built its
+# skew and latency, into the log and a report beside the checkpoint.
+proc report_stage {name} {
+  set lines {}
+  set corners [lmap scene [sta::scenes] {$scene name}]
+  foreach corner $corners {
+    lappend lines [format "%s setup wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  foreach clock {clk cfg_clk} {
+    set worst [find_timing_paths -path_group $clock -group_path_count 1 -sort_by_slack \
+      -corner [lindex $corners 0]]
+    set failing [find_timing_paths -path_group $clock -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 0 -corner [lindex $corners 0]]
+    set wns [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "none"}]
+    lappend lines [format "%s %s setup wns %s ps, failing endpoints %d" [lindex $corners 0] $clock $wns \
+      [llength $failing]]
+  }
+
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set cells 0.0
-  set count 0
+  set cells 0
+  set slvt 0
+  set cell_area 0.0
+  set used_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
-      set cells [expr {$cells + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-      incr count
+    set master_name [$master getName]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[regexp {^(FILLER|DECAP)} $master_name]} {
+      continue
+    }
+    set used_area [expr {$used_area + $area}]
+    if {[$master isBlock] || [regexp {^TAPCELL} $master_name]} {
+      continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match *_SL $master_name]} {
+      incr slvt
     }
   }
   set core [$block getCoreArea]
-  lappend lines [format "cells %d area %.1f um2 of a core of %.1f um2" $count $cells \
-    [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  lappend lines [format "cells %d area %.1f um2, utilization %.1f%% of a core of %.1f um2, SLVT %d cells (%.1f%%)" \
+    $cells $cell_area [expr {100.0 * $used_area / $core_area}] $core_area $slvt [expr {100.0 * $slvt / $cells}]]
+
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach corner $corners {
+      with_output_to_variable skew {
+        report_clock_skew -setup -corner $corner -digits 1
+      }
+      with_output_to_variable latency {
+        report_clock_latency -corner $corner -digits 1
+      }
+      lappend lines "$corner clock skew" {*}[split [string trim $skew] \n]
+      lappend lines "$corner clock latency" {*}[split [string trim $latency] \n]
+    }
+  }
+
+  lappend lines "run time [expr {[clock seconds] - $::stage_start}] s"
+
   set report [open $::layout_dir/$name.rpt w]
   foreach line $lines {
     puts "report $line"
     puts $report $line
   }
   close $report
-  report_design_area
 }
