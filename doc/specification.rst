@@ -357,7 +357,7 @@ The fixed bands below add up to 184.6 um with the window channel at 25 um and th
      - 18
      - head unit, output FIFO, east skid buffer, east pins
 
-The macros are 16.72 um wide, 84 um tall for 256 x 128 and 42 um for 256 x 64. No stack is taller than 84 um. Every row segment beside a macro is at least 16 um wide or blocked, because the tap rule leaves shorter rows without taps. Macro pins are on M4 on one long edge and macros obstruct M1 to M4, so signals cross a macro east to west on M6 and north to south on M5 or M7. The registers and AXI slave sit under the north edge and the scan logic along the south edge. W0 and W1 stand at the same height, so that their read-data pins (0.288 um pitch) share rows across the array.
+The macros are 16.72 um wide, 84 um tall for 256 x 128 and 42 um for 256 x 64. No stack is taller than 84.1 um. Macros that stand back to back or stacked are 0.096 um apart, because touching macros put one macro's M4 obstruction or pin against the other's and break the M4 spacing rule. Every row segment beside a macro is at least 16 um wide or blocked, because the tap rule leaves shorter rows without taps. Macro pins are on M4 on one long edge and macros obstruct M1 to M4, so signals cross a macro east to west on M6 and north to south on M5 or M7. The registers and AXI slave sit under the north edge and the scan logic along the south edge. W0 and W1 stand at the same height, so that their read-data pins (0.288 um pitch) share rows across the array.
 
 Slice placement
   A script places each column's operand, product and accumulator registers in bit slices. Bit ``b`` of byte lane ``L`` lies on the row facing read-data pin ``8L + b`` of W0. Column ``c`` uses the band of lanes that its channels occupy, with its registers in pipeline order eastward from W0's pin edge. The script derives the slots from the synthesized netlist's register names and the macros' pin positions. After detailed placement and in the routed database each slotted register must lie within one row and 1 um of its slot.
@@ -365,6 +365,6 @@ Slice placement
 Power
 -----
 
-The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps, with the block's supply pins on M9. Each macro is tied in from M5 over its M4 pins. Signals use M1 to M7. For IR analysis each 256 x 128 macro counts 4 mW and each 256 x 64 macro 2.5 mW, and the limit is 3% of the supply on each rail. The fakeram macros have a typical timing view only, so every figure that depends on their timing or power is an estimate.
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps, with the block's supply pins on M9. M6 and M8 both run east to west, so the M7 straps (0.544 um wide at a 10.8 um pitch) join them. Each macro is tied in from M5 over its M4 pins. Signals use M2 to M7, within the specification's M1 to M7. For IR analysis each 256 x 128 macro counts 4 mW and each 256 x 64 macro 2.5 mW, and the limit is 3% of the supply on each rail. The fakeram macros have a typical timing view only, so every figure that depends on their timing or power is an estimate.
 
 Clock gates are on the columns, on each SRAM's address and write-data registers, and on each SRAM's clock. SLVT cells are at most 25% of cells. Flip-flops and clock buffers are LVT.
