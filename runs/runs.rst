@@ -1,0 +1,58 @@
+Runs
+====
+
+One row for each run that decided something. Setup and hold are the worst slack in ps at SS (setup) and at FF (hold), with ideal clocks up to detailed placement. Overflow is global-route overflow after rerouting, and DRC counts the router's violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Columns
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 01, first synthesis at 3, 4, 5 columns (``01-column-count.rst``)
+     - ``a0baa46``
+     - 3, 4, 5
+     - detailed placement
+     - -1.0, -9.6, -7.6
+     -
+     -
+     -
+     -
+     - 6,704, 7,460, 8,225
+   * - 02, first placement (``02-first-placement.rst``)
+     - before ``a0baa46``
+     - 4
+     - detailed placement
+     - -42.2
+     - -273.3
+     -
+     - 0
+     -
+     - 8,533
+   * - 03, first routed layout (``03-first-route.rst``)
+     - ``542fd37``
+     - 3
+     - ECO, GDS, views
+     - +18.0
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 8,163
+   * - 04, first whole sign-off (``04-first-signoff.rst``)
+     - ``eb503d8``
+     - 3
+     - ECO, GDS, views, sign-off
+     - +27.0
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 8,259

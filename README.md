@@ -1,0 +1,76 @@
+# Montserrat-CPC
+
+Montserrat-CPC is the CTU partition classifier of a 4K60 VVC encoder. For each 128 x 128 CTU it takes the luma and two lookahead cost maps on a 128-bit stream, runs a fixed four-layer convolutional network on a 4 x 4-downsampled copy, and sends mode decision five split probabilities (quadtree, binary and ternary in both directions) for each of the CTU's 85 quadtree nodes. It is hardened flat in ASAP7 at 1.125 GHz (889 ps) as the block `cpc`, with seven single-port SRAM macros, three MAC columns and 53,111 placed cells.
+
+![Routed layout of cpc](runs/layout.png)
+
+The picture shows the routed layout of run 04: the CTU memory and the activation banks A0 and A1 on the west, A2, A3 and W0 in the middle, the MAC array between W0 and W1, and the head unit on the east.
+
+## Targets and results
+
+Figures come from run 04 (`runs/04-first-signoff.rst`), the flow and sign-off run on commit `eb503d8`, whose RTL is that of commit `542fd37`. Figures that rest on the SRAMs' typical-only models are marked as estimates.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Setup at SS, 889 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +27.0 ps (func), +2.127 ns (shift); paths through the SRAMs are estimates | sign-off `slack` |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +25.3 ps at SS, +9.0 ps at FF | sign-off `slack` |
+| Port budgets (CTU 400 ps, split output 580 ps, AXI 890 ps) | as the specification | met; port-register skew 12.5 ps | sign-off `sdc`, `clocks`, `slack` |
+| Throughput | <= 36,760 cycles a CTU and <= 108,000 / N | 13,273 cycles at N = 3 (39,819 column-cycles) | bench `workload`, sign-off `goals` |
+| Placed cells | about 50,000 | 53,111 (44,915 synthesized) | sign-off `placement`, `size` |
+| SLVT share | <= 25% of cells | 0.54% (288 of 53,111) | `make slvt-check` |
+| Static IR drop | <= 3% per rail | 0.54% (estimate) | sign-off `ir` |
+| Outline and starting utilization | 3:2, 54% | 206.172 x 137.430 um die (1.5002:1), 53.99% | `make utilization-check` |
+| Slice placement | each slotted register within one row and 1 um | 1,440 registers, largest displacement 0.000 um after detailed placement and in the routed database | `make slice-check routed-check` |
+| Routing layers | signals M1 to M7, grid M8 and M9 | signals on M2 to M7 | sign-off `routing` |
+| Scan | every flip-flop on a chain, chains per clock domain | 21 chains, 10,583 flip-flops, shifted through in simulation | `make scan-sim`, `make check` |
+| Coverage | 90% of lines and branches | 99.9% and 99.8% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off `mutants` |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS passes | sign-off `drc`, `lvs` |
+
+## Status
+
+Not signed off. Run 04's whole sign-off passed 27 checks and failed one, `structure`, on the AXI address bits 1:0 that the interface manual ignores. They are now listed with that reason, and `--only structure` passed on the same layout, but the whole command has not been run again since, so the last whole verdict is SIGNOFF FAIL. `signoff/pending` and `tb/pending` are empty.
+
+Closed:
+- Specification, interface manual and design review (`doc/`), the bit-exact model (`model/`) and its cases (`tests/cases/`).
+- Full RTL with all seven macros at `MAC_COLUMNS` = 3, chosen from the first synthesis (`runs/01-column-count.rst`). The testbench passes at 3, 4 and 5 columns in the project's own runs.
+- The flow from synthesis to GDS, the ECO stage, and the hand-off views (`make views`).
+- The project's own checks: scan shift simulation, four-state reset check, slice displacement, SLVT share and starting utilization.
+
+Open:
+- A whole sign-off run after the `[[allow]]` entry.
+- The placement-stage timing with ideal clocks (-75.1 ps in run 04) misses the trial netlist's aim of -45 ps, though the routed design meets timing.
+- The head unit's 4,226 register bits do not fit its 18 um strip and spill around W1.
+- The mutant survivor in `cpc_sequencer` changes no output in any bench run (`runs/04-first-signoff.rst`).
+- Flat timing across a hierarchy does not apply: the block is one level.
+
+RTL freeze: the RTL is frozen at commit `542fd37`. Later RTL changes need a reason from a report, a review or a failing test. The outline is 206.172 x 137.430 um (core 201.852 x 133.110 um), derived from the measured area of the scan-inserted netlist at 54% starting utilization and 3:2.
+
+## Use
+
+`make ci` is the test command, and `.ci/run` calls it after installing what it needs. It runs the model tests, the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks, the four-state reset check, the flow through detailed placement with its floorplan, scan, slice and utilization checks, early sign-off on the placed design, and the equivalence proof of the placed netlist against the RTL.
+
+| Command | Result |
+|---|---|
+| `make synth`, `make place`, `make route` | synthesis, placement, routing and GDS in `build/cpc` |
+| `make views` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC, scan chain map and slice plan in `build/cpc/views` |
+| `make own-checks` | the checks that the sign-off command leaves to the project |
+| `make signoff` | the whole flow from a clean checkout, the project's own checks and the sign-off command |
+| `python3 tb/run_bench.py` | every bench run at 3, 4 and 5 columns in Verilator |
+| `python3 model/gen_cases.py` | the test cases again |
+
+The project needs the sign-off command `signoff` as installed on the machine; only its SIGNOFF PASS counts as signed off. The team's synthesis, layout, simulation and equivalence tools, their versions and the step that each runs are listed in `tools/README.rst`. Verilator, OpenROAD, KLayout and Python with NumPy and pytest do the rest.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface manual, design review |
+| `rtl/` | one module per file; SRAMs and clock gates behind wrappers |
+| `model/` | reference model and case generator |
+| `tb/`, `tests/` | testbench, macro models, scan bench, model tests and cases |
+| `constraints/` | `func.sdc` and `shift.sdc` |
+| `flow/` | one script per stage, the slice placement, the checks |
+| `tools/` | everything that names the team's tools |
+| `signoff/` | sign-off configuration, locked limits, pending list |
+| `runs/` | runs table, run records, figures and the layout picture |
