@@ -21,6 +21,7 @@ place: $(LAYOUT_DIR)/9_detail_place.odb
 route: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 
 early: $(LAYOUT_DIR)/9_detail_place.odb
+	rm -rf build/signoff/early
 	signoff run signoff/cpc.toml --early $(PLACED_DEF) --out build/signoff/early
 
 check: layout-check slice-check utilization-check
@@ -29,6 +30,7 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 bench:
+	rm -rf build/signoff/function
 	signoff run signoff/cpc.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # the test command: model, bench, flow through placement, its checks and the equivalence proof
