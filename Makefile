@@ -6,6 +6,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/scan.mk
 include flow/layout.mk
+include flow/latency.mk
 
 PLACED_DEF = $(LAYOUT_DIR)/9_detail_place.def
 SIGNOFF_CORES ?= 8
@@ -43,7 +44,7 @@ utilization-check: $(LAYOUT_DIR)/5_scan_swap.odb flow/utilization.py
 	$(LAYOUT_PYTHON) flow/utilization.py --def $(LAYOUT_DIR)/5_scan_swap.def
 
 # the checks that sign-off leaves to the project
-own-checks: xcheck scan-sim routed-check slvt-check utilization-check
+own-checks: xcheck scan-sim routed-check slvt-check utilization-check latency-check
 
 signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds picture own-checks
 	signoff run signoff/cpc.toml -j $(SIGNOFF_CORES)
