@@ -56,3 +56,13 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 8,259
+   * - 05, whole sign-off, SIGNOFF PASS (``05-signoff-pass.rst``)
+     - ``7f18bb5`` on run 04's layout
+     - 3
+     - sign-off
+     - +27.0
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 8,259

@@ -8,7 +8,7 @@ The picture shows the routed layout of run 04: the CTU memory and the activation
 
 ## Targets and results
 
-Figures come from run 04 (`runs/04-first-signoff.rst`), the flow and sign-off run on commit `eb503d8`, whose RTL is that of commit `542fd37`. Figures that rest on the SRAMs' typical-only models are marked as estimates.
+Figures come from run 04 (`runs/04-first-signoff.rst`), the flow and sign-off run on commit `eb503d8`, whose RTL is that of commit `542fd37`. Run 05 (`runs/05-signoff-pass.rst`) signed the same layout off with the configuration of commit `7f18bb5`, and its figures lie within 2% of run 04's. Figures that rest on the SRAMs' typical-only models are marked as estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -21,6 +21,7 @@ Figures come from run 04 (`runs/04-first-signoff.rst`), the flow and sign-off ru
 | Static IR drop | <= 3% per rail | 0.54% (estimate) | sign-off `ir` |
 | Outline and starting utilization | 3:2, 54% | 206.172 x 137.430 um die (1.5002:1), 53.99% | `make utilization-check` |
 | Slice placement | each slotted register within one row and 1 um | 1,440 registers, largest displacement 0.000 um after detailed placement and in the routed database | `make slice-check routed-check` |
+| Fixed latencies | accumulator in one cycle, SRAM address register to operand register in at most 4 | 1 cycle on all 576 accumulator bits, 4 register stages on all 432 operand bits | `make latency-check` |
 | Routing layers | signals M1 to M7, grid M8 and M9 | signals on M2 to M7 | sign-off `routing` |
 | Scan | every flip-flop on a chain, chains per clock domain | 21 chains, 10,583 flip-flops, shifted through in simulation | `make scan-sim`, `make check` |
 | Coverage | 90% of lines and branches | 99.9% and 99.8% | sign-off `coverage` |
@@ -29,7 +30,9 @@ Figures come from run 04 (`runs/04-first-signoff.rst`), the flow and sign-off ru
 
 ## Status
 
-Not signed off. Run 04's whole sign-off passed 27 checks and failed one, `structure`, on the AXI address bits 1:0 that the interface manual ignores. They are now listed with that reason, and `--only structure` passed on the same layout, but the whole command has not been run again since, so the last whole verdict is SIGNOFF FAIL. `signoff/pending` and `tb/pending` are empty.
+Signed off: run 05 gave SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults not applicable), and the project's own checks passed on the same layout. `signoff/pending` is empty. Run 04 had failed only `structure`, on the AXI address bits 1:0 that the interface manual ignores, which are now listed under `[[allow]]` with that reason.
+
+The command's own notes on that run still apply: 1,018 of 32,565 compare points of its RTL check rest on 20,000 random cycles rather than a proof, its DRC deck checked 59 of the die's 294 windows, and power, IR drop and paths through the SRAMs rest on the macros' typical-only views and are estimates.
 
 Closed:
 - Specification, interface manual and design review (`doc/`), the bit-exact model (`model/`) and its cases (`tests/cases/`).
@@ -38,7 +41,6 @@ Closed:
 - The project's own checks: scan shift simulation, four-state reset check, slice displacement, SLVT share and starting utilization.
 
 Open:
-- A whole sign-off run after the `[[allow]]` entry.
 - The placement-stage timing with ideal clocks (-75.1 ps in run 04) misses the trial netlist's aim of -45 ps, though the routed design meets timing.
 - The head unit's 4,226 register bits do not fit its 18 um strip and spill around W1.
 - The mutant survivor in `cpc_sequencer` changes no output in any bench run (`runs/04-first-signoff.rst`).
