@@ -98,4 +98,15 @@ The power and IR figures rest on the fakeram macros' typical-only views and on t
 
 The surviving mutant moves L4's two footprint reads from slot cycles 0 and 1 to cycles 1 and 2. A comparison of every port in every cycle of all ten bench runs, with and without it, showed no difference: the later reads still reach the store before the slot that uses them.
 
-The placement-stage figure (-75.1 ps with ideal clocks) is worse than in runs 02 and 03 (-42.2 and -27.6 ps) on nearly the same RTL. The worst paths are inside the MAC columns (operand to product, product to the adder tree) and in the head unit, and all of them close once the tree is built and repair runs: the routed design has +16.0 ps at SS. The placement figure misses the trial netlist's aim of -45 ps.
+The placement-stage figure (-75.1 ps with ideal clocks) is worse than in runs 02 and 03 (-42.2 and -27.6 ps) on nearly the same RTL. A timing report read on the placed database afterwards shows the worst path in the head unit, from a weight operand register through one of the eight multipliers to a product register:
+
+.. code-block:: text
+
+   Startpoint: u_head.weight_operand[7]$_DFFE_PP_
+   Endpoint: u_head.product[5][15]$_DFF_P_
+        14  118.8  233.4 v rebuffer852/Y (INVx2_ASAP7_75t_L)
+                   910.1   data arrival time
+                   835.0   data required time
+                   -75.1   slack (VIOLATED)
+
+The weight operand drives all eight multipliers, and its buffering before repair costs about 120 ps. The path closes once the tree is built and repair runs, and the routed design has +16.0 ps at SS. The placement figure still misses the trial netlist's aim of -45 ps. Splitting the weight operand register into one copy for each pair of multipliers would cut that fan-out, and is left for a later RTL revision because the routed design meets timing.
