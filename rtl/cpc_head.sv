@@ -46,7 +46,7 @@ module cpc_head (
   logic         current_first;
   logic         current_last;
   logic [3:0]   word_index;
-  logic [7:0]   weight_operand;
+  logic [7:0]   weight_operand [4];
   logic         step_done;
   logic         step_advance;
   logic         issue_blocked;
@@ -237,8 +237,12 @@ module cpc_head (
       current_first <= word_index == 4'd0;
       current_last <= word_index == 4'd15;
     end
+    // One copy of the weight for each pair of multipliers. A single register
+    // driving all eight missed the clock by 75 ps at placement.
     if (word_load || step_advance) begin
-      weight_operand <= select_word[8 * select_channel +: 8];
+      for (int copy = 0; copy < 4; copy++) begin
+        weight_operand[copy] <= select_word[8 * select_channel +: 8];
+      end
     end
   end
 
@@ -266,7 +270,7 @@ module cpc_head (
   // products
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
-      product[p] <= 16'($signed({1'b0, current_data[8 * p +: 8]}) * $signed(weight_operand));
+      product[p] <= 16'($signed({1'b0, current_data[8 * p +: 8]}) * $signed(weight_operand[p / 2]));
     end
     product_first <= current_first;
     product_depth <= current_depth;
