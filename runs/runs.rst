@@ -66,3 +66,13 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 8,259
+   * - 06, rebuild after the head-unit change, SIGNOFF PASS (``06-signoff-after-head-change.rst``)
+     - ``693aa70``
+     - 3
+     - ECO, GDS, views, sign-off
+     - +20.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 8,174

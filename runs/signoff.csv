@@ -1,16 +1,16 @@
 name,figure,value
 cpc,bench_ctu_cycles,13273
 cpc,bench_mac_columns,3
-cpc,cell_area_um2,8258.52
+cpc,cell_area_um2,8174.48
 cpc,core_area_um2,26868.5
 cpc,ctu_column_cycles,39819
 cpc,die_area_um2,28334.2
 cpc,excepted_endpoints,0
 cpc,exceptions,2
-cpc,hold_slack_ns,0.00904
+cpc,hold_slack_ns,0.009562
 cpc,period_ns,0.889
-cpc,power_mw,47.8568
-cpc,setup_slack_ns,0.027029
-cpc,synth_cells,44915
-cpc,timed_endpoints,44042
-cpc,wire_length_um,320385
+cpc,power_mw,48.0426
+cpc,setup_slack_ns,0.019996
+cpc,synth_cells,45033
+cpc,timed_endpoints,44138
+cpc,wire_length_um,319473

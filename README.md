@@ -1,36 +1,36 @@
 # Montserrat-CPC
 
-Montserrat-CPC is the CTU partition classifier of a 4K60 VVC encoder. For each 128 x 128 CTU it takes the luma and two lookahead cost maps on a 128-bit stream, runs a fixed four-layer convolutional network on a 4 x 4-downsampled copy, and sends mode decision five split probabilities (quadtree, binary and ternary in both directions) for each of the CTU's 85 quadtree nodes. It is hardened flat in ASAP7 at 1.125 GHz (889 ps) as the block `cpc`, with seven single-port SRAM macros, three MAC columns and 53,111 placed cells.
+Montserrat-CPC is the CTU partition classifier of a 4K60 VVC encoder. For each 128 x 128 CTU it takes the luma and two lookahead cost maps on a 128-bit stream, runs a fixed four-layer convolutional network on a 4 x 4-downsampled copy, and sends mode decision five split probabilities (quadtree, binary and ternary in both directions) for each of the CTU's 85 quadtree nodes. It is hardened flat in ASAP7 at 1.125 GHz (889 ps) as the block `cpc`, with seven single-port SRAM macros, three MAC columns and 52,237 placed cells.
 
 ![Routed layout of cpc](runs/layout.png)
 
-The picture shows the routed layout of run 04: the CTU memory and the activation banks A0 and A1 on the west, A2, A3 and W0 in the middle, the MAC array between W0 and W1, and the head unit on the east.
+The picture shows the routed layout of run 06: the CTU memory and the activation banks A0 and A1 on the west, A2, A3 and W0 in the middle, the MAC array between W0 and W1, and the head unit on the east.
 
 ## Targets and results
 
-Figures come from run 04 (`runs/04-first-signoff.rst`), the flow and sign-off run on commit `eb503d8`, whose RTL is that of commit `542fd37`. Run 05 (`runs/05-signoff-pass.rst`) signed the same layout off with the configuration of commit `7f18bb5`, and its figures lie within 2% of run 04's. Figures that rest on the SRAMs' typical-only models are marked as estimates.
+Figures come from run 06 (`runs/06-signoff-after-head-change.rst`): the whole flow from an empty build folder and the sign-off command on a fresh clone of commit `693aa70`. Figures that rest on the SRAMs' typical-only models are marked as estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 889 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +27.0 ps (func), +2.127 ns (shift); paths through the SRAMs are estimates | sign-off `slack` |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +25.3 ps at SS, +9.0 ps at FF | sign-off `slack` |
-| Port budgets (CTU 400 ps, split output 580 ps, AXI 890 ps) | as the specification | met; port-register skew 12.5 ps | sign-off `sdc`, `clocks`, `slack` |
+| Setup at SS, 889 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +20.0 ps (func), +2.126 ns (shift); paths through the SRAMs are estimates | sign-off `slack` |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +24.8 ps at SS, +9.6 ps at FF | sign-off `slack` |
+| Port budgets (CTU 400 ps, split output 580 ps, AXI 890 ps) | as the specification | met; port-register skew 7.7 ps | sign-off `sdc`, `clocks`, `slack` |
 | Throughput | <= 36,760 cycles a CTU and <= 108,000 / N | 13,273 cycles at N = 3 (39,819 column-cycles) | bench `workload`, sign-off `goals` |
-| Placed cells | about 50,000 | 53,111 (44,915 synthesized) | sign-off `placement`, `size` |
-| SLVT share | <= 25% of cells | 0.54% (288 of 53,111) | `make slvt-check` |
-| Static IR drop | <= 3% per rail | 0.54% (estimate) | sign-off `ir` |
-| Outline and starting utilization | 3:2, 54% | 206.172 x 137.430 um die (1.5002:1), 53.99% | `make utilization-check` |
+| Placed cells | about 50,000 | 52,237 (45,033 synthesized) | sign-off `placement`, `size` |
+| SLVT share | <= 25% of cells | 0.39% (206 of 52,237) | `make slvt-check` |
+| Static IR drop | <= 3% per rail | 0.63% (estimate) | sign-off `ir` |
+| Outline and starting utilization | 3:2, 54% | 206.172 x 137.430 um die (1.5002:1), 54.02% | `make utilization-check` |
 | Slice placement | each slotted register within one row and 1 um | 1,440 registers, largest displacement 0.000 um after detailed placement and in the routed database | `make slice-check routed-check` |
 | Fixed latencies | accumulator in one cycle, SRAM address register to operand register in at most 4 | 1 cycle on all 576 accumulator bits, 4 register stages on all 432 operand bits | `make latency-check` |
 | Routing layers | signals M1 to M7, grid M8 and M9 | signals on M2 to M7 | sign-off `routing` |
-| Scan | every flip-flop on a chain, chains per clock domain | 21 chains, 10,583 flip-flops, shifted through in simulation | `make scan-sim`, `make check` |
+| Scan | every flip-flop on a chain, chains per clock domain | 21 chains, 10,607 flip-flops, shifted through in simulation | `make scan-sim`, `make check` |
 | Coverage | 90% of lines and branches | 99.9% and 99.8% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off `mutants` |
 | DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS passes | sign-off `drc`, `lvs` |
 
 ## Status
 
-Signed off: run 05 gave SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults not applicable), and the project's own checks passed on the same layout. `signoff/pending` is empty. Run 04 had failed only `structure`, on the AXI address bits 1:0 that the interface manual ignores, which are now listed under `[[allow]]` with that reason.
+Signed off: run 06 gave SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable, record because that run wrote `runs/signoff.csv`), and the project's own checks passed in the same build. `signoff/pending` is empty.
 
 The command's own notes on that run still apply: 1,018 of 32,565 compare points of its RTL check rest on 20,000 random cycles rather than a proof, its DRC deck checked 59 of the die's 294 windows, and power, IR drop and paths through the SRAMs rest on the macros' typical-only views and are estimates.
 
@@ -38,15 +38,15 @@ Closed:
 - Specification, interface manual and design review (`doc/`), the bit-exact model (`model/`) and its cases (`tests/cases/`).
 - Full RTL with all seven macros at `MAC_COLUMNS` = 3, chosen from the first synthesis (`runs/01-column-count.rst`). The testbench passes at 3, 4 and 5 columns in the project's own runs.
 - The flow from synthesis to GDS, the ECO stage, and the hand-off views (`make views`).
-- The project's own checks: scan shift simulation, four-state reset check, slice displacement, SLVT share and starting utilization.
+- The project's own checks: four-state reset check, scan shift simulation, slice displacement, fixed latencies, SLVT share and starting utilization.
 
 Open:
-- The placement-stage timing with ideal clocks (-75.1 ps in run 04) misses the trial netlist's aim of -45 ps, though the routed design meets timing.
-- The head unit's 4,226 register bits do not fit its 18 um strip and spill around W1.
+- In run 02 the head unit's flip-flops did not fit its 18 um strip and spilled around W1. The floorplan has not been revised for it.
 - The mutant survivor in `cpc_sequencer` changes no output in any bench run (`runs/04-first-signoff.rst`).
+- The scan simulation checks shift only, at zero delay; capture is not simulated.
 - Flat timing across a hierarchy does not apply: the block is one level.
 
-RTL freeze: the RTL is frozen at commit `542fd37`. Later RTL changes need a reason from a report, a review or a failing test. The outline is 206.172 x 137.430 um (core 201.852 x 133.110 um), derived from the measured area of the scan-inserted netlist at 54% starting utilization and 3:2.
+RTL freeze: the RTL was frozen at commit `542fd37`. It changed once since, in `693aa70`, for the placement-stage path that run 04's report showed. Later RTL changes need a reason from a report, a review or a failing test. The outline is 206.172 x 137.430 um (core 201.852 x 133.110 um), derived from the measured area of the scan-inserted netlist at 54% starting utilization and 3:2.
 
 ## Use
 
