@@ -42,8 +42,8 @@ $(EQ_DIR)/ref.v: design.json $(RTL_FILES)
 # $(EQ_NETLIST), the last netlist of the flow that CI runs, is defined by the
 # layout rules included after this file, so it is expanded a second time
 .SECONDEXPANSION:
-.PHONY: eqcheck
-eqcheck: $(EQ_DIR)/ref.v $$(EQ_NETLIST) $(SYNTH_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQ_DIR)/ref.v $$(EQ_NETLIST) $(SYNTH_NETLIST)
 	python3 tools/eqcheck/prepare.py --netlist $(EQ_NETLIST) --reference $(EQ_DIR)/ref.v --findings $(EQ_DIR)/ref.findings \
 	  --stages $(SYNTH_DIR)/stages --work $(EQ_DIR)/work --top cpc --clock clk --clock cfg_clk \
 	  --constant scan_en=0 --remove-port scan_out --ignore-cell 'TAPCELL*' \
