@@ -35,7 +35,7 @@ bench:
 	signoff run signoff/cpc.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # the test command: model, bench, flow through placement, its checks and the equivalence proof
-ci: model-test bench xcheck place check early eqcheck
+ci: model-test bench xcheck place check early equivalence
 
 slvt-check: $(LAYOUT_DIR)/final.def flow/slvt_share.py
 	$(LAYOUT_PYTHON) flow/slvt_share.py --def $(LAYOUT_DIR)/final.def
