@@ -69,3 +69,15 @@ max = 36760
 figure = "ctu_column_cycles"
 value = "bench_ctu_cycles * bench_mac_columns"
 max = 108000
+
+# outline, fixed at RTL freeze: a 3:2 die at 54% starting utilization of the scan-inserted netlist (206.172 x 137.430 um)
+[[goal]]
+figure = "die_area_um2"
+min = 28330
+max = 28340
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.495
+max = 1.505
