@@ -68,3 +68,75 @@ load_ff = 10
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "AXI4-Lite byte address bits 1:0 are ignored: every register and window lane is a 32-bit word (interface manual, AXI4-Lite slave)"
+
+# own checks, each on damaged design data
+[[fault]]
+name = "reset_leaves_x"
+patch = "tests/faults/xcheck_skid_unreset.patch"
+command = "make xcheck"
+says = "split_out_valid unknown"
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/cut_scan_chain.py --netlist build/cpc/final.v --map build/cpc/scan_chains.tsv"
+command = "make -o build/cpc/final.v scan-sim"
+says = "scan-sim: FAIL"
+needs = ["build/cpc/final.v"]
+release = true
+
+[[fault]]
+name = "slice_register_moved"
+build = "python3 tests/faults/move_register.py --def build/cpc/9_detail_place.def --plan build/cpc/slices.tsv"
+command = "make -o build/cpc/9_detail_place.odb slice-check"
+says = "registers off their slots"
+needs = ["build/cpc/9_detail_place.def"]
+release = true
+
+[[fault]]
+name = "routed_register_moved"
+build = "python3 tests/faults/move_register.py --def build/cpc/final.def --plan build/cpc/slices.tsv"
+command = "make -o build/cpc/final.def routed-check"
+says = "registers off their slots"
+needs = ["build/cpc/final.def"]
+release = true
+
+[[fault]]
+name = "read_stage_added"
+build = "python3 tests/faults/extra_read_stage.py --def build/cpc/final.def"
+command = "make -o build/cpc/final.def latency-check"
+says = "5 register stages from the address register"
+needs = ["build/cpc/final.def"]
+release = true
+
+[[fault]]
+name = "cells_swapped_to_slvt"
+build = "python3 tests/faults/swap_to_slvt.py --def build/cpc/final.def --share 30"
+command = "make -o build/cpc/final.def slvt-check"
+says = "is over 25%"
+needs = ["build/cpc/final.def"]
+release = true
+
+[[fault]]
+name = "die_edge_moved"
+build = "python3 tests/faults/move_die_edge.py --def build/cpc/5_scan_swap.def --east-um 10"
+command = "make -o build/cpc/5_scan_swap.odb utilization-check"
+says = "not 1.5:1"
+needs = ["build/cpc/5_scan_swap.def"]
+release = true
+
+[[fault]]
+name = "macro_mirrored"
+build = "python3 tests/faults/flip_macro.py --def build/cpc/9_detail_place.def --macro u_weight_ram1"
+command = "make -o build/cpc/9_detail_place.odb layout-check"
+says = "u_weight_ram1 is MY, planned R0"
+needs = ["build/cpc/1_floorplan.def", "build/cpc/9_detail_place.def"]
+release = true
+
+[[fault]]
+name = "strip_rows_narrowed"
+build = "python3 tests/faults/narrow_strip_rows.py --def build/cpc/9_detail_place.def"
+command = "make -o build/cpc/9_detail_place.odb layout-check"
+says = "row segments under 16.0 um"
+needs = ["build/cpc/1_floorplan.def", "build/cpc/9_detail_place.def"]
+release = true
+
