@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and worked concrete cases through it. A second set of cases was found later by reading the plan and the requirements, and the specification was reviewed again once written. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Testbench runs are named by their ``+test`` argument. No requirement was eased.
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and worked concrete cases through it. A second set of cases was found later by reading the plan and the requirements, and the specification was reviewed again once written. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Testbench runs are named by their ``+test`` argument. Where a patch can bring a serious case back, the patch is kept in ``tests/faults/`` as a planted fault, and the sign-off faults check requires the named run to fail on a copy of the design that carries it. No requirement was eased.
 
 Plan review
 -----------
@@ -19,27 +19,27 @@ Plan review
      - One clock gate and one enable drove both an SRAM and its address and write-data registers. The register loaded on the same edge on which the macro sampled, so every access used the previous address: a fifth weight word was never read and the last write of every burst was lost.
      - serious
      - The address and data registers load through a gate enabled by the request. A registered copy of the request, outside any gate and reset to 0, drives ``ce_in``, ``we_in`` and the macro's own gate one cycle later.
-     - ``axi`` (single window accesses and bursts of 1, 4 and 5 words on W0 and W1, whole image read back), ``workload`` against the model, gate-level simulation in sign-off
+     - ``axi`` (single window accesses and bursts of 1, 4 and 5 words on W0 and W1, whole image read back), ``workload`` against the model, gate-level simulation in sign-off. Planted fault ``sram_gate_same_edge`` fails ``axi``.
    * - P2
      - Column clock gates were enabled only for passes in which the column has a channel. Channels still in a column's pipeline were lost when the gate closed, the last records of a CTU followed by idle were never sent, and a gated column missed the core reset.
      - serious
      - The gate is enabled by a channel in the current or next slot, by any valid bit in the column pipeline, or by the registered core reset.
-     - ``enable`` (one CTU, idle, then a second CTU), the model comparison at ``MAC_COLUMNS`` = 3, 4 and 5 in the project's own simulation, ``last_pass`` (core resets spread over the last layer's last pass, then two CTUs checked)
+     - ``enable`` (one CTU, idle, then a second CTU), the model comparison at ``MAC_COLUMNS`` = 3, 4 and 5 in the project's own simulation, ``last_pass`` (core resets spread over the last layer's last pass, then two CTUs checked). Planted fault ``column_gate_no_drain`` fails ``last_pass``.
    * - P3
      - Weight words were staged from four 32-bit writes and committed by the write to lane 3. A lone lane-3 write committed stale lanes, a lone lane-1 write did nothing, descending order shifted the word, and a configuration reset between lanes committed stale bytes.
      - serious
      - Each window write is a read-modify-write of its 128-bit word with the strobed bytes, carried out while the engine is idle.
-     - ``axi`` (lane-3-only, lane-1-only, descending lanes, ``wstrb`` 0011, each read back in full), ``cfg_reset`` (reset between lanes)
+     - ``axi`` (lane-3-only, lane-1-only, descending lanes, ``wstrb`` 0011, each read back in full), ``cfg_reset`` (reset between lanes). Planted faults ``weight_merge_strobes`` and ``weight_merge_no_read`` fail ``axi``.
    * - P4
      - A weight access accepted while idle could still be in flight when a write set ENABLE, so the access and L1's first W0 read met on one single-port macro with no arbiter.
      - serious
      - One serialized request path. The core grants only while idle with ENABLE clear, decides at the grant, and starts no CTU while a granted access is carried out.
-     - ``enable_race`` (window read and write at offsets -2 to +6 ``cfg_clk`` cycles around the ENABLE write with a CTU waiting), ``axi`` (read and write of one word in one cycle)
+     - ``enable_race`` (window read and write at offsets -2 to +6 ``cfg_clk`` cycles around the ENABLE write with a CTU waiting), ``axi`` (read and write of one word in one cycle). Planted fault ``window_grant_with_enable`` fails ``enable_race`` and ``axi``.
    * - P5
      - A core reset during an accepted weight access cleared the core's half, so no response was returned and the bus hung. Refusing window accesses for as long as the core was in reset stalled later writes.
      - serious
      - Window accesses during core reset end at once with SLVERR. An access waiting when the core reset is seen ends with SLVERR. The word is written only in the acknowledge cycle.
-     - ``core_reset`` (reset at each ``clk`` offset 0 to 8 from a window read and write, at minimum length and held long, with an access in the first cycle after)
+     - ``core_reset`` (reset at each ``clk`` offset 0 to 8 from a window read and write, at minimum length and held long, with an access in the first cycle after). Planted fault ``window_core_reset_hang`` fails ``core_reset``.
    * - P6
      - Rows 11 to 12 um wide were left between the outer macros and the core edges. Such rows get no taps.
      - serious
@@ -87,17 +87,17 @@ Second review of the plan
      - A weight-window access while ENABLE is set waited for a grant that could never come, because the engine was held by ENABLE and could not start the next CTU while the request was pending. The bus and the engine hung until a reset.
      - serious
      - Every window access is answered at once: OKAY only if the engine is idle and ENABLE is clear, otherwise SLVERR with no effect. A CTU start is delayed only while a granted access is carried out.
-     - ``axi`` (window access while ENABLE is set and while a CTU runs, both SLVERR at once with the CTU unaffected)
+     - ``axi`` (window access while ENABLE is set and while a CTU runs, both SLVERR at once with the CTU unaffected). Planted fault ``window_wait_for_grant`` fails ``axi`` and ``enable_race``.
    * - S2
      - A CTU received before a reconfiguration was processed with its old cost shift and the new weights, because ENABLE gated only the sequencer and the cost shift was applied at ingest.
      - serious
      - ENABLE gates beat 0 at ingest and COST_SHIFT is sampled there. A CTU begun runs to completion, and the engine counts as idle only when no CTU is arriving, stored or running, so weights can change only between CTUs.
-     - ``enable`` (COST_SHIFT written mid-CTU, ENABLE cleared and set mid-CTU), ``shifts`` case of the model
+     - ``enable`` (COST_SHIFT written mid-CTU, ENABLE cleared and set mid-CTU), ``shifts`` case of the model, ``axi`` (window access while a CTU is received). Planted fault ``window_grant_with_ctu`` fails ``axi`` and ``enable_race``.
    * - S3
      - Five logit accumulators could not hold the partial sums of the eight nodes of a tile, whose 16 channels arrive over several passes, and rereading the activation memory for the heads would meet the next layer's reads.
      - serious
      - The head unit holds 40 partial sums, eight nodes by five logits, updated from each requantized word as the columns write it.
-     - ``workload`` at ``MAC_COLUMNS`` = 3, 4 and 5 against the model
+     - ``workload`` at ``MAC_COLUMNS`` = 3, 4 and 5 against the model. Planted fault ``five_logit_sums`` fails ``workload``.
 
 Review of the specification
 ---------------------------

@@ -140,3 +140,39 @@ says = "row segments under 16.0 um"
 needs = ["build/cpc/1_floorplan.def", "build/cpc/9_detail_place.def"]
 release = true
 
+# design review cases
+[[fault]]
+patch = "tests/faults/sram_gate_same_edge.patch"
+fails = "bench:run/test=axi,seed=2"
+
+[[fault]]
+patch = "tests/faults/column_gate_no_drain.patch"
+fails = "bench:run/test=last_pass,seed=9"
+
+[[fault]]
+patch = "tests/faults/weight_merge_strobes.patch"
+fails = "bench:run/test=axi,seed=2"
+
+[[fault]]
+patch = "tests/faults/weight_merge_no_read.patch"
+fails = "bench:run/test=axi,seed=2"
+
+[[fault]]
+patch = "tests/faults/window_grant_with_enable.patch"
+fails = "bench:run/test=enable_race,seed=8"
+
+[[fault]]
+patch = "tests/faults/window_core_reset_hang.patch"
+fails = "bench:run/test=core_reset,seed=5"
+
+[[fault]]
+patch = "tests/faults/window_wait_for_grant.patch"
+fails = "bench:run/test=axi,seed=2"
+
+[[fault]]
+patch = "tests/faults/window_grant_with_ctu.patch"
+fails = "bench:run/test=axi,seed=2"
+
+[[fault]]
+patch = "tests/faults/five_logit_sums.patch"
+fails = "bench:run/test=workload"
