@@ -1291,6 +1291,9 @@ module cpc_tb;
       wait_idle("after the CTU");
       expect_word(0, "after refused writes");
       expect_word(300, "after refused writes");
+
+      // window write as a CTU received with ENABLE clear lands in the store
+      store_race(24, 33);
     endtask
 
     static task test_framing();
@@ -1546,6 +1549,36 @@ module cpc_tb;
       check(last_start < 0, $sformatf("beat 0 accepted %0d clk cycles after ENABLE was cleared", last_start + 2));
       check(last_start == -1, $sformatf("no clearing race took beat 0 on ENABLE's last cycle, the latest came %0d clk cycles before the response", -last_start));
       check(read_checks > 0, "no window read of the clearing races was judged");
+    endtask
+
+    // A CTU whose ENABLE is cleared after beat 0 lands in the store with the
+    // engine idle, which starts it one cycle later. A window write taken in
+    // that cycle must be refused like any other while a CTU is received.
+    static task store_race(int first_delay, int last_delay);
+      int word;
+      int lane;
+      int completed;
+      logic [31:0] old;
+      access_t written;
+      for (int delay = first_delay; delay <= last_delay; delay++) begin
+        word = delay % 2 == 0 ? 7 : 263;
+        lane = delay % 4;
+        old = image_lane(word, lane);
+        completed = ctus_completed_total;
+        set_enable(1'b1);
+        queue_ctu(case_first[WORKLOAD] + delay % case_ctus[WORKLOAD], 1'b0);
+        wait_beats(beats_accepted + 1, 2000, "store race");
+        set_enable(1'b0);
+        while (!(source_busy && source_beat >= BEATS - 16)) @(posedge clk);
+        repeat (delay) @(posedge clk);
+        write_lane(word, lane, ~old, 4'hF, TOGETHER, 1'b0, written);
+        check(written.response == SLVERR, $sformatf("delay %0d: window write granted %0d clk cycles after the last beat of a CTU",
+                                                    delay, written.accepted - last_beat_cycle));
+        wait_completed(completed + 1, 60000, $sformatf("CTU of the store race at delay %0d", delay));
+        wait_idle("after a store race");
+      end
+      expect_word(7, "after the store races");
+      expect_word(263, "after the store races");
     endtask
 
     static task test_core_reset();
