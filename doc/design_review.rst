@@ -34,7 +34,7 @@ Plan review
      - A weight access accepted while idle could still be in flight when a write set ENABLE, so the access and L1's first W0 read met on one single-port macro with no arbiter.
      - serious
      - One serialized request path. The core grants only while idle with ENABLE clear, decides at the grant, and starts no CTU while a granted access is carried out.
-     - ``enable_race`` (window read and write at offsets -2 to +6 ``cfg_clk`` cycles around the ENABLE write with a CTU waiting), ``axi`` (read and write of one word in one cycle). Planted fault ``window_grant_with_enable`` fails ``enable_race`` and ``axi``.
+     - ``enable_race`` (window read and write at offsets -2 to +6 ``cfg_clk`` cycles around the ENABLE write with a CTU waiting), ``axi`` (read and write of one word in one cycle, and a window write at ten ``clk`` offsets around the cycle in which a CTU received with ENABLE clear lands in the store). Planted fault ``window_grant_with_enable`` fails ``enable_race`` and ``axi``, and ``window_start_during_access`` fails ``axi``.
    * - P5
      - A core reset during an accepted weight access cleared the core's half, so no response was returned and the bus hung. Refusing window accesses for as long as the core was in reset stalled later writes.
      - serious
@@ -44,7 +44,7 @@ Plan review
      - Rows 11 to 12 um wide were left between the outer macros and the core edges. Such rows get no taps.
      - serious
      - Every row segment beside a macro is at least 16 um wide or blocked. The west and east strips are 18 um.
-     - floorplan check in CI, ``signoff run --early`` on the placed design
+     - floorplan check in CI, ``signoff run --early`` on the placed design. Planted fault ``strip_rows_narrowed`` fails the floorplan check.
    * - P7
      - The outline was sized from placed cells, but the floorplan counts the netlist at the floorplan, giving a core too short for the planned 126 um macro stacks.
      - serious

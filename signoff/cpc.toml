@@ -162,6 +162,10 @@ patch = "tests/faults/window_grant_with_enable.patch"
 fails = "bench:run/test=enable_race,seed=8"
 
 [[fault]]
+patch = "tests/faults/window_start_during_access.patch"
+fails = "bench:run/test=axi,seed=2"
+
+[[fault]]
 patch = "tests/faults/window_core_reset_hang.patch"
 fails = "bench:run/test=core_reset,seed=5"
 
