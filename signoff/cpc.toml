@@ -80,7 +80,7 @@ says = "split_out_valid unknown"
 name = "scan_chain_cut"
 build = "python3 tests/faults/cut_scan_chain.py --netlist build/cpc/final.v --map build/cpc/scan_chains.tsv"
 command = "make -o build/cpc/final.v scan-sim"
-says = "scan-sim: FAIL"
+says = "bits wrong at scan_out"
 needs = ["build/cpc/final.v"]
 release = true
 
