@@ -26,6 +26,10 @@ set parameters {}
 if {$env(MAC_COLUMNS) ne ""} {
     lappend parameters -parameter MAC_COLUMNS=$env(MAC_COLUMNS)
 }
+# Every module is kept for naming only: logic is still optimized across the
+# borders, and each cell is then named by the unit that holds it, so that
+# layout can place and report the units.
+set_keep_hierarchy -all -across
 read_rtl -top cpc {*}$parameters {*}$env(RTL_FILES)
 
 # Registers keep their names and polarity, and constant or equal ones stay,
@@ -41,7 +45,7 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 
 synthesize -effort high -stages $out/stages
 
-write_netlist $out/synth.v
+write_netlist -flat -paths $out/synth.v
 write_register_record $out/registers.tsv
 
 # reports
