@@ -25,7 +25,7 @@ early: $(LAYOUT_DIR)/9_detail_place.odb
 	rm -rf build/signoff/early
 	signoff run signoff/cpc.toml --early $(PLACED_DEF) --out build/signoff/early
 
-check: layout-check slice-check utilization-check
+check: layout-check slice-check utilization-check unit-check
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -52,7 +52,7 @@ signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds picture own-checks
 views: $(VIEWS)
 	@test -n "$(VIEWS)" || { echo "no hand-off views are defined"; exit 1; }
 
-picture: $(LAYOUT_DIR)/layout.png
+picture: $(LAYOUT_DIR)/layout.png $(LAYOUT_DIR)/placement.png
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(LAYOUT_DIR) build/signoff build/xcheck build/owncheck

@@ -319,43 +319,101 @@ Every flip-flop is a scan flip-flop, on chains built per clock domain. Clock gat
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle at 54% starting utilization, counted as the standard cells of the scan-inserted netlist at the floorplan plus the macros, over the core area. It is derived from the measured area of the first synthesis, and the runs record gives the figures.
+The outline is fixed at 206.172 x 137.430 um (28,334 um2, 3:2), with the core 2.16 um inside the die on every side (201.852 x 133.110 um). It was derived once, at RTL freeze, from the scan-inserted netlist at the floorplan: 7,492 um2 of standard cells, each flip-flop counted as its scan twin, plus 7,022 um2 of macros at 54% starting utilization, rounded to whole rows and sites. The outline no longer follows the netlist. The starting-utilization check reports the figure against 54% and fails beyond one point either side, and the floorplan check fails on any other die or core.
 
-The fixed bands below add up to 184.6 um with the window channel at 25 um and the array channel at 40 um. The seven macros take 7,022 um2, so the 3:2 core is at least 184.6 um wide only when the standard cells take at least 5,250 um2. The array channel takes whatever width remains, and the window channel is never narrower than 16 um.
+.. list-table:: Units by synthesized area, flip-flops as scan twins
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Flip-flops
+     - Area (um2)
+     - Share
+   * - Ingest
+     - ``u_ingest``, the CTU memory's wrapper
+     - 3,422
+     - 1,010
+     - 608
+     - 8.1%
+   * - Window
+     - ``u_window``, the activation memories' wrappers
+     - 5,452
+     - 2,047
+     - 1,121
+     - 15.0%
+   * - Sequencer
+     - ``u_sequencer``
+     - 763
+     - 206
+     - 131
+     - 1.7%
+   * - MAC array
+     - ``u_mac_array`` (776 um2 a column), the weight memories' wrappers
+     - 16,994
+     - 2,829
+     - 2,631
+     - 35.1%
+   * - Head unit
+     - ``u_head``
+     - 16,432
+     - 4,250
+     - 2,785
+     - 37.2%
+   * - Registers
+     - ``u_regs``
+     - 608
+     - 264
+     - 131
+     - 1.7%
+   * - Between units
+     -
+     - 1,362
+     - 1
+     - 87
+     - 1.2%
+
+The table is the unit report of the scan-swapped floorplan (``flow/unit_report.py --modules``), at three columns. Synthesis names each cell by the instance that holds it, so the report and the placement picture can place every cell in its unit.
+
+Each band is sized from its units' area at the placement density of 0.62, over the core's height. The head unit needs about 4,500 um2 at that density, three times what the planned 18 um strip gave, so its strip is 30 um and its region adds the rows north and south of W1 (4,742 um2 in all). The window channel needs about 15 um and keeps 22 um for the sequencer and the read-data registers beside the four activation memories. The array needs about 32 um and takes the remaining 47.9 um, which also holds the window unit's weight registers that face W0 and W1. The ingest strip stays at 18 um for the west pins, and because a row segment beside a macro must be at least 16 um wide.
 
 .. list-table:: Bands, west to east
    :header-rows: 1
 
    * - Band
      - Width (um)
-     - Content
+     - Units
    * - Ingest strip
-     - 18
-     - west pins, input skid buffer, beat counter, luma row sums, cost path, CTU write data, CTU read-data register
+     - 18.04
+     - ingest: west pins, input skid buffer, beat counter, luma row sums, cost path, CTU write data
    * - CTU memory
-     - 16.7
+     - 16.72
      - pins west, facing ingest
    * - A0 over A1 (side X)
-     - 16.7
+     - 16.72
      - pins east, back to back with the CTU memory
    * - Window channel
-     - about 25
-     - window unit, sequencer, activation write data
+     - 22.05
+     - window unit (footprint store, activation read data and write data), sequencer
    * - A2 over A3 (side Y)
-     - 16.7
+     - 16.72
      - pins west
    * - W0
-     - 16.7
+     - 16.72
      - pins east, back to back with A2 and A3
    * - Array channel
-     - at least 40
-     - MAC array
+     - 47.86
+     - MAC array, the window unit's weight read-data and next-weight registers
    * - W1
-     - 16.7
+     - 16.72
      - pins west, level with W0
    * - Head strip
-     - 18
+     - 30.04
      - head unit, output FIFO, east skid buffer, east pins
+
+The rows north and south of each macro column belong to the band on its pin side: those of the CTU memory to ingest, those of the activation memories to the window unit, those of W0 to the array. The rows north and south of W1 form the head unit's region with the head strip. The head unit is placed in that region, a placement region whose group holds every cell of ``u_head``, so its cells stay inside it through global and detailed placement. Buffers added later join no group. The registers and the AXI slave, with most of the sequencer, sit in the rows under the north edge, below the AXI pins. The split output's port registers and skid buffer sit at the east edge, inside the head strip.
+
+After detailed placement at least 80% of each unit's cell area must lie in its bands, and the unit check fails otherwise. The runs record gives each unit's figure and its picture.
 
 The macros are 16.72 um wide, 84 um tall for 256 x 128 and 42 um for 256 x 64. No stack is taller than 84.1 um. Macros that stand back to back or stacked are 0.096 um apart, because touching macros put one macro's M4 obstruction or pin against the other's and break the M4 spacing rule. Every row segment beside a macro is at least 16 um wide or blocked, because the tap rule leaves shorter rows without taps. Macro pins are on M4 on one long edge and macros obstruct M1 to M4, so signals cross a macro east to west on M6 and north to south on M5 or M7. The registers and AXI slave sit under the north edge and the scan logic along the south edge. W0 and W1 stand at the same height, so that their read-data pins (0.288 um pitch) share rows across the array.
 

@@ -40,30 +40,16 @@ def check_outline(block, settings):
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
     core = block.getCoreArea()
-    aspect = float(settings["aspect_ratio"])
-    ratio = die.dx() / die.dy()
-    check(abs(ratio / aspect - 1) < 0.01, f"outline: die is {ratio:.3f}:1, not {aspect}:1")
-
-    # cell area as scan insertion leaves it, counted the way the floorplan counts it
-    twins = pairs(settings["scan_twin"])
-    db = block.getDataBase()
-    cells = 0.0
-    macros = 0.0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock():
-            macros += area(master, dbu)
-            continue
-        function, _, vt = master.getName().partition("_ASAP7_75t_")
-        if function in twins:
-            master = db.findMaster(f"{twins[function]}_ASAP7_75t_{vt}")
-        cells += area(master, dbu)
-    utilization = (cells + macros) / (core.dx() * core.dy() / dbu / dbu)
-    target = float(settings["utilization"])
+    margin = round(float(settings["core_margin"]) * dbu)
+    width, height = round(float(settings["die_width"]) * dbu), round(float(settings["die_height"]) * dbu)
     print(f"outline: die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um, core {core.dx() / dbu:.3f} x "
-          f"{core.dy() / dbu:.3f} um, utilization {100 * utilization:.2f}% at the floorplan")
-    check(abs(utilization - target) <= 0.005,
-          f"outline: utilization {100 * utilization:.2f}% at the floorplan, not {100 * target:.0f}%")
+          f"{core.dy() / dbu:.3f} um")
+    check(die.xMin() == 0 and die.yMin() == 0 and die.dx() == width and die.dy() == height,
+          f"outline: die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um at ({die.xMin() / dbu:.3f}, "
+          f"{die.yMin() / dbu:.3f}), fixed at {width / dbu:.3f} x {height / dbu:.3f} um")
+    check((core.xMin() - die.xMin(), core.yMin() - die.yMin(), die.xMax() - core.xMax(), die.yMax() - core.yMax())
+          == (margin, margin, margin, margin),
+          f"outline: the core does not lie {settings['core_margin']} um inside the die on every side")
 
 
 def find_macros(block, settings):
@@ -107,7 +93,7 @@ def check_macros(block, settings):
     # bands west to east
     ctu, side_x, side_y = box("u_ctu_ram"), box("u_act_ram1"), box("u_act_ram3")
     west, east = box("u_weight_ram0"), box("u_weight_ram1")
-    strip = float(settings["strip_width"])
+    site_um = site
     widths = {
         "ingest strip": (ctu.xMin() - core.xMin()) / dbu,
         "window channel": (side_y.xMin() - side_x.xMax()) / dbu,
@@ -115,8 +101,9 @@ def check_macros(block, settings):
         "head strip": (core.xMax() - east.xMax()) / dbu,
     }
     print("bands: " + ", ".join(f"{band} {width:.2f} um" for band, width in widths.items()))
-    check(widths["ingest strip"] >= strip - site and widths["head strip"] >= strip - site,
-          f"bands: strips of {widths['ingest strip']:.2f} and {widths['head strip']:.2f} um, planned {strip}")
+    for band, planned in (("ingest strip", "ingest_strip"), ("head strip", "head_strip")):
+        check(abs(widths[band] - float(settings[planned])) < site_um,
+              f"bands: {band} {widths[band]:.2f} um, planned {settings[planned]}")
     check(widths["window channel"] >= float(settings["window_channel_min"]),
           f"bands: window channel {widths['window channel']:.2f} um")
     check(widths["array channel"] >= float(settings["array_channel_min"]),
@@ -142,6 +129,32 @@ def check_macros(block, settings):
     tallest = max(stack[3] - stack[2] for stack in stacks) / dbu
     check(tallest <= float(settings["stack_height_max"]) + 0.001, f"stacks: one is {tallest:.2f} um tall")
     check(tallest < core.dy() / dbu, "stacks: taller than the core")
+
+
+def check_region(block, settings):
+    dbu = block.getDbUnitsPerMicron()
+    halo = round(float(settings["macro_halo"]) * dbu)
+    core = block.getCoreArea()
+    regions = {region.getName(): region for region in block.getRegions()}
+    if not check("head" in regions, "region: the floorplan has no head unit region"):
+        return
+    macro = [inst for inst in block.getInsts()
+             if inst.getMaster().isBlock() and inst.getName().startswith(settings["head_region_macro"] + ".")]
+    if not check(len(macro) == 1, f"region: {settings['head_region_macro']} not found"):
+        return
+    box = macro[0].getBBox()
+    planned = {
+        (box.xMax() + halo, core.yMin(), core.xMax(), core.yMax()),
+        (box.xMin() - halo, box.yMax() + halo, box.xMax() + halo, core.yMax()),
+        (box.xMin() - halo, core.yMin(), box.xMax() + halo, box.yMin() - halo),
+    }
+    found = {(b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in regions["head"].getBoundaries()}
+    check(found == planned, "region: the head unit region is not its strip and the rows north and south of W1")
+    members = {inst.getName() for group in block.getGroups() if group.getName() == "head" for inst in group.getInsts()}
+    outside = [inst.getName() for inst in block.getInsts()
+               if inst.getName().startswith("u_head.") and inst.getName() not in members]
+    check(not outside, f"region: {len(outside)} cells of the head unit are not in its group, such as {outside[:3]}")
+    print(f"region: head, {len(found)} boxes, {len(members)} cells")
 
 
 def check_keepouts(block, settings):
@@ -374,6 +387,7 @@ def main():
 
     placed = read_layout(args.placed, settings)
     check_macros(placed, settings)
+    check_region(placed, settings)
     check_keepouts(placed, settings)
     check_pins(placed, settings)
     check_layers(args.placed, settings)

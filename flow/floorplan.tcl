@@ -32,18 +32,10 @@ foreach inst [$block getInsts] {
 puts [format "scan-inserted cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
 # outline
-# The die is 3:2 and the core lies a fixed margin inside it, so the core
-# height solves aspect*h^2 + 2*margin*(aspect - 1)*h = area.
-set target_area [expr {($cell_area + $macro_area) / $utilization}]
-set linear [expr {2.0 * $core_margin * ($aspect_ratio - 1.0)}]
-set core_height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect_ratio * $target_area)) / (2.0 * $aspect_ratio)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {$aspect_ratio * ($core_height + 2.0 * $core_margin) - 2.0 * $core_margin}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $core_margin}]
-set die_height [expr {$core_height + 2.0 * $core_margin}]
 set core_x $core_margin
 set core_y $core_margin
+set core_width [expr {$die_width - 2.0 * $core_margin}]
+set core_height [expr {$die_height - 2.0 * $core_margin}]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
@@ -56,9 +48,9 @@ puts [format "die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # macro bands
-# Width beyond the planned bands goes to the array channel, and a shortfall
-# comes out of the window channel. Macro edges go to site boundaries, and
-# back-to-back macros stand at least the macro gap apart, inside their keep-outs.
+# The array channel takes the width that the other bands leave. Macro edges go
+# to site boundaries, and back-to-back macros stand the macro gap apart, inside
+# their keep-outs.
 proc site_ceil {x} {
   return [expr {$::core_x + ceil(($x - $::core_x) / $::site_width - 1e-6) * $::site_width}]
 }
@@ -68,13 +60,11 @@ proc site_floor {x} {
 }
 
 set macro_width [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
-set slack [expr {$core_width - 2 * $strip_width - 5 * $macro_width - 2 * $macro_gap - $window_channel - $array_channel_min}]
-set array [expr {$array_channel_min + max($slack, 0.0)}]
-set x(ctu) [site_ceil [expr {$core_x + $strip_width}]]
+set x(ctu) [site_ceil [expr {$core_x + $ingest_strip}]]
 set x(side_x) [site_ceil [expr {$x(ctu) + $macro_width + $macro_gap}]]
-set x(weight_east) [site_floor [expr {$core_x + $core_width - $strip_width - $macro_width}]]
-set x(weight_west) [site_floor [expr {$x(weight_east) - $array - $macro_width}]]
-set x(side_y) [site_floor [expr {$x(weight_west) - $macro_gap - $macro_width}]]
+set x(side_y) [site_ceil [expr {$x(side_x) + $macro_width + $window_channel}]]
+set x(weight_west) [site_ceil [expr {$x(side_y) + $macro_width + $macro_gap}]]
+set x(weight_east) [site_floor [expr {$core_x + $core_width - $head_strip - $macro_width}]]
 set window [expr {$x(side_y) - $x(side_x) - $macro_width}]
 set array [expr {$x(weight_east) - $x(weight_west) - $macro_width}]
 if {$window < $window_channel_min || $array < $array_channel_min} {
@@ -103,6 +93,30 @@ foreach {name band y_offset orient} $macro_plan {
   $inst setPlacementStatus FIRM
   puts [format "%-14s %-24s %8.3f %8.3f %s" $name [$inst getName] $x($band) [expr {$y_stack + $y_offset}] $orient]
 }
+
+# head unit region
+# The head unit holds over a third of the cell area, more than its strip
+# takes at the placement density, so its region adds the rows north and south
+# of W1, which lie next to the strip and the array channel.
+set head_macro {}
+foreach inst $macros {
+  if {[regexp "^${head_region_macro}\[./\]" [$inst getName]]} {
+    set head_macro $inst
+  }
+}
+set macro_box [$head_macro getBBox]
+set halo [expr {round($macro_halo * $dbu)}]
+set core_box [$block getCoreArea]
+set region [odb::dbRegion_create $block head]
+odb::dbBox_create $region [expr {[$macro_box xMax] + $halo}] [$core_box yMin] [$core_box xMax] [$core_box yMax]
+odb::dbBox_create $region [expr {[$macro_box xMin] - $halo}] [expr {[$macro_box yMax] + $halo}] \
+  [expr {[$macro_box xMax] + $halo}] [$core_box yMax]
+odb::dbBox_create $region [expr {[$macro_box xMin] - $halo}] [$core_box yMin] \
+  [expr {[$macro_box xMax] + $halo}] [expr {[$macro_box yMin] - $halo}]
+odb::dbGroup_create $region head
+puts [format "head region: %.1f um2" \
+  [expr {([$core_box xMax] - [$macro_box xMax] - $halo) * double([$core_box dy]) / $dbu / $dbu
+         + ([$macro_box dx] + 2.0 * $halo) * ([$core_box dy] - [$macro_box dy] - 2.0 * $halo) / $dbu / $dbu}]]
 
 # keep-outs and rows
 foreach inst $macros {

@@ -96,7 +96,7 @@ $(VIEW_DIR)/%.tsv: $(LAYOUT_DIR)/%.tsv $(LAYOUT_DIR)/final.odb
 	cp $< $@
 
 # checks
-.PHONY: place layout-check slice-check routed-check layout-picture
+.PHONY: place layout-check slice-check routed-check layout-picture unit-check placement-picture
 place: $(LAYOUT_DIR)/9_detail_place.odb
 
 layout-check: $(LAYOUT_DIR)/9_detail_place.odb flow/check_floorplan.py
@@ -108,6 +108,17 @@ slice-check: $(LAYOUT_DIR)/9_detail_place.odb flow/slice_check.py
 
 routed-check: $(LAYOUT_DIR)/final.def flow/slice_check.py
 	$(LAYOUT_PYTHON) flow/slice_check.py --plan $(LAYOUT_DIR)/slices.tsv --def $(LAYOUT_DIR)/final.def
+
+# units against their bands, and their picture
+$(LAYOUT_DIR)/units.tsv: $(LAYOUT_DIR)/9_detail_place.odb flow/unit_report.py flow/units.py flow/settings.tcl
+	$(LAYOUT_PYTHON) flow/unit_report.py --def $(LAYOUT_DIR)/9_detail_place.def --table $@ --check
+
+unit-check: $(LAYOUT_DIR)/units.tsv
+
+$(LAYOUT_DIR)/placement.png: $(LAYOUT_DIR)/9_detail_place.odb flow/placement_picture.py flow/units.py
+	$(LAYOUT_PYTHON) flow/placement_picture.py --def $(LAYOUT_DIR)/9_detail_place.def --out $@
+
+placement-picture: $(LAYOUT_DIR)/placement.png
 
 layout-picture: $(LAYOUT_DIR)/9_detail_place.odb
 	PICTURE_DEF=$(LAYOUT_DIR)/9_detail_place.def PICTURE=$(LAYOUT_DIR)/9_detail_place.png PICTURE_WIDTH=1600 \

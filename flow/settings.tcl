@@ -38,16 +38,27 @@ set rcx_rules $platform/rcx_patterns.rules
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* *_ASAP7_75t_SL}
 
 # floorplan
-set aspect_ratio 1.5
-set utilization 0.54
+# The outline is fixed at RTL freeze, from the scan-inserted area at 54% and
+# 3:2 (specification, Floorplan).
+set die_width 206.172
+set die_height 137.430
 set core_margin 2.16
-set strip_width 18.0
-set window_channel 25.0
+set utilization 0.54
+set aspect_ratio 1.5
+
+# Band widths come from the units' area at the placement density. The array
+# channel takes what the others leave.
+set ingest_strip 18.0
+set window_channel 22.0
 set window_channel_min 20.0
 set array_channel_min 40.0
+set head_strip 30.0
 set stack_height_max 84.1
 set macro_halo 1.08
 set row_min_width 16.0
+
+# The head unit's region is its strip and the rows north and south of W1.
+set head_region_macro u_weight_ram1
 
 # Facing edges of neighbouring macros stand this far apart, two M4 tracks.
 # The macros' M4 obstructions and some of their pins reach their edges, and
@@ -65,6 +76,20 @@ set macro_plan {
   u_weight_ram0 weight_west   0 MY
   u_weight_ram1 weight_east   0 R0
 }
+
+# units
+# Each unit by its cells' name patterns, and the bands that hold it. The
+# window unit's weight read-data and next-weight registers face W0 and W1
+# across the array channel.
+set unit_plan {
+  ingest    {u_ingest.* u_ctu_ram.*}             {ingest ctu_rows}
+  window    {u_window.* u_act_ram*}              {window act_rows array}
+  sequencer {u_sequencer.*}                      {north window}
+  array     {u_mac_array.* u_weight_ram*}        {array w0_rows}
+  head      {u_head.*}                           {head}
+  regs      {u_regs.*}                           {north}
+}
+set unit_inside_min 80
 
 # pins
 set pin_sides {

@@ -14,7 +14,6 @@ def main():
                         help="DEF of the floorplan once the scan flip-flops are swapped in")
     parser.add_argument("--target", type=float, default=54.0, help="starting utilization, percent")
     parser.add_argument("--tolerance", type=float, default=1.0, help="percentage points either side")
-    parser.add_argument("--aspect", type=float, default=1.5, help="die width over height")
     args = parser.parse_args()
 
     settings = flow_settings()
@@ -66,9 +65,9 @@ def main():
         failures.append(f"utilization {utilization:.2f}% is more than {args.tolerance} points "
                         f"from {args.target:.0f}%")
 
-    # Snapping the die to whole rows and sites moves the ratio by well under 0.2%.
-    if abs(ratio / args.aspect - 1.0) > 0.002:
-        failures.append(f"outline is {ratio:.4f}:1, not {args.aspect}:1")
+    width, height = float(settings["die_width"]), float(settings["die_height"])
+    if abs(die.dx() / dbu - width) > 0.5 / dbu or abs(die.dy() / dbu - height) > 0.5 / dbu:
+        failures.append(f"die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um, fixed at {width:.3f} x {height:.3f} um")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
