@@ -296,6 +296,9 @@ Transfers between ``cfg_clk`` and ``clk`` are synchronous single-cycle paths of 
 Window-access path
   The slave holds a request (address, lane, data, strobes, read or write) in ``cfg_clk`` registers and raises a request level. The core copies the fields into ``clk`` registers when it takes the request and uses only the copy, because a configuration reset may clear the slave's registers one ``clk`` cycle before the core sees the request fall. The core decides at once: it grants while the engine is idle and ENABLE is clear, and otherwise refuses. It returns the decision, and the read data, in ``clk`` registers with an acknowledge level. For a granted write, the memory request that writes the merged word is registered in the wrapper at the same edge that raises the acknowledge, so an acknowledge seen by the slave always means that the word is written, even if a core reset follows at once. The slave completes the access when it sees the acknowledge and drops the request, and the core drops the acknowledge when it sees the request low. This four-phase exchange never depends on the ratio of the clocks.
 
+Hold margin
+  The block keeps at least 6 ps of hold slack at the fast corner in its own sign-off, because hold inside a block has read 4 to 6 ps worse in flat timing at the top than in the block alone. The flow repairs hold to a 10 ps margin on estimated wires, and the ECO on extracted wires to 8 ps.
+
 Resets
 ~~~~~~
 

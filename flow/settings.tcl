@@ -159,6 +159,7 @@ set cell_gds [list \
   $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
 
 # eco
-# On extracted wires the ECO repairs hold below a smaller margin, so that it
-# takes up only what routing left behind.
-set eco_hold_margin 3
+# On extracted wires the ECO repairs hold below 8 ps: the 6 ps that the block
+# keeps for flat timing at the top, and 2 ps for the difference between this
+# extraction and sign-off's.
+set eco_hold_margin 8
