@@ -44,7 +44,7 @@ utilization-check: $(LAYOUT_DIR)/5_scan_swap.odb flow/utilization.py
 	$(LAYOUT_PYTHON) flow/utilization.py --def $(LAYOUT_DIR)/5_scan_swap.def
 
 # the checks that sign-off leaves to the project
-own-checks: xcheck scan-sim routed-check slvt-check utilization-check latency-check
+own-checks: xcheck scan-sim routed-check slvt-check utilization-check unit-check latency-check
 
 signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds picture own-checks
 	signoff run signoff/cpc.toml -j $(SIGNOFF_CORES)

@@ -145,7 +145,8 @@ def check_region(block, settings):
     box = macro[0].getBBox()
     planned = {
         (box.xMax() + halo, core.yMin(), core.xMax(), core.yMax()),
-        (box.xMin() - halo, box.yMax() + halo, box.xMax() + halo, core.yMax()),
+        (box.xMin() - halo - round(float(settings["head_north_arm"]) * dbu), box.yMax() + halo,
+         box.xMax() + halo, core.yMax()),
         (box.xMin() - halo, core.yMin(), box.xMax() + halo, box.yMin() - halo),
     }
     found = {(b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in regions["head"].getBoundaries()}

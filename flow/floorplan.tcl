@@ -109,14 +109,17 @@ set halo [expr {round($macro_halo * $dbu)}]
 set core_box [$block getCoreArea]
 set region [odb::dbRegion_create $block head]
 odb::dbBox_create $region [expr {[$macro_box xMax] + $halo}] [$core_box yMin] [$core_box xMax] [$core_box yMax]
-odb::dbBox_create $region [expr {[$macro_box xMin] - $halo}] [expr {[$macro_box yMax] + $halo}] \
+set arm [expr {round($head_north_arm * $dbu)}]
+odb::dbBox_create $region [expr {[$macro_box xMin] - $halo - $arm}] [expr {[$macro_box yMax] + $halo}] \
   [expr {[$macro_box xMax] + $halo}] [$core_box yMax]
 odb::dbBox_create $region [expr {[$macro_box xMin] - $halo}] [$core_box yMin] \
   [expr {[$macro_box xMax] + $halo}] [expr {[$macro_box yMin] - $halo}]
 odb::dbGroup_create $region head
-puts [format "head region: %.1f um2" \
-  [expr {([$core_box xMax] - [$macro_box xMax] - $halo) * double([$core_box dy]) / $dbu / $dbu
-         + ([$macro_box dx] + 2.0 * $halo) * ([$core_box dy] - [$macro_box dy] - 2.0 * $halo) / $dbu / $dbu}]]
+set region_area 0.0
+foreach box [$region getBoundaries] {
+  set region_area [expr {$region_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+puts [format "head region: %.1f um2" $region_area]
 
 # keep-outs and rows
 foreach inst $macros {

@@ -59,6 +59,7 @@ set row_min_width 16.0
 
 # The head unit's region is its strip and the rows north and south of W1.
 set head_region_macro u_weight_ram1
+set head_north_arm 0.0
 
 # Facing edges of neighbouring macros stand this far apart, two M4 tracks.
 # The macros' M4 obstructions and some of their pins reach their edges, and
