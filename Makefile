@@ -11,7 +11,7 @@ include flow/latency.mk
 PLACED_DEF = $(LAYOUT_DIR)/9_detail_place.def
 SIGNOFF_CORES ?= 8
 
-.PHONY: synth floorplan place route early check model-test bench ci signoff own-checks slvt-check utilization-check views picture clean
+.PHONY: synth floorplan place route early check model-test bench ci signoff own-checks slvt-check utilization-check views picture clean paths release
 
 synth: $(SYNTH_NETLIST)
 
@@ -49,10 +49,22 @@ own-checks: xcheck scan-sim routed-check slvt-check utilization-check unit-check
 signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds picture own-checks
 	signoff run signoff/cpc.toml -j $(SIGNOFF_CORES)
 
+# worst paths of the last sign-off by kind, setup at SS and hold at FF in func
+paths:
+	python3 flow/path_kinds.py --timing build/signoff/cpc/timing/func
+
+# the whole flow from a clean checkout and an empty build folder, the
+# project's own checks, and sign-off under the release bars
+release:
+	@test -z "$$(git status --porcelain)" || { echo "release: the checkout has changes"; git status --short; exit 1; }
+	$(MAKE) clean
+	$(MAKE) route views picture check own-checks
+	signoff run signoff/cpc.toml --release --record -j $(SIGNOFF_CORES)
+
 views: $(VIEWS)
 	@test -n "$(VIEWS)" || { echo "no hand-off views are defined"; exit 1; }
 
 picture: $(LAYOUT_DIR)/layout.png $(LAYOUT_DIR)/placement.png
 
 clean:
-	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(LAYOUT_DIR) build/signoff build/xcheck build/owncheck
+	rm -rf build/*

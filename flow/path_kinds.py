@@ -1,0 +1,78 @@
+import argparse
+import os
+import re
+import sys
+
+# kinds of path, first match wins: (kind, endpoint pattern, startpoint pattern)
+KINDS = [
+    ("scan shift input", r"/SI$", None),
+    ("clock gate enable", r"/ENA$", None),
+    ("SRAM read data", None, r"\.u_macro/rd_out"),
+    ("SRAM inputs", r"\.u_macro/", None),
+    ("west input", r"^ctu_in_", r"^ctu_in_"),
+    ("east output", r"^split_out_", r"^split_out_"),
+    ("AXI", r"^s_axi_", r"^s_axi_"),
+    ("operand register", r"u_column\.operand_q", None),
+    ("multiplier and adder tree", r"u_column\.(product|partial)_q", None),
+    ("accumulate loop", r"u_column\.(sum|accumulator)_q", None),
+    ("column requantizer and write queue", r"^u_mac_array\.", None),
+    ("head unit", r"^u_head\.", None),
+    ("window unit", r"^u_window\.|^u_act_ram|^u_weight_ram", None),
+    ("ingest", r"^u_ingest\.|^u_ctu_ram", None),
+    ("sequencer", r"^u_sequencer\.", None),
+    ("registers", r"^u_regs\.", None),
+]
+
+
+def kind_of(endpoint, startpoint):
+    for kind, end_pattern, start_pattern in KINDS:
+        if end_pattern and re.search(end_pattern, endpoint):
+            return kind
+        if start_pattern and re.search(start_pattern, startpoint):
+            return kind
+    return "other"
+
+
+def worst_by_kind(path, check):
+    if not os.path.isfile(path):
+        sys.exit(f"path kinds: {path} is missing")
+    worst = {}
+    rows = 0
+    with open(path) as table:
+        for line in table:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "slack":
+                continue
+            if len(fields) != 7:
+                sys.exit(f"path kinds: unexpected line in {path}: {line.strip()}")
+            if not fields[2].endswith(check):
+                continue
+            rows += 1
+            slack, endpoint, startpoint = float(fields[4]), fields[5], fields[6]
+            kind = kind_of(endpoint, startpoint)
+            if kind not in worst or slack < worst[kind][0]:
+                worst[kind] = (slack, startpoint, endpoint)
+    if rows == 0:
+        sys.exit(f"path kinds: no {check} slack in {path}")
+    return worst
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--timing", required=True, help="sign-off's timing folder of one mode, such as build/signoff/cpc/timing/func")
+    parser.add_argument("--setup-corner", default="SS")
+    parser.add_argument("--hold-corner", default="FF")
+    args = parser.parse_args()
+
+    for check, corner in (("setup", args.setup_corner), ("hold", args.hold_corner)):
+        worst = worst_by_kind(os.path.join(args.timing, corner, "sta.tsv"), check)
+        print(f"worst {check} slack at {corner} by kind of path")
+        for kind, _, _ in KINDS + [("other", None, None)]:
+            if kind in worst:
+                slack, startpoint, endpoint = worst[kind]
+                print(f"  {kind:36} {1000 * slack:8.1f} ps  {startpoint} -> {endpoint}")
+        print()
+
+
+if __name__ == "__main__":
+    main()
