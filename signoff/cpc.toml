@@ -118,10 +118,18 @@ release = true
 
 [[fault]]
 name = "die_edge_moved"
-build = "python3 tests/faults/move_die_edge.py --def build/cpc/5_scan_swap.def --east-um 10"
+build = "python3 tests/faults/move_die_edge.py --def build/cpc/5_scan_swap.def --east-um 3 --north-um 2"
 command = "make -o build/cpc/5_scan_swap.odb utilization-check"
-says = "not 1.5:1"
+says = "fixed at 206.172 x 137.430 um"
 needs = ["build/cpc/5_scan_swap.def"]
+release = true
+
+[[fault]]
+name = "floorplan_die_grown"
+build = "python3 tests/faults/move_die_edge.py --def build/cpc/1_floorplan.def --east-um 3 --north-um 2"
+command = "make -o build/cpc/9_detail_place.odb layout-check"
+says = "fixed at 206.172 x 137.430 um"
+needs = ["build/cpc/1_floorplan.def", "build/cpc/9_detail_place.def"]
 release = true
 
 [[fault]]

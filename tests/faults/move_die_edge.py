@@ -7,6 +7,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--east-um", type=float, default=10.0)
+    parser.add_argument("--north-um", type=float, default=0.0)
     args = parser.parse_args()
 
     with open(args.def_path) as def_file:
@@ -17,10 +18,12 @@ def main():
     if match is None:
         sys.exit(f"move die edge: {args.def_path} has no rectangular DIEAREA")
     east = int(match.group(3)) + round(args.east_um * units)
-    text = text[:match.start(3)] + str(east) + text[match.end(3):]
+    north = int(match.group(4)) + round(args.north_um * units)
+    text = text[:match.start(3)] + f"{east} {north}" + text[match.end(4):]
     with open(args.def_path, "w") as def_file:
         def_file.write(text)
-    print(f"moved the east die edge of {args.def_path} from {int(match.group(3)) / units} to {east / units} um")
+    print(f"moved the die corner of {args.def_path} from ({int(match.group(3)) / units}, {int(match.group(4)) / units}) "
+          f"to ({east / units}, {north / units}) um")
 
 
 if __name__ == "__main__":
