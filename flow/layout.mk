@@ -110,10 +110,8 @@ routed-check: $(LAYOUT_DIR)/final.def flow/slice_check.py
 	$(LAYOUT_PYTHON) flow/slice_check.py --plan $(LAYOUT_DIR)/slices.tsv --def $(LAYOUT_DIR)/final.def
 
 # units against their bands, and their picture
-$(LAYOUT_DIR)/units.tsv: $(LAYOUT_DIR)/9_detail_place.odb flow/unit_report.py flow/units.py flow/settings.tcl
-	$(LAYOUT_PYTHON) flow/unit_report.py --def $(LAYOUT_DIR)/9_detail_place.def --table $@ --check
-
-unit-check: $(LAYOUT_DIR)/units.tsv
+unit-check: $(LAYOUT_DIR)/9_detail_place.odb flow/unit_report.py flow/units.py
+	$(LAYOUT_PYTHON) flow/unit_report.py --def $(LAYOUT_DIR)/9_detail_place.def --table $(LAYOUT_DIR)/units.tsv --check
 
 $(LAYOUT_DIR)/placement.png: $(LAYOUT_DIR)/9_detail_place.odb flow/placement_picture.py flow/units.py
 	$(LAYOUT_PYTHON) flow/placement_picture.py --def $(LAYOUT_DIR)/9_detail_place.def --out $@

@@ -148,6 +148,14 @@ says = "row segments under 16.0 um"
 needs = ["build/cpc/1_floorplan.def", "build/cpc/9_detail_place.def"]
 release = true
 
+[[fault]]
+name = "head_cells_out_of_region"
+build = "python3 tests/faults/move_unit_cells.py --def build/cpc/9_detail_place.def --prefix u_head. --share 30"
+command = "make -o build/cpc/9_detail_place.odb unit-check"
+says = "under 80%"
+needs = ["build/cpc/9_detail_place.def"]
+release = true
+
 # design review cases
 [[fault]]
 patch = "tests/faults/sram_gate_same_edge.patch"
