@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and worked concrete cases through it. A second set of cases was found later by reading the plan and the requirements, and the specification was reviewed again once written. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Testbench runs are named by their ``+test`` argument. Where a patch can bring a serious case back, the patch is kept in ``tests/faults/`` as a planted fault, and the sign-off faults check requires the named run to fail on a copy of the design that carries it. No requirement was eased.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it. A second set of cases was found later by reading the plan and the requirements, and the specification was reviewed again once written. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Testbench runs are named by their ``+test`` argument. Where a patch can bring a serious case back, the patch is kept in ``tests/faults/`` as a planted fault, and the sign-off faults check requires the named run to fail on a copy of the design that carries it. No requirement was eased.
 
 Plan review
 -----------
