@@ -225,6 +225,8 @@ Schedule and throughput
 
 Each memory reads at most one word a cycle. A slot of eight cycles reads at most six footprint words, five W0 words and four W1 words. W1 keeps four free cycles in every slot, which the sequencer uses for parameter words.
 
+The cycle in which a word is read within its slot, and the order of the slot's footprint words, are left to the sequencer. A word must reach R3 before the first window or operand that uses it, and must not replace a word that an earlier slot still needs. No port shows this schedule, so it is verified through the records and the cycle count alone.
+
 L1 reads the CTU memory. Once L1 has read it, the memory passes back to ingest for the next CTU while L2 to L4 run. Ingest takes 2,304 beats, fewer than the cycles of L2 to L4 at every ``N``, so with both streams unstalled the array never waits for input after the first CTU.
 
 .. list-table:: Array cycles a CTU, slots only
