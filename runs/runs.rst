@@ -76,3 +76,13 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 8,174
+   * - 08, further mutant draws, RTL only (``08-further-draws.rst``)
+     - ``1bef0b5``
+     - 3
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
