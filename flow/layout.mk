@@ -69,31 +69,46 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py flow/settings.tcl
 # views
 VIEW_DIR = $(LAYOUT_DIR)/views
 VIEW_CORNERS = slow typical fast
-VIEWS = $(addprefix $(VIEW_DIR)/,cpc.gds cpc.lef cpc.v cpc.sdc $(VIEW_CORNERS:%=cpc_%.lib) $(VIEW_CORNERS:%=cpc_%.spef) \
-  scan_chains.tsv slices.tsv) flow/slices.tcl
+VIEW_MODES = func shift
+SLICE_SCRIPTS = flow/slice_plan.py flow/layout_db.py flow/slices.tcl flow/settings.tcl flow/stage.tcl
+VIEWS = $(addprefix $(VIEW_DIR)/,cpc.gds cpc.lef cpc.v cpc.spef $(VIEW_CORNERS:%=cpc_%.lib) $(VIEW_MODES:%=cpc_%.sdc) \
+  scan_chains.tsv slices.tsv $(addprefix slice_placement/,$(notdir $(SLICE_SCRIPTS))))
 export VIEW_DIR
 
-$(VIEW_DIR)/cpc_%.lib: flow/timing_view.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/final.odb $(LAYOUT_SDC)
+$(VIEW_DIR)/cpc_%.lib: flow/timing_view.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(LAYOUT_SDC)
 	mkdir -p $(VIEW_DIR)
 	VIEW_CORNER=$* $(call run_layout,$<,$(LAYOUT_DIR)/logs/view_$*.log)
 
-$(VIEW_DIR)/cpc.lef $(VIEW_DIR)/cpc.sdc &: flow/abstract.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/final.odb $(LAYOUT_SDC)
+$(VIEW_DIR)/cpc.lef: flow/abstract.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/final.odb
 	mkdir -p $(VIEW_DIR)
 	$(call run_layout,$<,$(LAYOUT_DIR)/logs/view_abstract.log)
 
-$(VIEW_DIR)/cpc.%: $(LAYOUT_DIR)/final.%
+$(VIEW_DIR)/cpc_%.sdc: flow/view_sdc.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef constraints/%.sdc
 	mkdir -p $(VIEW_DIR)
-	cp $< $@
+	VIEW_MODE=$* LAYOUT_SDC=constraints/$*.sdc $(call run_layout,$<,$(LAYOUT_DIR)/logs/view_sdc_$*.log)
 
-# The kit's extraction rules hold one corner, so every corner gets the same
-# parasitics.
-$(VIEW_DIR)/cpc_%.spef: $(LAYOUT_DIR)/final.spef
+# The kit's extraction rules hold one corner, so one SPEF serves every corner.
+$(VIEW_DIR)/cpc.%: $(LAYOUT_DIR)/final.%
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
 $(VIEW_DIR)/%.tsv: $(LAYOUT_DIR)/%.tsv $(LAYOUT_DIR)/final.odb
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
+
+$(VIEW_DIR)/slice_placement/%: flow/%
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# slice placement on a new netlist: make slices LAYOUT_NETLIST=FILE
+.PHONY: slices views-check
+slices: $(LAYOUT_DIR)/6_slices.odb
+
+# read-back of every view in the tools of an integrator
+VIEW_CHECK_DIR = $(LAYOUT_DIR)/views_check
+
+views-check: $(VIEWS) flow/check_views.py flow/view_top.py flow/views_check.tcl flow/views_sdc_check.tcl
+	python3 flow/check_views.py --views $(VIEW_DIR) --work $(VIEW_CHECK_DIR) --openroad $(OPENROAD)
 
 # checks
 .PHONY: place layout-check slice-check routed-check layout-picture
