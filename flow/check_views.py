@@ -163,6 +163,12 @@ def check_timing(work, held, faults, summary):
                 key = (check, "difference")
                 if key not in worst or difference > worst[key][0]:
                     worst[key] = (difference, name)
+        clocks = read_table(f"{work}/clocks_{corner}.tsv")
+        if sorted(row["clock"] for row in clocks) != sorted(CLOCK_PORTS):
+            faults.append(f"clock {corner}: no arrival read for {CLOCK_PORTS}")
+        for row in clocks:
+            summary.append(f"clock {corner}: {row['clock']} reaches its reference register at {row['early']} to "
+                           f"{row['late']} ps")
         for check in ("setup", "hold"):
             if (check, "model") in worst:
                 summary.append(f"liberty {corner}: worst {check} port slack through the model {worst[check, 'model'][0]:.1f} ps "
@@ -372,7 +378,7 @@ def main():
         with open(f"{work}/sdc_{mode}.log") as log:
             summary += [line.strip() for line in log if line.startswith("view sdc")]
 
-    outputs = ["lef.tsv", "ports.tsv"] + [f"{kind}_{corner}.tsv" for kind in ("ports", "liberty") for corner in CORNERS]
+    outputs = ["lef.tsv", "ports.tsv"] + [f"{kind}_{corner}.tsv" for kind in ("ports", "liberty", "clocks") for corner in CORNERS]
     absent = [name for name in outputs if not os.path.exists(f"{work}/{name}")]
     if absent:
         faults.append(f"no read-back for {absent}")

@@ -77,6 +77,26 @@ foreach model_port [get_ports m_*] {
 }
 close $table
 
+# insertion delay: the arrival at each clock's reference register, which the
+# port budgets count from
+set channel [open $work/top.sdc]
+set constraints [read $channel]
+close $channel
+set table [open $work/clocks_$corner.tsv w]
+puts $table "clock\tpin\tearly\tlate"
+foreach clock {clk cfg_clk} {
+  set pattern [format {-clock \[get_clocks \{%s\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}} $clock]
+  if {![regexp -- $pattern $constraints -> pin]} {
+    error "top.sdc has no reference register for $clock"
+  }
+  with_output_to_variable arrival [list report_arrival -digits 2 [get_pins $pin]]
+  if {![regexp [format {\(%s \^\) r ([0-9.]+):([0-9.]+)} $clock] $arrival -> early late]} {
+    error "no rising arrival of $clock at $pin: $arrival"
+  }
+  puts $table [join [list $clock $pin $early $late] \t]
+}
+close $table
+
 # worst paths through the east ports, for the record
 foreach port {split_out_ready split_out_valid} {
   foreach copy {m n} {
