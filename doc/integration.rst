@@ -1,0 +1,268 @@
+Montserrat-CPC integration notes
+================================
+
+``cpc`` is a hard macro of 206.172 x 137.430 um, hardened flat in ASAP7 for 1.125 GHz (889 ps). It contains seven fakeram SRAM macros and 52,237 placed cells (run 06). It takes the CTU stream on its west edge, sends split probabilities to mode decision on its east edge, and is configured over AXI4-Lite on its north edge. The ports and their behaviour are given in the interface manual, and the design in the specification.
+
+Figures below name the run that measured them. Run 06 is the signed-off layout (runs record, run 06). Run 09 read the hand-off views of that layout back in OpenROAD and KLayout (runs record, run 09). Figures that depend on the SRAMs' timing or power rest on their typical-only views and are estimates.
+
+Views
+-----
+
+``make views`` writes the views from the final database into ``build/cpc/views``, and ``make views-check`` reads every one of them back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Use at the top
+   * - ``cpc.gds``
+     - layout with the standard cells merged, pins on datatype 251 and labels on datatype 2 of each metal
+     - stream-out and DRC of the chip. The two fakeram cells are empty, because the kit has no layout for them, and the top's merge must supply them.
+   * - ``cpc.lef``
+     - abstract: outline, pins, obstructions
+     - floorplan, placement and routing
+   * - ``cpc_slow.lib``, ``cpc_typical.lib``, ``cpc_fast.lib``
+     - timing model at SS, TT and FF, each written with its own corner alone loaded and without a driving cell on the ports
+     - timing of the top with the block as one cell
+   * - ``cpc.v``
+     - scan-inserted netlist of the final layout, flat, with the chains stitched
+     - flat timing, gate-level simulation, equivalence, LVS
+   * - ``cpc.spef``
+     - extracted parasitics of ``cpc.v``. The kit's extraction rules hold one corner, so one file serves every corner.
+     - flat timing (``read_spef -path``)
+   * - ``cpc_func.sdc``, ``cpc_shift.sdc``
+     - the block's constraints in each mode, written from the final layout with every value resolved
+     - timing of the block alone from ``cpc.v`` and ``cpc.spef``, and the source of the port budgets below
+   * - ``scan_chains.tsv``
+     - chain, clock domain, position, inversion and instance of every scan flip-flop
+     - test pattern generation and the tester's chain map
+   * - ``slices.tsv``, ``slice_placement/``
+     - slot of each slotted MAC register, and the scripts that derive and place them
+     - a rerun of the slice placement on a new netlist (Slice placement)
+
+The SDC views count each port budget from a register of the block near the clock's mean arrival (``-reference_pin``), as the block's own sign-off does. They read as they stand with ``cpc.v``, the kit's libraries and the fakeram views. They cannot be applied to the Liberty cell, whose inner pins do not exist, so the top takes the budgets from the table under Port budgets.
+
+Outline, pins and layers
+------------------------
+
+The origin is the lower left corner of the die. Signal pins are 0.024 um wide and 0.084 um deep, one for each port bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Span along the edge (um)
+   * - West
+     - ``ctu_in_*`` (131 pins)
+     - M4
+     - y 76.3 to 119.6
+   * - East
+     - ``split_out_*`` (66 pins)
+     - M4
+     - y 88.3 to 133.4
+   * - North
+     - ``s_axi_*`` (110 pins), ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``
+     - M5
+     - x 4.0 to 137.4
+   * - South
+     - ``scan_en``, ``scan_in``, ``scan_out`` (43 pins)
+     - M5
+     - x 9.7 to 196.5
+
+Signals inside the block use M2 to M7. The abstract obstructs M1 to M7 over the whole die, so no signal of the top may cross the block. Over the block only the top's power grid may run, on M8 and M9:
+
+* M8 carries the block's own horizontal straps (1.6 um wide at 10.8 um pitch), which the abstract gives as M8 obstructions. The top's M8 straps must run between them or stop at the block's edge.
+* M9 carries the block's supply pins and nothing else. ``VDD`` and ``VSS`` are vertical M9 straps, 1.6 um wide, each net at 10.8 um pitch from x = 5.96 um (``VDD``) and x = 3.36 um (``VSS``), from y = 2.151 to 135.279 um.
+
+Power
+-----
+
+The top connects its M9 straps to the block's M9 supply pins. The block joins M9 to its M8 and M7 straps and down to the M1 and M2 rails, and ties each macro in from M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Static IR drop of the block from its M9 pins, worst rail (estimate)
+     - 0.63% (4.4 mV)
+     - run 06, sign-off ``ir``
+   * - Limit per rail for the block and the top together
+     - 3%
+     - specification
+   * - Left to the top's grid up to the block's M9 pins
+     - 2.37%
+     - 3% less the block's own drop
+   * - Power, ``func`` at TT on the testbench's workload run (estimate)
+     - 48.0 mW, of which the SRAMs 26.7 mW
+     - run 06, sign-off ``power``
+
+The drops add, because the block's analysis holds its own M9 pins at the ideal supply. The IR analysis counts each 256 x 128 macro at 4 mW and each 256 x 64 macro at 2.5 mW. The workload run sends CTUs back to back with both streams unstalled. Power and IR drop rest on the fakeram views and on those per-macro figures, so they are estimates.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - core clock, 889 ps
+     - 200 MHz test clock, 5.0 ns
+   * - ``cfg_clk``
+     - ``clk`` divided by two at the top, 1.778 ns, rising edges aligned with ``clk``
+     - the same 200 MHz test clock as ``clk``, not divided
+
+``cfg_clk`` must reach its port within 20 ps of ``clk``'s rising edge at the port, at every corner, in both modes. The block is closed for that skew, because its constraints add the 20 ps to the uncertainty of every path between the two clocks. Every transfer between the clocks is a timed synchronous path, so the top must not treat them as asynchronous.
+
+The top balances each of its registers that exchanges data with the block to the block's insertion delay, the arrival at the block's registers after the clock pin. Run 09 read it at the register that each SDC view counts the budgets from, with 5% on-chip variation (early to late):
+
+.. list-table:: Insertion delay after the clock pin (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 216.0 to 247.4
+     - 161.4 to 184.4
+     - 130.2 to 148.5
+   * - ``cfg_clk``
+     - 191.3 to 218.1
+     - 143.3 to 163.0
+     - 115.8 to 131.3
+
+The timing views carry the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin (at SS and zero input slew, 210.1 and 245.7 ps for ``clk``). Inside the block the clock skew was 24.4 ps and the skew between the registers on port paths 7.7 ps (run 06).
+
+Port budgets
+------------
+
+Each budget is an input or output delay counted from the block's registers' clock, that is from the insertion delay above. For an input, the top's launching register, balanced to that delay, has the budget for its clock-to-output and its route to the pin. For an output, the top has the budget for its route from the pin and its capturing register's setup. Every minimum delay is 0, so the block meets hold for data that changes right at the balanced clock edge, and the top's routes need no minimum delay on these ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+     - Worst port slack through the SS model (ps, run 09)
+   * - ``ctu_in_data``, ``ctu_in_valid``, ``ctu_in_last``, ``ctu_in_ready``
+     - ``clk``
+     - 400
+     - 400
+     - 249.0 in, 267.8 out
+   * - ``split_out_ready``
+     - ``clk``
+     - 580
+     -
+     - 34.2
+   * - ``split_out_data``, ``split_out_valid``
+     - ``clk``
+     - 
+     - 580
+     - 107.3
+   * - ``s_axi_*``
+     - ``cfg_clk``
+     - 890
+     - 890
+     - 569.1 in, 655.5 out
+   * - ``rst_n``
+     - ``clk``
+     - 444.5
+     -
+     - 83.9
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 889
+     -
+     - 568.1
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - ``clk``
+     - 400
+     - 400
+     - 226.2 in, 181.8 out
+   * - every port in ``shift``
+     - ``clk`` or ``cfg_clk``
+     - 2,500
+     - 2,500
+     -
+
+The split output faces mode decision, about 1.5 mm away across the reference-frame SRAMs. Its 580 ps cover the top's repeated route and mode decision's setup and uncertainty on ``split_out_data`` and ``split_out_valid``, and mode decision's clock-to-output and the route on ``split_out_ready``. The budget leaves the block 309 ps of the cycle less the uncertainty, so the flip-flops that drive and sample the east ports are placed at the east edge. ``split_out_ready`` is the block's tightest port.
+
+The budgets assume the sign-off's port driver (``BUFx2_ASAP7_75t_R``) and a 10 fF load on every output. Run 09 timed the ports with ideal drivers: there, the hold slack at ``scan_in[13]`` in ``func`` at FF read -3.3 ps through the netlist and +4.2 ps through the model. ``scan_in`` carries no data in ``func``, but a top that drives the scan inputs from a stronger cell must time that hold flat.
+
+Timing views
+~~~~~~~~~~~~
+
+Run 09 placed the Liberty model and the extracted netlist side by side in one top under the ``func`` view SDC, with ideal port drivers, at SS, TT and FF. Through the model, setup slack at each port read at most 0.3 ps more and 13.5 ps less than through the netlist. Hold slack through the model read up to 13.2 ps better at ``scan_out`` (8.8 ps at FF) and at most 3.7 ps better on the functional ports. OpenROAD takes the model's late clock-to-output arc for early paths as well, and ignores the early times that the views hold in their timing groups with an ``sdf_cond``. The top must therefore apply its own on-chip variation derates to the block's cell as to any other cell, and take hold at the block's outputs from flat timing (Hold margin).
+
+Resets
+------
+
+Both resets are active low, synchronous to their own clock and registered on entry. The budgets of the resets are 50% of their clock's period (table above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - ingest, sequencer, MAC array, head unit and output FIFO, and STATUS, CTU_COUNT and FRAME_ERRORS. The CTU in progress and its unsent records are dropped. Weights and the configuration registers are kept.
+   * - ``cfg_rst_n``
+     - 2 ``cfg_clk`` cycles
+     - the AXI slave and the configuration registers (ENABLE clear). The CTU in progress completes.
+
+``ctu_in_ready``, ``split_out_valid`` and the AXI ready and valid outputs are low from the edge at which their reset is first sampled low. The two resets may be asserted independently, in any cycle. The interface manual gives the outcome of each reset in every case.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop (``SDFHx``). Run 06 stitched 10,607 of them into 21 chains, 20 on ``clk`` of 517 or 518 flip-flops and one on ``cfg_clk`` of 264 (chain 14). No chain crosses between the clocks. ``SDFHx`` has an inverting scan output, so every step of a chain inverts, and the chain map gives each flip-flop's polarity against ``scan_in``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - ``func``
+     - ``shift``
+   * - ``scan_en``
+     - held at 0
+     - held at 1, which also opens every clock gate
+   * - ``scan_in[20:0]``, ``scan_out[20:0]``
+     - no data, 400 ps budget
+     - chain data, 2,500 ps budget
+   * - ``clk``, ``cfg_clk``
+     - functional clocks
+     - the same 200 MHz test clock
+
+The project's scan simulation shifts through every chain of the final netlist at zero delay (run 06, 2,959 bits checked). Capture mode was neither simulated nor timed, and no patterns were generated.
+
+Hold margin for flat timing
+---------------------------
+
+The block keeps at least 6 ps of hold slack at FF in its own sign-off, because hold inside a block has read 4 to 6 ps worse in flat top-level timing than alone. Run 06 signed off with +9.6 ps at FF, +16.6 ps at TT and +24.8 ps at SS. The top must run flat timing with ``cpc.v`` and ``cpc.spef`` in every mode and at SS and FF, because the model reads hold at the outputs better than the netlist (Timing views).
+
+Slice placement
+---------------
+
+The MAC array's operand, product and accumulator registers (1,440 in run 06) are placed in bit slices facing W0's read-data pins. ``slices.tsv`` gives each register's slot, and ``slice_placement/`` holds the scripts that derive the slots from the netlist's register names and the macros' pins (``slice_plan.py``) and place the registers there (``slices.tcl``).
+
+To rerun the slice placement on a newly synthesized netlist, run ``make slices`` in the block's repository, or ``make slices LAYOUT_NETLIST=FILE`` for a netlist from elsewhere. It repeats the floorplan, pins, power grid, taps and scan swap on that netlist, writes ``build/cpc/slices.tsv`` and places the registers in ``build/cpc/6_slices.odb``. The plan needs no hand edits, and the step stops if the netlist lacks the column registers or W0. ``make slice-check`` then places the design through detailed placement and checks every slotted register within one row and 1 um of its slot after detailed placement.
+
+Not covered at block level
+--------------------------
+
+* Flat timing of the block in the SoC. The block is one level, and its views were checked against its own netlist only.
+* Capture-mode scan, in simulation and in timing, and test pattern generation.
+* Paths through the SRAMs, power and IR drop at other than the fakeram views' typical characterization.
+* ``check_setup`` in ``shift``. OpenSTA passes no edge through a clock gate whose test enable is held at 1, so it reads the gated registers as unconstrained there (5,415 endpoints in run 09). The block's sign-off times them.
