@@ -89,4 +89,4 @@ Each check was run once on views made wrong by hand, in copies of the view folde
 Not checked
 -----------
 
-The views are those of run 06's layout, not of the final floorplan. ``check_setup`` was not held clean in ``shift``, where OpenSTA passes no edge through a clock gate whose test enable is held at 1 and reads 5,415 gated endpoints as unconstrained. The GDS was not run through DRC or LVS here, and the two fakeram cells in it are empty, because the kit has no layout for them. ``make slices`` was not run on a new netlist in this run. No flat timing of the block inside a top was run.
+The views are those of run 06's layout, not of the final floorplan. ``check_setup`` was not held clean in ``shift``, where OpenSTA passes no edge through a clock gate whose test enable is held at 1 and reads 5,415 gated endpoints as unconstrained. The GDS was not run through DRC or LVS here, and the two fakeram cells in it are empty, because the kit has no layout for them. ``make slices LAYOUT_DIR=build/slices_rerun`` repeated the floorplan through the slice placement on run 06's synthesized netlist in 16 seconds, placed 1,440 registers and wrote a plan identical to run 06's. It was not run on a netlist of another synthesis. No flat timing of the block inside a top was run.
