@@ -26,8 +26,9 @@ SUPPLY_LAYER = "M9"
 CONFIG_PORTS = ("s_axi_", "cfg_rst_n")
 
 # Agreement of the model with the netlist, in ps. OpenROAD reads one
-# clock-to-output arc of the model for early and late paths alike, so its hold
-# at scan_out reads up to 13 ps better than the netlist's (run 09).
+# clock-to-output arc of the model for early and late paths alike, so hold at
+# the outputs may read better through the model by the spread between the
+# block's early and late output paths.
 SETUP_OPTIMISM = 5.0
 HOLD_OPTIMISM = 15.0
 PESSIMISM = 30.0
