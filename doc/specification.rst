@@ -428,6 +428,6 @@ Slice placement
 Power
 -----
 
-The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps, with the block's supply pins on M9. M6 and M8 both run east to west, so the M7 straps (0.544 um wide at a 10.8 um pitch) join them. Each macro is tied in from M5 over its M4 pins. Signals use M2 to M7, within the specification's M1 to M7. For IR analysis each 256 x 128 macro counts 4 mW and each 256 x 64 macro 2.5 mW, and the limit is 3% of the supply on each rail. The fakeram macros have a typical timing view only, so every figure that depends on their timing or power is an estimate.
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps, with the block's supply pins on M9. M6 and M8 both run east to west, so the M7 straps (0.544 um wide at a 10.8 um pitch) join them. Each macro is tied in from M5 over its M4 pins. Signals use M2 to M7, within the specification's M1 to M7. The top joins the block on its M9 supply pins, and its own grid may pass over the block on M9 and on M8 between the block's M8 straps, which the abstract gives as obstructions. The block's own static drop counts against the 3% that it shares with the top. For IR analysis each 256 x 128 macro counts 4 mW and each 256 x 64 macro 2.5 mW, and the limit is 3% of the supply on each rail. The fakeram macros have a typical timing view only, so every figure that depends on their timing or power is an estimate.
 
 Clock gates are on the columns, on each SRAM's address and write-data registers, and on each SRAM's clock. SLVT cells are at most 25% of cells. Flip-flops and clock buffers are LVT.

@@ -62,7 +62,7 @@ No survivor changes a port. ``tb/compare_ports.py`` builds the bench on the muta
 
 Mutant 92 reads L4's two footprint words of each slot in slot cycles 1 and 2, the second word first, where the RTL reads them in cycles 0 and 1. Both words still reach the store at least three cycles before pixel 0 of the slot is selected, ten cycles after the slot starts. The specification did not say when a word is read within its slot, and nothing in the architecture fixes it for L4, whose footprint is two words. It now states that this schedule is left to the sequencer, within two bounds: a word reaches R3 before its first use, and replaces no word that an earlier slot still needs.
 
-The other three are redundant in every state that the design can reach, and no test can catch them. ``biased_valid`` is high only in the cycle after a readout step, and in that cycle either ``partial_valid`` is high as well, or the readout has just started, so its tile is still counted in ``tiles_open`` or ``depth0_active`` is set. ``pass_index_q`` takes ``select_pass``, which holds one value for the whole slot, and the pass's words read it only after the slot's sums have been requantized. The MAC array raises ``head_write_valid`` only for L2 to L4 words, and loads ``head_write_layer`` from the same register at the same edge, so the head unit's own test of the layer never decides. The array's test itself is covered, because mutant 24 of the default draw inverts it and the workload run catches it.
+The other three are redundant in every state that the design can reach, by a reading of the RTL that was not proved formally, so no test at the ports can catch them. ``biased_valid`` is high only in the cycle after a readout step, and in that cycle either ``partial_valid`` is high as well, or the readout has just started, so its tile is still counted in ``tiles_open`` or ``depth0_active`` is set. ``pass_index_q`` takes ``select_pass``, which holds one value for the whole slot, and the pass's words read it only after the slot's sums have been requantized. The MAC array raises ``head_write_valid`` only for L2 to L4 words, and loads ``head_write_layer`` from the same register at the same edge, so the head unit's own test of the layer never decides. The array's test itself is covered, because mutant 24 of the default draw inverts it and the workload run catches it.
 
 A test at the SRAM wrappers was tried and cannot be used. The command's ``design`` check refuses a bench that reaches inside the design. A probe bound to ``fakeram_256x64`` in a copy of ``tb/cpc_tb.sv`` gave ``fail bench/inside: 1 places where the bench reaches inside the design: tb/cpc_tb.sv:1939 bind fakeram_256x64``, and a hierarchical reference to ``dut.u_act_ram0`` failed in the same way. The bench therefore judges ports alone, and the testbench is unchanged.
 
