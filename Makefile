@@ -58,7 +58,7 @@ paths:
 release:
 	@test -z "$$(git status --porcelain)" || { echo "release: the checkout has changes"; git status --short; exit 1; }
 	$(MAKE) clean
-	$(MAKE) route views picture check own-checks
+	$(MAKE) route views views-check picture check own-checks
 	signoff run signoff/cpc.toml --release --record -j $(SIGNOFF_CORES)
 
 views: $(VIEWS)

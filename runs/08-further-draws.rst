@@ -89,3 +89,30 @@ Not checked
 -----------
 
 The redundancy of mutants 8, 91 and 98 rests on the reasoning above and on the ten bench runs. It was not proved. The comparisons ran at ``MAC_COLUMNS`` = 3, the value of the mutant netlist, and on the bench's own inputs. The draws judge the RTL alone, and ``gatesim`` was not run.
+
+DRC draws
+---------
+
+The ``drc`` check reads the deck on 59 of the die's 294 windows, drawn anew by ``--seed``. On run 10's layout (commit ``336a352``) it ran with its default draw in the whole sign-off and with seeds 1 and 2 (``signoff run signoff/cpc.toml --only drc --seed N -j 3``, about 21 minutes each). Each draw found no violation that it judges. The three draws together covered 119 distinct windows, with 20 to 26 windows shared by any two. The markers that the command does not judge, because stock blocks break the same rules, were 44,954, 45,025 and 45,814, nearly all in the via enclosure rules (V2 to V7 ``AUX.2``), ``LIG.S.4-5``, ``M1.S.2`` and ``M4.S.5``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows (centre of each, um)
+     - Judged markers
+     - Stock markers
+   * - default
+     - (7, 93) (24, 123) (45, 23) (57, 93) (63, 25) (71, 34) (71, 54) (71, 64) (74, 25) (83, 6) (103, 123) (104, 131) (110, 15) (112, 121) (113, 25) (115, 34) (115, 93) (120, 64) (120, 74) (120, 83) (123, 25) (123, 33) (132, 44) (142, 44) (142, 54) (142, 83) (142, 103) (144, 15) (144, 123) (151, 34) (151, 54) (151, 74) (151, 83) (152, 15) (152, 113) (160, 6) (160, 15) (162, 23) (172, 6) (172, 15) (172, 25) (172, 131) (177, 44) (177, 83) (182, 15) (182, 34) (182, 74) (182, 83) (182, 93) (182, 103) (182, 123) (192, 44) (192, 74) (192, 83) (193, 131) (199, 6) (199, 34) (199, 44) (199, 74)
+     - 0
+     - 44,954 in 13 rules
+   * - seed 1
+     - (7, 93) (7, 123) (14, 113) (45, 23) (54, 25) (61, 15) (63, 25) (63, 34) (63, 44) (63, 74) (103, 123) (112, 121) (115, 34) (115, 44) (115, 74) (115, 83) (115, 93) (115, 103) (120, 64) (120, 93) (122, 106) (122, 131) (123, 15) (132, 34) (132, 44) (132, 64) (133, 74) (133, 83) (133, 103) (142, 25) (142, 54) (142, 64) (142, 74) (142, 93) (142, 103) (144, 6) (151, 34) (151, 44) (151, 54) (151, 64) (151, 74) (152, 15) (160, 6) (172, 6) (172, 113) (172, 123) (172, 131) (182, 113) (182, 123) (192, 25) (192, 44) (192, 113) (193, 93) (199, 6) (199, 15) (199, 34) (199, 93) (199, 113) (199, 123)
+     - 0
+     - 45,025 in 12 rules
+   * - seed 2
+     - (6, 74) (7, 93) (7, 113) (14, 74) (14, 83) (14, 103) (45, 23) (61, 15) (62, 83) (63, 25) (63, 34) (74, 25) (83, 15) (95, 116) (104, 131) (110, 15) (112, 121) (115, 34) (115, 44) (120, 44) (120, 54) (120, 74) (120, 83) (123, 15) (132, 34) (132, 44) (133, 15) (133, 74) (133, 83) (142, 34) (142, 44) (142, 64) (142, 93) (144, 6) (151, 44) (151, 54) (151, 64) (152, 15) (160, 123) (162, 23) (172, 123) (177, 64) (181, 54) (182, 25) (182, 44) (182, 64) (182, 123) (192, 74) (192, 83) (192, 113) (193, 15) (193, 34) (193, 93) (199, 34) (199, 44) (199, 54) (199, 64) (199, 103) (199, 113)
+     - 0
+     - 45,814 in 13 rules
+
+The window centres were read from the front-end layer of each window's clip. 175 of the 294 windows were in no draw.

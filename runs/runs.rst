@@ -76,6 +76,36 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 8,174
+   * - 07, floorplan before the revision, same netlist (``07-floorplan-revision.rst``)
+     - ``f9f2514``
+     - 3
+     - ECO, GDS, power
+     - -9.0 placed, +13.9 routed
+     - -19.6 placed, 0 routed
+     - +9.0
+     - 0
+     - 0
+     - 8,196
+   * - 07, revision A: bands from unit area, head region, carried on (``07-floorplan-revision.rst``)
+     - ``8beb3a8``
+     - 3
+     - ECO, GDS, power
+     - -62.9 placed, +19.9 routed
+     - -2,919.2 placed, 0 routed
+     - +9.3
+     - 0
+     - 0
+     - 8,201
+   * - 07, revision B: squarer head region (``07-floorplan-revision.rst``)
+     - ``336a352``
+     - 3
+     - ECO, GDS
+     - -45.4 placed, +11.8 routed
+     - -1,146.4 placed, 0 routed
+     - +9.5
+     - 0
+     - 0
+     - 8,329
    * - 08, further mutant draws, RTL only (``08-further-draws.rst``)
      - ``1bef0b5``
      - 3
@@ -86,3 +116,23 @@ One row for each run that decided something. Setup and hold are the worst slack 
      -
      -
      -
+   * - 09, hand-off views of run 06's layout read back (``09-views.rst``)
+     - ``7bf9c14``
+     - 3
+     - views
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 10, sign-off on the final floorplan, SIGNOFF PASS (``10-final-floorplan-signoff.rst``)
+     - ``336a352``
+     - 3
+     - ECO, GDS, sign-off
+     - +24.3
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 8,246
