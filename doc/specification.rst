@@ -416,7 +416,7 @@ Each band is sized from its units' area at the placement density of 0.62, over t
      - 30.04
      - head unit, output FIFO, east skid buffer, east pins
 
-The rows north and south of each macro column belong to the band on its pin side: those of the CTU memory to ingest, those of the activation memories to the window unit, those of W0 to the array. The rows north and south of W1 form the head unit's region with the head strip. The head unit is placed in that region, a placement region whose group holds every cell of ``u_head``, so its cells stay inside it through global and detailed placement. Buffers added later join no group. The registers and the AXI slave, with most of the sequencer, sit in the rows under the north edge, below the AXI pins. The split output's port registers and skid buffer sit at the east edge, inside the head strip.
+The rows north and south of each macro column belong to the band on its pin side: those of the CTU memory to ingest, those of the activation memories to the window unit, those of W0 to the array. The rows north and south of W1 form the head unit's region with the head strip. The head unit is placed in that region: a placement region whose group holds every cell of ``u_head`` through global placement. The group is removed before the port buffers are added and the cells are legalized, because the legalizer keeps every cell outside a group out of its region, which would leave the east port buffers and the head unit's clock and repair buffers outside the head strip. The registers and the AXI slave, with most of the sequencer, sit in the rows under the north edge, below the AXI pins. The split output's port registers and skid buffer sit at the east edge, inside the head strip.
 
 After detailed placement at least 80% of each unit's cell area must lie in its bands, and the unit check fails otherwise. The runs record gives each unit's figure and its picture.
 

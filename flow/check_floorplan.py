@@ -151,11 +151,10 @@ def check_region(block, settings):
     }
     found = {(b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in regions["head"].getBoundaries()}
     check(found == planned, "region: the head unit region is not its strip and the rows north and south of W1")
-    members = {inst.getName() for group in block.getGroups() if group.getName() == "head" for inst in group.getInsts()}
-    outside = [inst.getName() for inst in block.getInsts()
-               if inst.getName().startswith("u_head.") and inst.getName() not in members]
-    check(not outside, f"region: {len(outside)} cells of the head unit are not in its group, such as {outside[:3]}")
-    print(f"region: head, {len(found)} boxes, {len(members)} cells")
+    # The group holds the head unit through global placement only, and the
+    # unit check judges where its cells went.
+    check(not block.getGroups(), "region: a placement group is left after detailed placement")
+    print(f"region: head, {len(found)} boxes")
 
 
 def check_keepouts(block, settings):

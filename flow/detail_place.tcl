@@ -5,6 +5,14 @@ open_stage 8_scan_stitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
+# head unit region
+# The legalizer keeps every cell outside a group out of its region, which
+# would leave the east port buffers and the head unit's clock and repair
+# buffers outside the head strip. The head cells are placed inside the region
+# by now, so the group goes and the region's boxes stay as its record.
+set block [ord::get_db_block]
+odb::dbGroup_destroy [$block findGroup head]
+
 # port buffers
 # The functional constraints hold scan_en constant, so buffer_ports passes it
 # by and it gets its buffer by name.
