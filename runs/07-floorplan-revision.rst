@@ -113,4 +113,4 @@ Revision A wins from the clock tree on: +4.8 ps at the tree, +4.7 ps at global r
 
 Revision A was carried through routing and sign-off. The placement picture of the final layout is ``placement.png``, that of the before layout ``07-placement-before.png``.
 
-Not checked here: the before layout and revision B had no sign-off run, and their setup and hold are the flow's own figures on its extraction.
+Not checked here: the before layout and revision B had no sign-off run, and their setup and hold are the flow's own figures on its extraction. Revisions A and B kept the head unit's group through every stage, and the legalizer then kept all port and clock buffers out of the head region. Run 11 found that and removed the group after global placement, which also takes back most of the wire that revision A cost.

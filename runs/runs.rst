@@ -136,3 +136,13 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 8,246
+   * - 11, head group removed before legalization (``11-head-region-buffers.rst``)
+     - ``11d833d``
+     - 3
+     - ECO, GDS, views, sign-off slack and clocks
+     - -54.8 placed, +11.5 routed
+     - -229.1 placed, 0 routed
+     - +11.0
+     - 0
+     - 0
+     - 8,254
