@@ -54,12 +54,14 @@ paths:
 	python3 flow/path_kinds.py --timing build/signoff/cpc/timing/func
 
 # the whole flow from a clean checkout and an empty build folder, the
-# project's own checks, and sign-off under the release bars
+# project's own checks, and sign-off under the release bars. A release
+# compares its figures with runs/signoff.csv, which a sign-off run of its own
+# with --record writes beforehand.
 release:
 	@test -z "$$(git status --porcelain)" || { echo "release: the checkout has changes"; git status --short; exit 1; }
 	$(MAKE) clean
 	$(MAKE) route views views-check picture check own-checks
-	signoff run signoff/cpc.toml --release --record -j $(SIGNOFF_CORES)
+	signoff run signoff/cpc.toml --release -j $(SIGNOFF_CORES)
 
 views: $(VIEWS)
 	@test -n "$(VIEWS)" || { echo "no hand-off views are defined"; exit 1; }

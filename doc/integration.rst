@@ -1,9 +1,9 @@
 Montserrat-CPC integration notes
 ================================
 
-``cpc`` is a hard macro of 206.172 x 137.430 um, hardened flat in ASAP7 for 1.125 GHz (889 ps). It contains seven fakeram SRAM macros and 52,237 placed cells (run 06). It takes the CTU stream on its west edge, sends split probabilities to mode decision on its east edge, and is configured over AXI4-Lite on its north edge. The ports and their behaviour are given in the interface manual, and the design in the specification.
+``cpc`` is a hard macro of 206.172 x 137.430 um, hardened flat in ASAP7 for 1.125 GHz (889 ps). It contains seven fakeram SRAM macros and 53,189 placed cells (run 12). It takes the CTU stream on its west edge, sends split probabilities to mode decision on its east edge, and is configured over AXI4-Lite on its north edge. The ports and their behaviour are given in the interface manual, and the design in the specification.
 
-Figures below name the run that measured them. Run 06 is the signed-off layout (runs record, run 06). Run 09 read the hand-off views of that layout back in OpenROAD and KLayout (runs record, run 09). Figures that depend on the SRAMs' timing or power rest on their typical-only views and are estimates.
+Figures below name the run that measured them. Run 12 is release 1.0: its layout was signed off, and its hand-off views were read back in OpenROAD and KLayout in the same build (runs record, run 12). Figures that depend on the SRAMs' timing or power rest on their typical-only views and are estimates.
 
 Views
 -----
@@ -89,17 +89,17 @@ The top connects its M9 straps to the block's M9 supply pins. The block joins M9
      - Value
      - Source
    * - Static IR drop of the block from its M9 pins, worst rail (estimate)
-     - 0.63% (4.4 mV)
-     - run 06, sign-off ``ir``
+     - 0.51% (3.5 mV)
+     - run 12, sign-off ``ir``
    * - Limit per rail for the block and the top together
      - 3%
      - specification
    * - Left to the top's grid up to the block's M9 pins
-     - 2.37%
+     - 2.49%
      - 3% less the block's own drop
    * - Power, ``func`` at TT on the testbench's workload run (estimate)
-     - 48.0 mW, of which the SRAMs 26.7 mW
-     - run 06, sign-off ``power``
+     - 48.1 mW, of which the SRAMs 26.7 mW
+     - run 12, sign-off ``power``
 
 The drops add, because the block's analysis holds its own M9 pins at the ideal supply. The IR analysis counts each 256 x 128 macro at 4 mW and each 256 x 64 macro at 2.5 mW. The workload run sends CTUs back to back with both streams unstalled. Power and IR drop rest on the fakeram views and on those per-macro figures, so they are estimates.
 
@@ -121,7 +121,7 @@ Clocks
 
 ``cfg_clk`` must reach its port within 20 ps of ``clk``'s rising edge at the port, at every corner, in both modes. The block is closed for that skew, because its constraints add the 20 ps to the uncertainty of every path between the two clocks. Every transfer between the clocks is a timed synchronous path, so the top must not treat them as asynchronous.
 
-The top balances each of its registers that exchanges data with the block to the block's insertion delay, the arrival at the block's registers after the clock pin. Run 09 read it at the register that each SDC view counts the budgets from, with 5% on-chip variation (early to late):
+The top balances each of its registers that exchanges data with the block to the block's insertion delay, the arrival at the block's registers after the clock pin. Run 12 read it at the register that each SDC view counts the budgets from, with 5% on-chip variation (early to late):
 
 .. list-table:: Insertion delay after the clock pin (ps)
    :header-rows: 1
@@ -131,15 +131,15 @@ The top balances each of its registers that exchanges data with the block to the
      - TT
      - FF
    * - ``clk``
-     - 216.0 to 247.4
-     - 161.4 to 184.4
-     - 130.2 to 148.5
+     - 202.4 to 238.9
+     - 149.7 to 175.6
+     - 120.4 to 140.6
    * - ``cfg_clk``
-     - 191.3 to 218.1
-     - 143.3 to 163.0
-     - 115.8 to 131.3
+     - 207.7 to 237.0
+     - 156.2 to 177.8
+     - 126.8 to 144.0
 
-The timing views carry the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin (at SS and zero input slew, 210.1 and 245.7 ps for ``clk``). Inside the block the clock skew was 24.4 ps and the skew between the registers on port paths 7.7 ps (run 06).
+The timing views carry the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin (at SS and zero input slew, 197.1 and 238.9 ps for ``clk``). Inside the block the clock skew was 20.8 ps and the skew between the registers on port paths 8.1 ps (run 12).
 
 Port budgets
 ------------
@@ -153,42 +153,42 @@ Each budget is an input or output delay counted from the block's registers' cloc
      - Clock
      - Input delay (ps)
      - Output delay (ps)
-     - Worst port slack through the SS model (ps, run 09)
+     - Worst port slack through the SS model (ps, run 12)
    * - ``ctu_in_data``, ``ctu_in_valid``, ``ctu_in_last``, ``ctu_in_ready``
      - ``clk``
      - 400
      - 400
-     - 249.0 in, 267.8 out
+     - 252.5 in, 194.0 out
    * - ``split_out_ready``
      - ``clk``
      - 580
      -
-     - 34.2
+     - 19.1
    * - ``split_out_data``, ``split_out_valid``
      - ``clk``
      - 
      - 580
-     - 107.3
+     - 130.5
    * - ``s_axi_*``
      - ``cfg_clk``
      - 890
      - 890
-     - 569.1 in, 655.5 out
+     - 506.2 in, 655.7 out
    * - ``rst_n``
      - ``clk``
      - 444.5
      -
-     - 83.9
+     - 108.2
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - 889
      -
-     - 568.1
+     - 595.4
    * - ``scan_in``, ``scan_out`` in ``func``
      - ``clk``
      - 400
      - 400
-     - 226.2 in, 181.8 out
+     - 225.4 in, 186.7 out
    * - every port in ``shift``
      - ``clk`` or ``cfg_clk``
      - 2,500
@@ -197,12 +197,12 @@ Each budget is an input or output delay counted from the block's registers' cloc
 
 The split output faces mode decision, about 1.5 mm away across the reference-frame SRAMs. Its 580 ps cover the top's repeated route and mode decision's setup and uncertainty on ``split_out_data`` and ``split_out_valid``, and mode decision's clock-to-output and the route on ``split_out_ready``. The budget leaves the block 309 ps of the cycle less the uncertainty, so the flip-flops that drive and sample the east ports are placed at the east edge. ``split_out_ready`` is the block's tightest port.
 
-The budgets assume the sign-off's port driver (``BUFx2_ASAP7_75t_R``) and a 10 fF load on every output. Run 09 timed the ports with ideal drivers: there, the hold slack at ``scan_in[13]`` in ``func`` at FF read -3.3 ps through the netlist and +4.2 ps through the model. ``scan_in`` carries no data in ``func``, but a top that drives the scan inputs from a stronger cell must time that hold flat.
+The budgets assume the sign-off's port driver (``BUFx2_ASAP7_75t_R``) and a 10 fF load on every output. Run 12 timed the ports with ideal drivers: there, the hold slack at ``scan_in[0]`` in ``func`` read -9.5 ps at SS and -9.1 ps at FF through the netlist, and +2.5 and +3.0 ps through the model. ``scan_in`` carries no data in ``func``, but a top that drives the scan inputs from a stronger cell must time that hold flat.
 
 Timing views
 ~~~~~~~~~~~~
 
-Run 09 placed the Liberty model and the extracted netlist side by side in one top under the ``func`` view SDC, with ideal port drivers, at SS, TT and FF. Through the model, setup slack at each port read at most 0.3 ps more and 13.5 ps less than through the netlist. Hold slack through the model read up to 13.2 ps better at ``scan_out`` (8.8 ps at FF) and at most 3.7 ps better on the functional ports. OpenROAD takes the model's late clock-to-output arc for early paths as well, and ignores the early times that the views hold in their timing groups with an ``sdf_cond``. The top must therefore apply its own on-chip variation derates to the block's cell as to any other cell, and take hold at the block's outputs from flat timing (Hold margin).
+Run 12 placed the Liberty model and the extracted netlist side by side in one top under the ``func`` view SDC, with ideal port drivers, at SS, TT and FF. Through the model, setup slack at each port read at most 0.4 ps more and 14.9 ps less than through the netlist. Hold slack through the model read up to 12.5 ps better at ``scan_in``, 9.8 ps better at ``scan_out`` (6.8 ps at FF) and at most 5.9 ps better on the functional ports (``ctu_in_ready``). OpenROAD takes the model's late clock-to-output arc for early paths as well, and ignores the early times that the views hold in their timing groups with an ``sdf_cond``. The top must therefore apply its own on-chip variation derates to the block's cell as to any other cell, and take hold at the block's outputs from flat timing (Hold margin).
 
 Resets
 ------
@@ -227,7 +227,7 @@ Both resets are active low, synchronous to their own clock and registered on ent
 Scan
 ----
 
-Every flip-flop is a scan flip-flop (``SDFHx``). Run 06 stitched 10,607 of them into 21 chains, 20 on ``clk`` of 517 or 518 flip-flops and one on ``cfg_clk`` of 264 (chain 14). No chain crosses between the clocks. ``SDFHx`` has an inverting scan output, so every step of a chain inverts, and the chain map gives each flip-flop's polarity against ``scan_in``.
+Every flip-flop is a scan flip-flop (``SDFHx``). Run 12 stitched 10,607 of them into 21 chains, 20 on ``clk`` of 517 or 518 flip-flops and one on ``cfg_clk`` of 264 (chain 5). No chain crosses between the clocks. ``SDFHx`` has an inverting scan output, so every step of a chain inverts, and the chain map gives each flip-flop's polarity against ``scan_in``.
 
 .. list-table::
    :header-rows: 1
@@ -245,17 +245,17 @@ Every flip-flop is a scan flip-flop (``SDFHx``). Run 06 stitched 10,607 of them 
      - functional clocks
      - the same 200 MHz test clock
 
-The project's scan simulation shifts through every chain of the final netlist at zero delay (run 06, 2,959 bits checked). Capture mode was neither simulated nor timed, and no patterns were generated.
+The project's scan simulation shifts through every chain of the final netlist at zero delay (run 12, 2,959 bits checked). Capture mode was neither simulated nor timed, and no patterns were generated.
 
 Hold margin for flat timing
 ---------------------------
 
-The block keeps at least 6 ps of hold slack at FF in its own sign-off, because hold inside a block has read 4 to 6 ps worse in flat top-level timing than alone. Run 06 signed off with +9.6 ps at FF, +16.6 ps at TT and +24.8 ps at SS. The top must run flat timing with ``cpc.v`` and ``cpc.spef`` in every mode and at SS and FF, because the model reads hold at the outputs better than the netlist (Timing views).
+The block keeps at least 6 ps of hold slack at FF in its own sign-off, because hold inside a block has read 4 to 6 ps worse in flat top-level timing than alone. Run 12 signed off with +11.0 ps at FF, +18.7 ps at TT and +33.4 ps at SS, so 5.0 ps are left at FF beyond the margin. The top must run flat timing with ``cpc.v`` and ``cpc.spef`` in every mode and at SS and FF, because the model reads hold at the outputs better than the netlist (Timing views).
 
 Slice placement
 ---------------
 
-The MAC array's operand, product and accumulator registers (1,440 in run 06) are placed in bit slices facing W0's read-data pins. ``slices.tsv`` gives each register's slot, and ``slice_placement/`` holds the scripts that derive the slots from the netlist's register names and the macros' pins (``slice_plan.py``) and place the registers there (``slices.tcl``).
+The MAC array's operand, product and accumulator registers (1,440 in run 12) are placed in bit slices facing W0's read-data pins. ``slices.tsv`` gives each register's slot, and ``slice_placement/`` holds the scripts that derive the slots from the netlist's register names and the macros' pins (``slice_plan.py``) and place the registers there (``slices.tcl``).
 
 To rerun the slice placement on a newly synthesized netlist, run ``make slices`` in the block's repository, or ``make slices LAYOUT_NETLIST=FILE`` for a netlist from elsewhere. It repeats the floorplan, pins, power grid, taps and scan swap on that netlist, writes ``build/cpc/slices.tsv`` and places the registers in ``build/cpc/6_slices.odb``. The plan needs no hand edits, and the step stops if the netlist lacks the column registers or W0. ``make slice-check`` then places the design through detailed placement and checks every slotted register within one row and 1 um of its slot after detailed placement.
 
@@ -265,4 +265,4 @@ Not covered at block level
 * Flat timing of the block in the SoC. The block is one level, and its views were checked against its own netlist only.
 * Capture-mode scan, in simulation and in timing, and test pattern generation.
 * Paths through the SRAMs, power and IR drop at other than the fakeram views' typical characterization.
-* ``check_setup`` in ``shift``. OpenSTA passes no edge through a clock gate whose test enable is held at 1, so it reads the gated registers as unconstrained there (5,415 endpoints in run 09). The block's sign-off times them.
+* ``check_setup`` in ``shift``. OpenSTA passes no edge through a clock gate whose test enable is held at 1, so it reads the gated registers as unconstrained there (5,567 endpoints in run 12). The block's sign-off times them.
