@@ -11,7 +11,7 @@ include flow/latency.mk
 PLACED_DEF = $(LAYOUT_DIR)/9_detail_place.def
 SIGNOFF_CORES ?= 8
 
-.PHONY: synth floorplan place route early check model-test bench ci signoff own-checks slvt-check utilization-check views picture clean paths release
+.PHONY: synth floorplan place route early check model-test bench ci signoff own-checks slvt-check utilization-check views picture clean paths power-report release
 
 synth: $(SYNTH_NETLIST)
 
@@ -52,6 +52,15 @@ signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds picture own-checks
 # worst paths of the last sign-off by kind, setup at SS and hold at FF in func
 paths:
 	python3 flow/path_kinds.py --timing build/signoff/cpc/timing/func
+
+# power of the last sign-off by group, unit and clock gate
+POWER_TABLE ?= build/signoff/cpc/power/instances.tsv
+POWER_NETLIST ?= $(LAYOUT_DIR)/final.v
+POWER_TSV ?= build/power.tsv
+
+power-report:
+	rm -f $(POWER_TSV)
+	python3 flow/power_report.py --table $(POWER_TABLE) --netlist $(POWER_NETLIST) --tsv $(POWER_TSV)
 
 # the whole flow from a clean checkout and an empty build folder, the
 # project's own checks, and sign-off under the release bars. A release
