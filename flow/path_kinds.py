@@ -3,10 +3,15 @@ import os
 import re
 import sys
 
-# kinds of path, first match wins: (kind, endpoint pattern, startpoint pattern)
+# Paths into a clock gate's enable or test enable are a kind of their own.
+# The gates are told by their cell, because every scan flip-flop has an SE pin
+# as well.
+GATE_ENABLE = "clock gate enable"
+
+# kinds of path after the gate enables, first match wins: (kind, endpoint
+# pattern, startpoint pattern)
 KINDS = [
     ("scan shift input", r"/SI$", None),
-    ("clock gate enable", r"/ENA$", None),
     ("SRAM read data", None, r"\.u_macro/rd_out"),
     ("SRAM inputs", r"\.u_macro/", None),
     ("west input", r"^ctu_in_", r"^ctu_in_"),
@@ -24,7 +29,10 @@ KINDS = [
 ]
 
 
-def kind_of(endpoint, startpoint):
+def kind_of(endpoint, startpoint, gates):
+    instance, _, pin = endpoint.rpartition("/")
+    if instance in gates and pin in ("ENA", "SE"):
+        return GATE_ENABLE
     for kind, end_pattern, start_pattern in KINDS:
         if end_pattern and re.search(end_pattern, endpoint):
             return kind
@@ -38,9 +46,15 @@ def worst_by_kind(path, check):
         sys.exit(f"path kinds: {path} is missing")
     worst = {}
     rows = 0
+    gates = set()
+    cell_rows = 0
     with open(path) as table:
         for line in table:
             fields = line.rstrip("\n").split("\t")
+            if fields[0] == "cell":
+                cell_rows += 1
+                if fields[1].startswith("ICG"):
+                    gates.update(fields[3:])
             if fields[0] != "slack":
                 continue
             if len(fields) != 7:
@@ -49,11 +63,13 @@ def worst_by_kind(path, check):
                 continue
             rows += 1
             slack, endpoint, startpoint = float(fields[4]), fields[5], fields[6]
-            kind = kind_of(endpoint, startpoint)
+            kind = kind_of(endpoint, startpoint, gates)
             if kind not in worst or slack < worst[kind][0]:
                 worst[kind] = (slack, startpoint, endpoint)
     if rows == 0:
         sys.exit(f"path kinds: no {check} slack in {path}")
+    if cell_rows == 0:
+        sys.exit(f"path kinds: no cell instances in {path}, so the clock gates are unknown")
     return worst
 
 
@@ -67,7 +83,7 @@ def main():
     for check, corner in (("setup", args.setup_corner), ("hold", args.hold_corner)):
         worst = worst_by_kind(os.path.join(args.timing, corner, "sta.tsv"), check)
         print(f"worst {check} slack at {corner} by kind of path")
-        for kind, _, _ in KINDS + [("other", None, None)]:
+        for kind in [GATE_ENABLE] + [kind for kind, _, _ in KINDS] + ["other"]:
             if kind in worst:
                 slack, startpoint, endpoint = worst[kind]
                 print(f"  {kind:36} {1000 * slack:8.1f} ps  {startpoint} -> {endpoint}")
