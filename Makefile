@@ -49,9 +49,13 @@ own-checks: xcheck scan-sim routed-check slvt-check utilization-check unit-check
 signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds picture own-checks
 	signoff run signoff/cpc.toml -j $(SIGNOFF_CORES)
 
-# worst paths of the last sign-off by kind, setup at SS and hold at FF in func
+# worst paths of the last sign-off by kind, setup at SS and hold at FF in func,
+# and the port registers' clock offsets against release 1.0's
+PATHS_TIMING ?= build/signoff/cpc/timing/func
+
 paths:
-	python3 flow/path_kinds.py --timing build/signoff/cpc/timing/func
+	python3 flow/path_kinds.py --timing $(PATHS_TIMING)
+	python3 flow/port_offsets.py --timing $(PATHS_TIMING) --baseline runs/port-offsets-1.0.tsv
 
 # the whole flow from a clean checkout and an empty build folder, the
 # project's own checks, and sign-off under the release bars. A release

@@ -68,7 +68,7 @@ RTL freeze: the RTL was frozen at commit `542fd37`. It changed once since, in `6
 | `make slices` | the floorplan through slice placement again, on the synthesized netlist or `LAYOUT_NETLIST=FILE` |
 | `make own-checks` | the checks that the sign-off command leaves to the project |
 | `make signoff` | the flow, the project's own checks and the sign-off command |
-| `make paths` | the last sign-off's worst setup and hold path of each kind |
+| `make paths` | the last sign-off's worst setup and hold path of each kind, with the clock gate enables as a kind of their own, and the port registers' clock offsets from the reference register, checked against release 1.0's |
 | `make release` | from a clean checkout: the whole flow, the views and their read-back, the own checks, and sign-off under the release bars |
 | `python3 tb/run_bench.py` | every bench run at 3, 4 and 5 columns in Verilator |
 | `python3 tb/compare_ports.py` | every output port of a mutant netlist against the clean one, cycle by cycle |
