@@ -290,13 +290,8 @@ def followers(net, inverted):
     return reached
 
 
-def check_chains(block, chain_map):
-    flops = [inst for inst in block.getInsts() if re.match(r"(SDF|DFF)", inst.getMaster().getName())]
-    plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF")]
-    check(not plain, f"chains: {len(plain)} flip-flops are not scan flip-flops, such as {plain[:3]}")
-    roots = {}
-
-    # scan enable reaches every flip-flop, through buffers and pairs of inverters
+def scan_enabled(block):
+    """Instances whose SE pin scan_en reaches through buffers and pairs of inverters."""
     enable = block.findNet("scan_en")
     enabled = set()
     pending = [(enable, False)] if enable else []
@@ -310,6 +305,16 @@ def check_chains(block, chain_map):
             elif term.isInputSignal() and inverts is not None:
                 pending.extend((out.getNet(), inverted ^ inverts)
                                for out in inst.getITerms() if out.isOutputSignal() and out.getNet())
+    return enabled
+
+
+def check_chains(block, chain_map, enabled):
+    flops = [inst for inst in block.getInsts() if re.match(r"(SDF|DFF)", inst.getMaster().getName())]
+    plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF")]
+    check(not plain, f"chains: {len(plain)} flip-flops are not scan flip-flops, such as {plain[:3]}")
+    roots = {}
+
+    # scan enable reaches every flip-flop
     missing = [inst.getName() for inst in flops if inst.getName() not in enabled]
     check(not missing, f"chains: {len(missing)} flip-flops not enabled by scan_en, such as {missing[:3]}")
 
@@ -374,6 +379,20 @@ def check_chains(block, chain_map):
                       for domain, counts in sorted(by_domain.items(), key=lambda item: str(item[0]))))
 
 
+def check_gates(block, enabled):
+    # Every gate must be open in shift, or the registers behind it drop chain data.
+    gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")]
+    for inst in gates:
+        pin = inst.findITerm("SE")
+        net = pin.getNet() if pin is not None else None
+        if net is None:
+            failures.append(f"gates: {inst.getName()} has its test enable unconnected")
+        elif inst.getName() not in enabled:
+            failures.append(f"gates: {inst.getName()} has its test enable on {net.getName()}, not on scan_en")
+    print(f"gates: {len(gates)} clock gates, {sum(inst.getName() in enabled for inst in gates)} "
+          f"with their test enable on scan_en")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
@@ -391,7 +410,9 @@ def main():
     check_keepouts(placed, settings)
     check_pins(placed, settings)
     check_layers(args.placed, settings)
-    check_chains(placed, args.chains)
+    enabled = scan_enabled(placed)
+    check_chains(placed, args.chains, enabled)
+    check_gates(placed, enabled)
 
     for failure in failures:
         print(f"FAIL {failure}")

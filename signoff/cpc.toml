@@ -149,6 +149,14 @@ needs = ["build/cpc/1_floorplan.def", "build/cpc/9_detail_place.def"]
 release = true
 
 [[fault]]
+name = "gate_test_enable_off"
+build = "python3 tests/faults/gate_test_enable_off.py --def build/cpc/9_detail_place.def"
+command = "make -o build/cpc/9_detail_place.odb layout-check"
+says = "not on scan_en"
+needs = ["build/cpc/1_floorplan.def", "build/cpc/9_detail_place.def"]
+release = true
+
+[[fault]]
 name = "head_cells_out_of_region"
 build = "python3 tests/faults/move_unit_cells.py --def build/cpc/9_detail_place.def --prefix u_head. --share 30"
 command = "make -o build/cpc/9_detail_place.odb unit-check"
