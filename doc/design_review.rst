@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it. A second set of cases was found later by reading the plan and the requirements, and the specification was reviewed again once written. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Testbench runs are named by their ``+test`` argument. Where a patch can bring a serious case back, the patch is kept in ``tests/faults/`` as a planted fault, and the sign-off faults check requires the named run to fail on a copy of the design that carries it. No requirement was eased.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it. A second set of cases was found later by reading the plan and the requirements, and the specification was reviewed again once written. The plan for release 1.1, which gates the clocks of the enable registers, was reviewed in the same way against the requirements and the released design before the work began, and release 1.0 was reviewed after its hand-off. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Testbench runs are named by their ``+test`` argument. Where a patch can bring a serious case back, the patch is kept in ``tests/faults/`` as a planted fault, and the sign-off faults check requires the named run to fail on a copy of the design that carries it. No requirement was eased.
 
 Plan review
 -----------
@@ -166,3 +166,64 @@ Review of the specification
      - moderate
      - A window access is granted only after ENABLE has been clear for three ``clk`` cycles.
      - ``enable_race`` (beat 0 offered at nine offsets around the write that clears ENABLE, with a window write and a window read in flight; seen to fail on a copy without the three-cycle rule)
+
+Review of the release 1.1 plan
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Synthesis infers clock gates with the test enable tied low, and the scan swap replaces flip-flops only. In ``shift`` such a gate follows its functional enable, which the chains drive with shifted data, so it closes at random and the registers behind it drop chain data. Equivalence is proved with ``scan_en`` at 0 and cannot see it.
+     - serious
+     - The flow connects the test enable of every clock gate to ``scan_en``. The floorplan and scan check fails on a gate whose test enable is unconnected or on any other net.
+     - the scan shift simulation through every chain of the final netlist (``make scan-sim``), the gate check of ``make layout-check``. Planted fault ``gate_test_enable_off`` moves one gate's test enable to another net and fails the floorplan and scan check.
+   * - G2
+     - A clock tree 30 ps shorter than release 1.0's passed the plan's first rule, insertion delay and skew of 1.0 or better. The top balances its registers to the insertion delay published in the integration notes (Clocks), 202 to 239 ps for ``clk`` at SS, so the top's share of the ``split_out_ready`` budget would shrink by 30 ps and the zero minimum delays at the ports would no longer cover hold.
+     - serious
+     - Each clock's insertion delay at the reference register stays within 5 ps of release 1.0's at SS, TT and FF, and the root is padded if the tree comes out short. The clock skew stays at or below 1.0's 20.8 ps.
+     - the clock figures of the views read-back (``make views-check``), which fail on an insertion delay more than 5 ps from the published one
+   * - G3
+     - The port budgets count from a reference register near the clock's mean arrival. Gated branches move that mean and with it the reference register's clock, and the ungated east port registers, already 43 ps early in release 1.0, lose the difference from the split output's +11.5 ps.
+     - serious
+     - Each port register's clock arrival against the reference register stays at release 1.0's offset or better.
+     - the port-register offsets of ``make paths``, which fail on an offset worse than release 1.0's, and sign-off's port-register skew
+   * - G4
+     - The planted read-stage fault found the ``operand_q`` registers by the ``$_DFFE_PP_`` suffix of their 1.0 synthesized names. Gated registers lose that suffix, so the fault would plant nothing in the gated netlist and the faults check of the release would fail.
+     - minor
+     - Fault scripts find cells by their register names, whatever suffix synthesis gives them.
+     - the faults check of ``signoff run --release``, over every ``[[fault]]`` entry
+   * - G5
+     - The plan left out the accumulators (576 bits at three columns, each word loaded about one cycle in eight while its column runs), the array's banks that load least often. It also named the accumulate loop as near its limit, although at +57.5 ps in release 1.0 it is not among the tightest paths.
+     - minor
+     - The accumulators are among the banks to gate, with their one-cycle update kept. The paths named near the limit are the east port, the head unit, the requantizer and the multipliers.
+     - the gated flip-flop table by unit (``flow/power_report.py``, ``make power-report``) and the power by unit before and after in the runs record of release 1.1, ``make latency-check``
+
+Review of release 1.0
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - With ideal drivers on the ports, ``scan_in[0]`` read -9.5 ps of hold at SS in ``func`` through the netlist (runs record, run 12, Views). Sign-off passed it only with its own port driver, so the block depended on the driver that the top chooses.
+     - moderate
+     - Every input meets hold in both modes with no driving cell.
+     - the views read-back (``make views-check``), which times hold at every input with no driving cell in ``func`` and ``shift`` at SS, TT and FF and fails on a negative slack
+   * - H2
+     - The DRC of release 1.0's GDS covered the default draw alone, 59 of the die's 294 windows. The further draws were made on run 10's layout, not on the released one.
+     - moderate
+     - The default draw and three seeded draws (``--seed``) of the sign-off DRC check run on release 1.1's layout, each into its own output folder, and the windows covered in all are recorded.
+     - the runs record of release 1.1

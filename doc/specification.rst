@@ -301,6 +301,36 @@ Window-access path
 Hold margin
   The block keeps at least 6 ps of hold slack at the fast corner in its own sign-off, because hold inside a block has read 4 to 6 ps worse in flat timing at the top than in the block alone. The flow repairs hold to a 10 ps margin on estimated wires, and the ECO on extracted wires to 8 ps.
 
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Flip-flops that load on an enable are clocked by bank through integrated clock gates (ICG cells) that synthesis infers. A bank is a group of flip-flops that share one enable, and its gate takes the place of the feedback multiplexer in front of each of them, so a bank that does not load is not clocked. These gates come in addition to the instantiated gates of the columns and the SRAMs. The bank width and the gate cell are chosen from the enable groups of the synthesized netlist.
+
+Each gate takes ``scan_en`` as its test enable, so in ``shift`` all registers are clocked and no flip-flop drops out of its chain. Synthesis leaves the test enable of an inferred gate tied low, and the flow connects it to ``scan_en`` before the chains are stitched. The floorplan and scan check fails on a gate whose test enable is on any other net or unconnected.
+
+A gate needs its enable at its own clock arrival, which is earlier than the flip-flops behind it need their data, and a gated branch changes the clock arrival of its bank. The registers at the ends of the paths that were nearest their limit in release 1.0 are therefore left ungated:
+
+.. list-table:: Registers left ungated
+   :header-rows: 1
+
+   * - Registers
+     - Path
+     - Setup slack at SS in release 1.0
+   * - east port registers that ``split_out_ready`` steers
+     - ``split_out_ready`` to the output registers' load
+     - +11.5 ps
+   * - head unit
+     - weight operand register through a multiplier to the product register
+     - +33.8 ps
+   * - column requantizer
+     - scale register through a scaling multiplier to the scaled-product register
+     - +34.4 ps
+   * - column multipliers
+     - operand register through a multiplier to the product register
+     - +39.2 ps
+
+The accumulators load about one cycle in eight while a column runs, and are gated by bank. A gated accumulator still takes its new sum at the edge after the sum is formed, so the one-cycle update of the fixed latencies is kept.
+
 Resets
 ~~~~~~
 
@@ -319,12 +349,14 @@ Clock relationship
 Scan
 ~~~~
 
-Every flip-flop is a scan flip-flop, on chains built per clock domain. Clock gates take ``scan_en`` as test enable, so in ``shift`` every register is clocked. The scan ports are declared in the RTL with ``scan_out`` tied low, and are connected when the chains are stitched after global placement. ``SCAN_CHAINS`` is set from the synthesized flip-flop count at about 500 flip-flops a chain.
+Every flip-flop is a scan flip-flop, on chains built per clock domain. Clock gates, instantiated or inferred, take ``scan_en`` as test enable, so in ``shift`` every register is clocked. The scan ports are declared in the RTL with ``scan_out`` tied low, and are connected when the chains are stitched after global placement. ``SCAN_CHAINS`` is set from the synthesized flip-flop count at about 500 flip-flops a chain.
 
 Floorplan
 ---------
 
-The outline is fixed at 206.172 x 137.430 um (28,334 um2, 3:2), with the core 2.16 um inside the die on every side (201.852 x 133.110 um). It was derived once, at RTL freeze, from the scan-inserted netlist at the floorplan: 7,492 um2 of standard cells, each flip-flop counted as its scan twin, plus 7,022 um2 of macros at 54% starting utilization, rounded to whole rows and sites. The outline no longer follows the netlist. The starting-utilization check reports the figure against 54% and fails beyond one point either side, and the floorplan check fails on any other die or core.
+The outline is fixed at 206.172 x 137.430 um (28,334 um2, 3:2), with the core 2.16 um inside the die on every side (201.852 x 133.110 um). It was derived once, at RTL freeze, from the scan-inserted netlist at the floorplan: 7,492 um2 of standard cells, each flip-flop counted as its scan twin, plus 7,022 um2 of macros at 54% starting utilization, rounded to whole rows and sites. The outline no longer follows the netlist, and the floorplan check fails on any other die or core.
+
+Register clock gating removes the feedback multiplexer of each gated flip-flop, so from release 1.1 the cells fill less of the frozen outline than 54%. The outline stays that of release 1.0, sized at 54% at RTL freeze, so that release 1.1 replaces release 1.0 at the top unchanged. A smaller outline would be a later derivative of the block. The starting-utilization check therefore holds the frozen die and fails above 55%, and reports the figure against the 54% at which the outline was sized.
 
 .. list-table:: Units by synthesized area, flip-flops as scan twins
    :header-rows: 1
@@ -430,4 +462,4 @@ Power
 
 The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps, with the block's supply pins on M9. M6 and M8 both run east to west, so the M7 straps (0.544 um wide at a 10.8 um pitch) join them. Each macro is tied in from M5 over its M4 pins. Signals use M2 to M7, within the specification's M1 to M7. The top joins the block on its M9 supply pins, and its own grid may pass over the block on M9 and on M8 between the block's M8 straps, which the abstract gives as obstructions. The block's own static drop counts against the 3% that it shares with the top. For IR analysis each 256 x 128 macro counts 4 mW and each 256 x 64 macro 2.5 mW, and the limit is 3% of the supply on each rail. The fakeram macros have a typical timing view only, so every figure that depends on their timing or power is an estimate.
 
-Clock gates are on the columns, on each SRAM's address and write-data registers, and on each SRAM's clock. SLVT cells are at most 25% of cells. Flip-flops and clock buffers are LVT.
+Clock gates are on the columns, on each SRAM's address and write-data registers, on each SRAM's clock, and on the banks of enable flip-flops (Register clock gating). SLVT cells are at most 25% of cells. Flip-flops and clock buffers are LVT.

@@ -1,7 +1,7 @@
 Run 12: release 1.0
 ===================
 
-Release 1.0 is commit ``0d7d0a3``, tagged ``v1.0``. A fresh clone of it, with an empty build folder, ran ``make release THREADS=8 SIGNOFF_CORES=8``: synthesis, the flow to GDS with the ECO, the hand-off views and their read-back, the pictures, the floorplan, slice, utilization and unit checks, the project's own checks, and ``signoff run signoff/cpc.toml --release``. It took 40.4 minutes, 7.8 of them before the sign-off command. The verdict line was:
+Release 1.0 is commit ``0d7d0a3``. A fresh clone of it, with an empty build folder, ran ``make release THREADS=8 SIGNOFF_CORES=8``: synthesis, the flow to GDS with the ECO, the hand-off views and their read-back, the pictures, the floorplan, slice, utilization and unit checks, the project's own checks, and ``signoff run signoff/cpc.toml --release``. It took 40.4 minutes, 7.8 of them before the sign-off command. The verdict line was:
 
 .. code-block:: text
 

@@ -147,7 +147,7 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 8,254
    * - 12, release 1.0, SIGNOFF PASS under the release bars (``12-release-1.0.rst``)
-     - ``0d7d0a3`` (``v1.0``)
+     - ``0d7d0a3``
      - 3
      - ECO, GDS, views, sign-off
      - +11.5

@@ -1,6 +1,6 @@
 # Montserrat-CPC
 
-Montserrat-CPC is the CTU partition classifier of a 4K60 VVC encoder. For each 128 x 128 CTU it takes the luma and two lookahead cost maps on a 128-bit stream, runs a fixed four-layer convolutional network on a 4 x 4-downsampled copy, and sends mode decision five split probabilities (quadtree, binary and ternary in both directions) for each of the CTU's 85 quadtree nodes. It is hardened flat in ASAP7 at 1.125 GHz (889 ps) as the block `cpc`, 206.172 x 137.430 um, with seven single-port SRAM macros, three MAC columns and 53,189 placed cells. Release 1.0 is commit `0d7d0a3` (tag `v1.0`).
+Montserrat-CPC is the CTU partition classifier of a 4K60 VVC encoder. For each 128 x 128 CTU it takes the luma and two lookahead cost maps on a 128-bit stream, runs a fixed four-layer convolutional network on a 4 x 4-downsampled copy, and sends mode decision five split probabilities (quadtree, binary and ternary in both directions) for each of the CTU's 85 quadtree nodes. It is hardened flat in ASAP7 at 1.125 GHz (889 ps) as the block `cpc`, 206.172 x 137.430 um, with seven single-port SRAM macros, three MAC columns and 53,189 placed cells. Release 1.0 is commit `0d7d0a3`.
 
 <img src="runs/layout.png" alt="Routed layout of cpc" width="480"> <img src="runs/placement.png" alt="Placement of cpc by unit" width="480">
 
@@ -75,6 +75,17 @@ RTL freeze: the RTL was frozen at commit `542fd37`. It changed once since, in `6
 | `python3 model/gen_cases.py` | the test cases again |
 
 The project needs the sign-off command `signoff` as installed on the machine; only its SIGNOFF PASS counts as signed off. The team's synthesis, layout, simulation and equivalence tools, their versions and the step that each runs are listed in `tools/README.rst`. Verilator, OpenROAD, KLayout and Python with NumPy and pytest do the rest.
+
+## Release 1.0
+
+Releases are named by their commit, and the repository holds no tags. Release 1.0 is commit `0d7d0a3`, and it is rebuilt exactly from a checkout of that commit:
+
+```
+git checkout 0d7d0a3
+make release THREADS=8 SIGNOFF_CORES=8
+```
+
+`make release` stops on a checkout with any change or untracked file, and empties `build/` itself. Sign-off then compares the release's figures with `runs/signoff.csv` as committed in `0d7d0a3`. That file was recorded by `signoff run signoff/cpc.toml --record` on the layout of commit `11d833d`, whose routed DEF the release rebuilt byte for byte, so no record run comes first. A record run would rewrite the file, and `make release` would then refuse the checkout. Run 12 took 40 minutes this way and gave SIGNOFF PASS (runs record, run 12).
 
 ## Layout of the repository
 
