@@ -43,7 +43,19 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # clock gates of the wrappers
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# register clock gating
+# The enable groups run from 4 to 800 bits, most of them 8 to 72. ICGx4 loads
+# the clock like ICGx1 (2.27 fF, about five flip-flop clock pins) with four
+# times its drive, so one gate clocks up to 32 flip-flops without a tree of
+# its own. Groups under 8 bits do not repay a gate's clock load. The east
+# port registers, which split_out_ready steers, and the registers of the
+# head unit, multiplier and requantizer paths that run within 40 ps of the
+# clock keep their multiplexers.
+set_clock_gating -cells ICGx4_ASAP7_75t_L -min_bits 8 -max_bits 32 \
+  -except {u_head/split_out_* u_head/weight_operand* */operand_q* */product_q* */scale_q* */scaled_high_q*}
+
 synthesize -effort high -stages $out/stages
+write_hints $out/hints
 
 write_netlist -flat -paths $out/synth.v
 write_register_record $out/registers.tsv
@@ -57,6 +69,7 @@ report_cell_usage -flat > $out/cells.txt
 set total 0
 set area 0.0
 set flops 0
+set gates 0
 set slvt 0
 set macros 0
 foreach cell [get_cells *] {
@@ -70,6 +83,9 @@ foreach cell [get_cells *] {
     if {[string match DFF* $master]} {
         incr flops
     }
+    if {[string match ICG* $master]} {
+        incr gates
+    }
     if {[string match *_SL $master]} {
         incr slvt
     }
@@ -82,6 +98,7 @@ if {$env(MAC_COLUMNS) ne ""} {
 puts $summary "cells $total"
 puts $summary "macros $macros"
 puts $summary "flops $flops"
+puts $summary "clock_gates $gates"
 puts $summary "slvt_cells $slvt"
 puts $summary "slvt_pct [format %.1f [expr {100.0 * $slvt / $total}]]"
 puts $summary "cell_area_um2 [format %.1f $area]"

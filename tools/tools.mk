@@ -45,7 +45,7 @@ $(EQ_DIR)/ref.v: design.json $(RTL_FILES)
 .PHONY: equivalence
 equivalence: $(EQ_DIR)/ref.v $$(EQ_NETLIST) $(SYNTH_NETLIST)
 	python3 tools/eqcheck/prepare.py --netlist $(EQ_NETLIST) --reference $(EQ_DIR)/ref.v --findings $(EQ_DIR)/ref.findings \
-	  --stages $(SYNTH_DIR)/stages --work $(EQ_DIR)/work --top cpc --clock clk --clock cfg_clk \
+	  --stages $(SYNTH_DIR)/hints --work $(EQ_DIR)/work --top cpc --clock clk --clock cfg_clk \
 	  --constant scan_en=0 --remove-port scan_out --ignore-cell 'TAPCELL*' \
 	  $(addprefix --lib ,$(EQ_LIBS)) --threads $(THREADS) --budget 1800
 	cd "$$(realpath $(EQ_DIR)/work)" && $(EQCHECK) --config job.yaml

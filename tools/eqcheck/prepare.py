@@ -31,7 +31,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--reference", required=True)
     parser.add_argument("--findings", required=True)
-    parser.add_argument("--stages", required=True)
+    parser.add_argument("--stages", required=True, help="stages or hints folder of the synthesis run")
     parser.add_argument("--work", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--clock", action="append", required=True)
@@ -58,6 +58,18 @@ def main():
     shutil.copy(args.reference, os.path.join(inputs, "ref.v"))
     shutil.copy(args.reference + ".boxes", os.path.join(inputs, "ref.v.boxes"))
     shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
+
+    # a hints folder names, in its first comment lines, the keys that the job needs
+    needed = {}
+    with open(os.path.join(inputs, "stages", "hints.lec")) as hints:
+        for line in hints:
+            if not line.startswith("#"):
+                break
+            match = re.match(r"#\s*the job needs\s+(\w+):\s*(\S+)\s*$", line)
+            if match:
+                needed[match.group(1)] = match.group(2)
+            elif not line.startswith("# generated-by:"):
+                sys.exit("hints.lec: unread comment line: " + line.strip())
 
     def quoted(items):
         return "[" + ", ".join(f"'{item}'" for item in items) + "]"
@@ -94,6 +106,9 @@ def main():
         lines.append("control_rule: off")
     if constants:
         lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}")
+    for key, value in needed.items():
+        print(f"hints: the job needs {key}: {value}")
+        lines.append(f"{key}: {value}")
     if args.ignore_cell:
         lines.append("ignored_cells: " + quoted(args.ignore_cell))
     with open(os.path.join(work, "job.yaml"), "w") as job:
