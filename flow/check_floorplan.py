@@ -151,10 +151,21 @@ def check_region(block, settings):
     }
     found = {(b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in regions["head"].getBoundaries()}
     check(found == planned, "region: the head unit region is not its strip and the rows north and south of W1")
+
+    # sequencer: the rows north of W0
+    macro = [inst for inst in block.getInsts()
+             if inst.getMaster().isBlock() and inst.getName().startswith(settings["sequencer_region_macro"] + ".")]
+    if not check(len(macro) == 1, f"region: {settings['sequencer_region_macro']} not found"):
+        return
+    box = macro[0].getBBox()
+    sequencer = {(b.xMin(), b.yMin(), b.xMax(), b.yMax())
+                 for b in regions["sequencer"].getBoundaries()} if "sequencer" in regions else set()
+    check(sequencer == {(box.xMin() - halo, box.yMax() + halo, box.xMax() + halo, core.yMax())},
+          "region: the sequencer region is not the rows north of W0")
     # The group holds the head unit through global placement only, and the
     # unit check judges where its cells went.
     check(not block.getGroups(), "region: a placement group is left after detailed placement")
-    print(f"region: head, {len(found)} boxes")
+    print(f"region: head, {len(found)} boxes, and sequencer")
 
 
 def check_keepouts(block, settings):

@@ -121,6 +121,21 @@ foreach box [$region getBoundaries] {
 }
 puts [format "head region: %.1f um2" $region_area]
 
+# sequencer region
+# Without it the sequencer drifts south into the array channel, out of its
+# band, once the column registers lose their feedback multiplexers.
+set sequencer_macro {}
+foreach inst $macros {
+  if {[regexp "^${sequencer_region_macro}\[./\]" [$inst getName]]} {
+    set sequencer_macro $inst
+  }
+}
+set macro_box [$sequencer_macro getBBox]
+set region [odb::dbRegion_create $block sequencer]
+odb::dbBox_create $region [expr {[$macro_box xMin] - $halo}] [expr {[$macro_box yMax] + $halo}] \
+  [expr {[$macro_box xMax] + $halo}] [$core_box yMax]
+odb::dbGroup_create $region sequencer
+
 # keep-outs and rows
 foreach inst $macros {
   set box [$inst getBBox]

@@ -2,22 +2,24 @@ source [file join [file dirname [info script]] stage.tcl]
 
 open_stage 6_slices
 
-# head unit region
-# Members join its group here, because the scan swap replaces the flip-flops
-# that the floorplan held.
+# placement groups
+# Members join their groups here, because the scan swap replaces the
+# flip-flops that the floorplan held.
 set block [ord::get_db_block]
-set group [$block findGroup head]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match u_head.* [$inst getName]]} {
-    $group addInst $inst
-    incr members
+foreach {name pattern} $placement_groups {
+  set group [$block findGroup $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
   }
+  if {$members == 0} {
+    error "no cell found for the $name region"
+  }
+  puts "$name region: $members cells"
 }
-if {$members == 0} {
-  error "no cell of the head unit found for its region"
-}
-puts "head region: $members cells"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer

@@ -61,6 +61,12 @@ set row_min_width 16.0
 set head_region_macro u_weight_ram1
 set head_north_arm 0.0
 
+# The sequencer's region is the rows north of W0, next to the array channel.
+set sequencer_region_macro u_weight_ram0
+
+# placement groups by region, held through global placement only
+set placement_groups {head u_head.* sequencer u_sequencer.*}
+
 # Facing edges of neighbouring macros stand this far apart, two M4 tracks.
 # The macros' M4 obstructions and some of their pins reach their edges, and
 # touching macros break M4 spacing there.
@@ -132,11 +138,18 @@ set slice_tolerance 1.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
+# A gate drives its cluster's flip-flops directly where the cluster is small,
+# so gated branches get no leaf buffer of their own. Banks spread wider than
+# this get a copy of their gate for each cluster.
+set gate_bank_span 24.0
 set port_buffer BUFx4_ASAP7_75t_R
 set clock_wire_layer M5
 
 # clock tree
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# Gated branches add the gate's delay at the leaves. The stronger buffers keep
+# the insertion delay at release 1.0's, where BUFx12 and BUFx8 came out 25 to
+# 50 ps later.
+set clock_buffers {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_cluster_diameter 40

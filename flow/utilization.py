@@ -12,8 +12,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True,
                         help="DEF of the floorplan once the scan flip-flops are swapped in")
-    parser.add_argument("--target", type=float, default=54.0, help="starting utilization, percent")
-    parser.add_argument("--tolerance", type=float, default=1.0, help="percentage points either side")
+    parser.add_argument("--frozen", type=float, default=54.0,
+                        help="starting utilization at which the outline was frozen, percent")
+    parser.add_argument("--limit", type=float, default=55.0, help="highest starting utilization, percent")
     args = parser.parse_args()
 
     settings = flow_settings()
@@ -56,14 +57,15 @@ def main():
     print(f"outline of {args.def_path}: die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um ({ratio:.4f}:1), "
           f"core {core.dx() / dbu:.3f} x {core.dy() / dbu:.3f} um ({core_area:.1f} um2)")
     print(f"utilization: cells {cells:.1f} um2 and macros {macros:.1f} um2, {utilization:.2f}% of the core, "
-          f"target {args.target:.0f}% +-{args.tolerance}")
+          f"outline frozen at {args.frozen:.0f}%, at most {args.limit:.0f}%")
     print(f"FIGURE start_utilization_pct {utilization:.2f}")
     print(f"FIGURE outline_aspect {ratio:.4f}")
 
     failures = []
-    if abs(utilization - args.target) > args.tolerance:
-        failures.append(f"utilization {utilization:.2f}% is more than {args.tolerance} points "
-                        f"from {args.target:.0f}%")
+    # The outline stays the one frozen at RTL freeze, so a netlist with fewer
+    # cells fills less of it. Only a fuller core is a fault.
+    if utilization > args.limit:
+        failures.append(f"utilization {utilization:.2f}% is over {args.limit:.0f}%")
 
     width, height = float(settings["die_width"]), float(settings["die_height"])
     if abs(die.dx() / dbu - width) > 0.5 / dbu or abs(die.dy() / dbu - height) > 0.5 / dbu:

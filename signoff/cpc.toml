@@ -64,6 +64,11 @@ output_ns = [0.0, 2.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# power on the bench's workload at TT, macros at their stated figures
+[[goal]]
+figure = "power_mw"
+max = 40.0
+
 [[allow]]
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
