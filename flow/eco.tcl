@@ -39,6 +39,11 @@ foreach inst [$block getInsts] {
 # as a new cell, a new size or a new net.
 remove_fillers
 global_route -start_incremental
+
+# insertion delay on extracted wires
+foreach {clock target} $clock_insertion_late {
+  pad_clock_root $clock $target
+}
 unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -skip_pin_swap -skip_buffer_removal

@@ -237,3 +237,30 @@ proc report_stage {name} {
   }
   close $report
 }
+
+# Buffers at a clock's root, next to its pin, until the late arrival at the
+# reference register reaches the target. The clock's mean arrival picks the
+# reference register, as in the constraints.
+proc pad_clock_root {clock target} {
+  set block [ord::get_db_block]
+  set pin_box [[$block findBTerm $clock] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {[$pin_box xCenter] / double($dbu)}] \
+    [expr {[$pin_box yCenter] / double($dbu) - 2 * $::row_height}]]
+  set pads 0
+  while {1} {
+    set reference [dict get [at_mean_arrival $clock] -reference_pin]
+    set gap [expr {$target - [get_property $reference arrival_max_rise]}]
+    if {$gap <= 0.5 * $::clock_pad_delay} {
+      break
+    }
+    if {$pads == $::clock_pads_max} {
+      error [format "%s: the reference register is still %.1f ps early after %d root buffers" $clock $gap $pads]
+    }
+    set pad [insert_buffer -buffer_cell $::clock_pad_buffer -net $clock -location $location \
+      -buffer_name ${clock}_pad -net_name ${clock}_pad]
+    [[[$block findInst [get_full_name $pad]] findITerm Y] getNet] setSigType CLOCK
+    incr pads
+  }
+  puts [format "%s: %d root buffers, reference register %.1f ps from its target" $clock $pads [expr {-$gap}]]
+}
