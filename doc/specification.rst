@@ -301,6 +301,8 @@ Window-access path
 Hold margin
   The block keeps at least 6 ps of hold slack at the fast corner in its own sign-off, because hold inside a block has read 4 to 6 ps worse in flat timing at the top than in the block alone. The flow repairs hold to a 10 ps margin on estimated wires, and the ECO on extracted wires to 8 ps.
 
+  Every input meets hold with no driving cell on the port, in both modes and at every corner, so that the top may drive an input from any cell. The ECO therefore repairs hold to the same 8 ps under a second copy of the constraints without driving cells, timed at the slow and fast corners, and the views read-back checks it at SS, TT and FF.
+
 Resets
 ~~~~~~
 

@@ -6,6 +6,34 @@ open_stage 12_route {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 read_spef $layout_dir/12_route.spef
+
+# inputs without a driving cell
+# The top may drive an input from a stronger cell than the constraints' port
+# driver, so a second mode holds the constraints without driving cells and
+# the repair meets hold in both. Naming the first mode drops the constraints
+# read so far. They are read again on the extracted wires, so that the port
+# budgets count from the register that the views and sign-off take.
+set_mode func
+read_constraints
+write_sdc -no_timestamp $layout_dir/eco_func.sdc
+set written [open $layout_dir/eco_func.sdc]
+set ideal [open $layout_dir/eco_ideal_drivers.sdc w]
+foreach line [split [read $written] \n] {
+  if {![string match "set_driving_cell *" $line]} {
+    puts $ideal $line
+  }
+}
+close $written
+close $ideal
+set_mode ideal_drivers
+foreach corner {slow fast} {
+  define_scene ideal_$corner -mode ideal_drivers -liberty [dict get $corner_libs $corner]
+}
+read_sdc $layout_dir/eco_ideal_drivers.sdc
+set_mode func
+
+# The second mode's scenes take parasitics only from a read made after them.
+read_spef $layout_dir/12_route.spef
 report_stage eco_before
 
 set block [ord::get_db_block]
@@ -39,11 +67,19 @@ foreach inst [$block getInsts] {
 # as a new cell, a new size or a new net.
 remove_fillers
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+foreach mode {func ideal_drivers} {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+set_mode func
 repair_design
 repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
-set_case_analysis 0 [get_ports scan_en]
+foreach mode {func ideal_drivers} {
+  set_mode $mode
+  set_case_analysis 0 [get_ports scan_en]
+}
+set_mode func
 
 # Cells that kept their size are locked, so that only new and resized cells
 # move.
