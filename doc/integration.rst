@@ -139,7 +139,7 @@ The top balances each of its registers that exchanges data with the block to the
      - 156.2 to 177.8
      - 126.8 to 144.0
 
-The timing views carry the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin (at SS and zero input slew, 197.1 and 238.9 ps for ``clk``). Inside the block the clock skew was 20.8 ps and the skew between the registers on port paths 8.1 ps (run 12).
+The timing views carry the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin (at SS and zero input slew, 197.1 and 238.9 ps for ``clk``). Inside the block the clock skew was 20.8 ps and the skew between the registers on port paths 8.1 ps (run 12). Later layouts of the block keep every figure of the table within 5 ps, and the views read-back fails on one that moves further.
 
 Port budgets
 ------------
@@ -197,12 +197,30 @@ Each budget is an input or output delay counted from the block's registers' cloc
 
 The split output faces mode decision, about 1.5 mm away across the reference-frame SRAMs. Its 580 ps cover the top's repeated route and mode decision's setup and uncertainty on ``split_out_data`` and ``split_out_valid``, and mode decision's clock-to-output and the route on ``split_out_ready``. The budget leaves the block 309 ps of the cycle less the uncertainty, so the flip-flops that drive and sample the east ports are placed at the east edge. ``split_out_ready`` is the block's tightest port.
 
-The budgets assume the sign-off's port driver (``BUFx2_ASAP7_75t_R``) and a 10 fF load on every output. Run 12 timed the ports with ideal drivers: there, the hold slack at ``scan_in[0]`` in ``func`` read -9.5 ps at SS and -9.1 ps at FF through the netlist, and +2.5 and +3.0 ps through the model. ``scan_in`` carries no data in ``func``, but a top that drives the scan inputs from a stronger cell must time that hold flat.
+The setup budgets assume the sign-off's port driver (``BUFx2_ASAP7_75t_R``) and a 10 fF load on every output. Hold at the inputs assumes no driver: every input meets hold with none, in both modes at SS, TT and FF, so the top may drive any input from any cell. The views read-back times this on the netlist under a top, as flat timing at the top does. There ``read_spef -path`` leaves out the parasitics of the block's nets that end at its pins, so each input is read without the block's own wire from the pin, which is the pessimistic side for hold.
+
+.. list-table:: Worst input hold slack with no driving cell, ``func`` and ``shift`` alike (run 13)
+   :header-rows: 1
+
+   * - Corner
+     - Slack (ps)
+     - Input
+   * - SS
+     - 47.3
+     - ``scan_in[10]``
+   * - TT
+     - 25.9
+     - ``s_axi_wdata[17]``
+   * - FF
+     - 12.7
+     - ``s_axi_wdata[17]``
+
+In run 12's layout ``scan_in[0]`` read -9.5 ps at SS in this way, and the ECO has since lengthened its path (runs record, run 13).
 
 Timing views
 ~~~~~~~~~~~~
 
-Run 12 placed the Liberty model and the extracted netlist side by side in one top under the ``func`` view SDC, with ideal port drivers, at SS, TT and FF. Through the model, setup slack at each port read at most 0.4 ps more and 14.9 ps less than through the netlist. Hold slack through the model read up to 12.5 ps better at ``scan_in``, 9.8 ps better at ``scan_out`` (6.8 ps at FF) and at most 5.9 ps better on the functional ports (``ctu_in_ready``). OpenROAD takes the model's late clock-to-output arc for early paths as well, and ignores the early times that the views hold in their timing groups with an ``sdf_cond``. The top must therefore apply its own on-chip variation derates to the block's cell as to any other cell, and take hold at the block's outputs from flat timing (Hold margin).
+Run 12 placed the Liberty model and the extracted netlist side by side in one top under the ``func`` view SDC, with ideal port drivers, at SS, TT and FF. Through the model, setup slack at each port read at most 0.4 ps more and 14.9 ps less than through the netlist. Hold slack through the model read up to 12.5 ps better at ``scan_in``, 9.8 ps better at ``scan_out`` (6.8 ps at FF) and at most 5.9 ps better on the functional ports (``ctu_in_ready``). The lead at ``scan_in[0]`` was the block's wire from the pin, which the netlist under the top goes without (Port budgets): timed in the block alone, its hold read +2.8 ps at SS against +2.5 ps through the model. OpenROAD takes the model's late clock-to-output arc for early paths as well, and ignores the early times that the views hold in their timing groups with an ``sdf_cond``. The top must therefore apply its own on-chip variation derates to the block's cell as to any other cell, and take hold at the block's outputs from flat timing (Hold margin).
 
 Resets
 ------

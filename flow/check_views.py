@@ -12,7 +12,7 @@ import tomllib
 import klayout.db as db
 
 from gds import flow_settings
-from view_top import write_top
+from view_top import write_constraints, write_top
 
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift")
@@ -34,6 +34,16 @@ HOLD_OPTIMISM = 15.0
 PESSIMISM = 30.0
 
 GRID = 0.001
+
+# Insertion delay at each clock's reference register, early and late in ps,
+# as the integration notes publish it (Clocks). The top balances its
+# registers to these figures, so a view that moves them fails.
+PUBLISHED_INSERTION = {
+    "slow": {"clk": (202.4, 238.9), "cfg_clk": (207.7, 237.0)},
+    "typical": {"clk": (149.7, 175.6), "cfg_clk": (156.2, 177.8)},
+    "fast": {"clk": (120.4, 140.6), "cfg_clk": (126.8, 144.0)},
+}
+INSERTION_TOLERANCE = 5.0
 
 
 def port_edge(name):
@@ -168,14 +178,56 @@ def check_timing(work, held, faults, summary):
         if sorted(row["clock"] for row in clocks) != sorted(CLOCK_PORTS):
             faults.append(f"clock {corner}: no arrival read for {CLOCK_PORTS}")
         for row in clocks:
+            published = PUBLISHED_INSERTION[corner].get(row["clock"])
+            if published is None:
+                continue
             summary.append(f"clock {corner}: {row['clock']} reaches its reference register at {row['early']} to "
-                           f"{row['late']} ps")
+                           f"{row['late']} ps, published {published[0]} to {published[1]} ps")
+            for side, value, reference in (("early", row["early"], published[0]), ("late", row["late"], published[1])):
+                value = number(value)
+                if value is None or abs(value - reference) > INSERTION_TOLERANCE:
+                    faults.append(f"clock {corner}: {row['clock']} reaches its reference register at {row[side]} ps "
+                                  f"{side}, more than {INSERTION_TOLERANCE:.0f} ps from the published {reference} ps")
         for check in ("setup", "hold"):
             if (check, "model") in worst:
                 summary.append(f"liberty {corner}: worst {check} port slack through the model {worst[check, 'model'][0]:.1f} ps "
                                f"({worst[check, 'model'][1]}), through the netlist {worst[check, 'netlist'][0]:.1f} ps "
                                f"({worst[check, 'netlist'][1]}), largest lead of the model "
                                f"{worst[check, 'difference'][0]:+.1f} ps ({worst[check, 'difference'][1]})")
+
+
+def check_input_hold(work, netlist, held_by_mode, faults, summary):
+    """Hold at every input without a driving cell, in each mode and at each corner."""
+    inputs = [row["port"] for row in netlist if row["direction"] == "input" and row["port"] not in CLOCK_PORTS]
+    for mode in MODES:
+        held = held_by_mode.get(mode)
+        if held is None:
+            continue
+        for corner in CORNERS:
+            rows = {row["port"]: row for row in read_table(f"{work}/hold_{mode}_{corner}.tsv")}
+            worst = None
+            for port in inputs:
+                if port in held:
+                    continue
+                row = rows.get(port)
+                if row is None:
+                    faults.append(f"hold {mode} {corner}: {port} was not read back")
+                    continue
+                slack = number(row["slack"])
+                if slack is None:
+                    if row["untimed_paths"] != "0":
+                        faults.append(f"hold {mode} {corner}: {port} reaches registers on paths without a hold check")
+                    continue
+                if slack < 0:
+                    faults.append(f"hold {mode} {corner}: {port} misses hold by {-slack:.1f} ps without a driving cell, "
+                                  f"at {row['endpoint']}")
+                if worst is None or slack < worst[0]:
+                    worst = (slack, port, row["endpoint"])
+            if worst is None:
+                faults.append(f"hold {mode} {corner}: no input is timed")
+                continue
+            summary.append(f"hold {mode} {corner}: worst input slack without a driving cell {worst[0]:.1f} ps "
+                           f"({worst[1]} to {worst[2]})")
 
 
 def port_entries(project):
@@ -363,11 +415,16 @@ def main():
 
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
-    write_top(f"{views}/cpc.v", f"{views}/cpc_func.sdc", work)
+    write_top(f"{views}/cpc.v", work)
+    for mode in MODES:
+        write_constraints(f"{views}/cpc_{mode}.sdc", f"{work}/top_{mode}.sdc")
 
-    # one session a corner with the model and the netlist, one a mode for the constraints
+    # one session a corner with the model and the netlist, one a mode for the
+    # constraints, and one a mode and corner for hold at the inputs
     sessions = [(f"{flow}/views_check.tcl", {"VIEW_CORNER": corner}, f"{work}/timing_{corner}.log") for corner in CORNERS]
     sessions += [(f"{flow}/views_sdc_check.tcl", {"VIEW_MODE": mode}, f"{work}/sdc_{mode}.log") for mode in MODES]
+    sessions += [(f"{flow}/views_hold_check.tcl", {"VIEW_MODE": mode, "VIEW_CORNER": corner},
+                  f"{work}/hold_{mode}_{corner}.log") for mode in MODES for corner in CORNERS]
     faults, summary = [], []
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         runs = {pool.submit(run_session, args.openroad, script, {"VIEW_DIR": views, "CHECK_DIR": work, **environment}, log): log
@@ -380,6 +437,7 @@ def main():
             summary += [line.strip() for line in log if line.startswith("view sdc")]
 
     outputs = ["lef.tsv", "ports.tsv"] + [f"{kind}_{corner}.tsv" for kind in ("ports", "liberty", "clocks") for corner in CORNERS]
+    outputs += [f"hold_{mode}_{corner}.tsv" for mode in MODES for corner in CORNERS]
     absent = [name for name in outputs if not os.path.exists(f"{work}/{name}")]
     if absent:
         faults.append(f"no read-back for {absent}")
@@ -388,6 +446,7 @@ def main():
         netlist = check_ports(work, faults)
         held = check_sdc(views, project, netlist, faults, summary)
         check_timing(work, held.get("func", set()), faults, summary)
+        check_input_hold(work, netlist, held, faults, summary)
         check_gds(views, width, height, pins, obstructions, faults, summary)
         summary.insert(0, f"lef: cpc {width} x {height} um, {len(pins)} pins, obstructions on "
                           f"{', '.join(sorted(obstructions, key=lambda name: (len(name), name)))}")

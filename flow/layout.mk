@@ -107,7 +107,8 @@ slices: $(LAYOUT_DIR)/6_slices.odb
 # read-back of every view in the tools of an integrator
 VIEW_CHECK_DIR = $(LAYOUT_DIR)/views_check
 
-views-check: $(VIEWS) flow/check_views.py flow/view_top.py flow/views_check.tcl flow/views_sdc_check.tcl
+views-check: $(VIEWS) flow/check_views.py flow/view_top.py flow/views_check.tcl flow/views_sdc_check.tcl \
+  flow/views_hold_check.tcl
 	python3 flow/check_views.py --views $(VIEW_DIR) --work $(VIEW_CHECK_DIR) --openroad $(OPENROAD)
 
 # checks

@@ -41,7 +41,7 @@ def retarget(line, ports_of, clock_sources):
     return re.sub(r"\[get_pins \{([^}]*)\}\]", pins, line)
 
 
-def write_top(netlist, sdc_path, out, module="cpc"):
+def write_top(netlist, out, module="cpc"):
     text, start, ports = read_ports(netlist, module)
 
     # The netlist is renamed, so that the Liberty cell of the same name stays free.
@@ -70,11 +70,13 @@ def write_top(netlist, sdc_path, out, module="cpc"):
             for bit in bits:
                 table.write(f"{bit}\t{direction}\n")
 
-    # constraints of the block on both copies
+
+def write_constraints(sdc_path, out_path):
+    """Constraints of the block on both copies."""
     def ports_of(name):
         return [f"m_{name}", f"n_{name}"]
 
-    with open(sdc_path) as source, open(f"{out}/top.sdc", "w") as sdc:
+    with open(sdc_path) as source, open(out_path, "w") as sdc:
         for line in source:
             # Both copies are driven ideally. A Liberty pin lumps the whole
             # net's capacitance, so a driving cell would be slower into the
@@ -91,7 +93,8 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--out", required=True, help="folder for the top, its netlist copy and its constraints")
     args = parser.parse_args()
-    write_top(args.netlist, args.sdc, args.out, args.module)
+    write_top(args.netlist, args.out, args.module)
+    write_constraints(args.sdc, f"{args.out}/top.sdc")
 
 
 if __name__ == "__main__":

@@ -22,7 +22,7 @@ read_verilog $work/netlist.v
 read_verilog $work/top.v
 link_design -hier views_top
 read_spef -path u_netlist $views/cpc.spef
-read_sdc $work/top.sdc
+read_sdc $work/top_func.sdc
 
 # abstract as read
 set master [[ord::get_db] findMaster cpc]
@@ -79,7 +79,7 @@ close $table
 
 # insertion delay: the arrival at each clock's reference register, which the
 # port budgets count from
-set channel [open $work/top.sdc]
+set channel [open $work/top_func.sdc]
 set constraints [read $channel]
 close $channel
 set table [open $work/clocks_$corner.tsv w]
@@ -87,7 +87,7 @@ puts $table "clock\tpin\tearly\tlate"
 foreach clock {clk cfg_clk} {
   set pattern [format {-clock \[get_clocks \{%s\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}} $clock]
   if {![regexp -- $pattern $constraints -> pin]} {
-    error "top.sdc has no reference register for $clock"
+    error "top_func.sdc has no reference register for $clock"
   }
   with_output_to_variable arrival [list report_arrival -digits 2 [get_pins $pin]]
   if {![regexp [format {\(%s \^\) r ([0-9.]+):([0-9.]+)} $clock] $arrival -> early late]} {
