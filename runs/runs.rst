@@ -156,3 +156,13 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 8,254
+   * - 13, input hold without a driving cell, ECO on run 12's routed layout (``13-input-hold.rst``)
+     - ``08a4c58`` on run 12's routed layout
+     - 3
+     - ECO, GDS, views, sign-off slack, electrical and clocks
+     - +11.6
+     - 0
+     - +11.0
+     -
+     - 0
+     - 8,255

@@ -44,7 +44,7 @@ Closed:
 - Full RTL with all seven macros at `MAC_COLUMNS` = 3, chosen from the first synthesis (`runs/01-column-count.rst`). The testbench passes at 3, 4 and 5 columns in the project's own runs.
 - The fixed outline, and a floorplan sized from the units' measured area with a placement region for the head unit (`runs/07-floorplan-revision.rst`).
 - The flow from synthesis to GDS, the ECO stage, and the hand-off views with their read-back (`make views views-check`, `runs/09-views.rst`).
-- The project's own checks: four-state reset check, scan shift simulation, slice displacement, fixed latencies, SLVT share, starting utilization and the fixed outline, units in their bands, the floorplan and scan check, and the views read-back. Each but the views read-back is planted with a fault that it must catch, as are the serious design-review cases (`signoff/cpc.toml`, `tests/faults/`); the views read-back was seen to fail on bad views by hand (`runs/09-views.rst`).
+- The project's own checks: four-state reset check, scan shift simulation, slice displacement, fixed latencies, SLVT share, starting utilization and the fixed outline, units in their bands, the floorplan and scan check, and the views read-back. Each but the views read-back is planted with a fault that it must catch, as are the serious design-review cases (`signoff/cpc.toml`, `tests/faults/`); the views read-back was seen to fail on bad views by hand (`runs/09-views.rst`, `runs/13-input-hold.rst`).
 - The worst setup and hold path of each kind, and what limits it (`runs/12-release-1.0.rst`). The block's worst setup path is the split output's ready input, +11.5 ps at SS.
 
 Open:
