@@ -154,11 +154,12 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_skew_max 30
-# Late clock arrival at SS at each clock's reference register, as published
-# for release 1.0 (integration notes, Clocks), which the top balances to.
-set clock_insertion_late {clk 238.9 cfg_clk 237.0}
+# Late clock arrival at SS at each clock's reference register, with the
+# constraints' port driver, as this flow read it on release 1.0's routed
+# layout. The top balances to release 1.0's insertion delay.
+set clock_insertion_late {clk 254.4 cfg_clk 255.2}
 set clock_pad_buffer BUFx4_ASAP7_75t_L
-set clock_pad_delay 15
+set clock_pad_delay 25
 set clock_pads_max 16
 # tree options of the installed tool, which its own options file sets
 set clock_tree_options {}
