@@ -195,7 +195,7 @@ Review of the release 1.1 plan
      - Each port register's clock arrival against the reference register stays at release 1.0's offset or better.
      - the port-register offsets of ``make paths``, which fail on an offset worse than release 1.0's, and sign-off's port-register skew
    * - G4
-     - The planted read-stage fault found the ``operand_q`` registers by the ``$_DFFE_PP_`` suffix of their 1.0 synthesized names. Gated registers lose that suffix, so the fault would plant nothing in the gated netlist and the faults check of the release would fail.
+     - The planted read-stage fault found the ``operand_q`` registers by the ``$_DFFE_PP_`` suffix of their 1.0 synthesized names. The suffix names the cell that synthesis chose for the register, which clock gating may change, and a fault that finds no cell plants nothing, so the faults check of the release would fail.
      - minor
      - Fault scripts find cells by their register names, whatever suffix synthesis gives them.
      - the faults check of ``signoff run --release``, over every ``[[fault]]`` entry

@@ -120,13 +120,13 @@ estimate_parasitics -placement
 
 # insertion delay
 # The tree builder leaves the cfg_clk tree as short as it goes. Its root is
-# padded here, on estimated wires, and the ECO trims both clocks on
-# extracted ones.
+# padded here on estimated wires to one buffer short of the target, and the
+# ECO pads and trims both clocks on extracted wires.
 foreach {clock target} $clock_insertion_late {
-  pad_clock_root $clock $target
-  read_constraints
-  estimate_parasitics -placement
+  pad_clock_root $clock [expr {$target + $clock_driver_delay - $clock_pad_delay}]
 }
+read_constraints
+estimate_parasitics -placement
 report_stage 10_clock_tree_built
 
 # repair at both corners

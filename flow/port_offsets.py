@@ -36,10 +36,16 @@ def read_timing(path):
     arrivals = {}
     references = {}
     pairs = set()
+    gates = set()
+    cells = 0
     with open(path) as table:
         for line in table:
             fields = line.rstrip("\n").split("\t")
-            if fields[0] == "port":
+            if fields[0] == "cell":
+                cells += 1
+                if fields[1].startswith("ICG"):
+                    gates.update(fields[3:])
+            elif fields[0] == "port":
                 ports.add(fields[1])
             elif fields[0] == "sink":
                 arrivals[fields[2].rpartition("/")[0]] = (fields[1], 1000 * float(fields[3]))
@@ -53,7 +59,9 @@ def read_timing(path):
         fail(f"{path} holds no clock arrivals or no slack")
     if not references:
         fail(f"no port delay in {path} names a reference pin")
-    return ports, arrivals, references, pairs
+    if cells == 0:
+        fail(f"{path} lists no cells, so the clock gates are unknown")
+    return ports, arrivals, references, pairs, gates
 
 
 # The port registers are read from sign-off's worst setup and hold path of each
@@ -72,7 +80,7 @@ def port_registers(ports, pairs):
 
 
 def offsets_by_group(path):
-    ports, arrivals, references, pairs = read_timing(path)
+    ports, arrivals, references, pairs, gates = read_timing(path)
     reference_arrival = {}
     for clock, registers in sorted(references.items()):
         if len(registers) != 1:
@@ -83,15 +91,23 @@ def offsets_by_group(path):
         reference_arrival[clock] = arrivals[register][1]
         print(f"  reference of {clock:8} {register} at {arrivals[register][1]:.1f} ps")
 
+    # A clock gate's enable from a port is a path of the gate-enable kind. Sign-off
+    # gives gates no clock arrival, so they are counted apart.
     offsets = {}
+    gated = {}
     for group, registers in port_registers(ports, pairs).items():
         for register in sorted(registers):
+            if register in gates:
+                gated.setdefault(group, []).append(register)
+                continue
             if register not in arrivals:
                 fail(f"no clock arrival for {register}, a register of the {group} ports")
             clock, arrival = arrivals[register]
             if clock not in reference_arrival:
                 fail(f"{register} is clocked by {clock}, which no port delay counts from")
             offsets.setdefault(group, []).append((arrival - reference_arrival[clock], register))
+    for group, names in sorted(gated.items()):
+        print(f"  {group} ports also reach {len(names)} clock gate enables, not counted here")
     return offsets
 
 

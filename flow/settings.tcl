@@ -154,12 +154,18 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_skew_max 30
-# Late clock arrival at SS at each clock's reference register, with the
-# constraints' port driver, as this flow read it on release 1.0's routed
-# layout. The top balances to release 1.0's insertion delay.
-set clock_insertion_late {clk 254.4 cfg_clk 255.2}
+# Late clock arrival at SS at each clock's reference register, timed
+# without a port driver, as release 1.0's views publish it (integration
+# notes, Clocks). The top balances to it.
+set clock_insertion_late {clk 238.9 cfg_clk 237.0}
 set clock_pad_buffer BUFx4_ASAP7_75t_L
 set clock_pad_delay 25
+# The flow reads the late arrival with the constraints' port driver, which
+# the views leave out. Against the views of trial layouts it read 10 to 15 ps
+# more. A padded root speeds up more than the tree from SS to FF, so the
+# cfg_clk root is padded a little past the SS figure.
+set clock_driver_delay 16
+set clock_root_trims {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_pads_max 16
 # tree options of the installed tool, which its own options file sets
 set clock_tree_options {}

@@ -238,22 +238,23 @@ proc report_stage {name} {
   close $report
 }
 
-# Buffers at a clock's root, next to its pin, until the late arrival at the
-# reference register reaches the target. The clock's mean arrival picks the
-# reference register, as in the constraints.
-proc pad_clock_root {clock target} {
+# Buffers at a clock's root, next to its pin, while the late arrival at the
+# reference register is more than one buffer short of the target. With
+# trim, the tree's root buffer then takes the size that comes nearest. The
+# clock's mean arrival picks the reference register, as in the constraints.
+proc reference_gap {clock target} {
+  set reference [dict get [at_mean_arrival $clock] -reference_pin]
+  return [expr {$target - [get_property $reference arrival_max_rise]}]
+}
+
+proc pad_clock_root {clock target {trim 0}} {
   set block [ord::get_db_block]
   set pin_box [[$block findBTerm $clock] getBBox]
   set dbu [$block getDbUnitsPerMicron]
   set location [list [expr {[$pin_box xCenter] / double($dbu)}] \
     [expr {[$pin_box yCenter] / double($dbu) - 2 * $::row_height}]]
   set pads 0
-  while {1} {
-    set reference [dict get [at_mean_arrival $clock] -reference_pin]
-    set gap [expr {$target - [get_property $reference arrival_max_rise]}]
-    if {$gap <= 0.5 * $::clock_pad_delay} {
-      break
-    }
+  while {[set gap [reference_gap $clock $target]] > $::clock_pad_delay} {
     if {$pads == $::clock_pads_max} {
       error [format "%s: the reference register is still %.1f ps early after %d root buffers" $clock $gap $pads]
     }
@@ -261,6 +262,22 @@ proc pad_clock_root {clock target} {
       -buffer_name ${clock}_pad -net_name ${clock}_pad]
     [[[$block findInst [get_full_name $pad]] findITerm Y] getNet] setSigType CLOCK
     incr pads
+  }
+  set root [$block findInst clkbuf_0_$clock]
+  if {$trim && $gap > 0 && $root ne "NULL"} {
+    set best [[$root getMaster] getName]
+    set best_gap $gap
+    foreach size $::clock_root_trims {
+      $root swapMaster [[ord::get_db] findMaster $size]
+      set trial [reference_gap $clock $target]
+      if {abs($trial) < abs($best_gap)} {
+        set best $size
+        set best_gap $trial
+      }
+    }
+    $root swapMaster [[ord::get_db] findMaster $best]
+    set gap $best_gap
+    puts "$clock: root buffer $best"
   }
   puts [format "%s: %d root buffers, reference register %.1f ps from its target" $clock $pads [expr {-$gap}]]
 }
