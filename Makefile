@@ -69,12 +69,17 @@ power-report:
 # the whole flow from a clean checkout and an empty build folder, the
 # project's own checks, and sign-off under the release bars. A release
 # compares its figures with runs/signoff.csv, which a sign-off run of its own
-# with --record writes beforehand.
+# with --record writes beforehand. A failing own check does not stop the run:
+# every check runs, sign-off judges the release, and the run fails at the end
+# if anything failed.
 release:
 	@test -z "$$(git status --porcelain)" || { echo "release: the checkout has changes"; git status --short; exit 1; }
 	$(MAKE) clean
-	$(MAKE) route views views-check picture check own-checks
-	signoff run signoff/cpc.toml --release -j $(SIGNOFF_CORES)
+	$(MAKE) route views picture
+	status=0; \
+	$(MAKE) -k views-check check own-checks || { status=1; echo "release: own checks failed"; }; \
+	signoff run signoff/cpc.toml --release -j $(SIGNOFF_CORES) || status=1; \
+	exit $$status
 
 views: $(VIEWS)
 	@test -n "$(VIEWS)" || { echo "no hand-off views are defined"; exit 1; }
