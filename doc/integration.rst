@@ -1,9 +1,9 @@
 Montserrat-CPC integration notes
 ================================
 
-``cpc`` is a hard macro of 206.172 x 137.430 um, hardened flat in ASAP7 for 1.125 GHz (889 ps). It contains seven fakeram SRAM macros and 53,189 placed cells (run 12). It takes the CTU stream on its west edge, sends split probabilities to mode decision on its east edge, and is configured over AXI4-Lite on its north edge. The ports and their behaviour are given in the interface manual, and the design in the specification.
+``cpc`` is a hard macro of 206.172 x 137.430 um, hardened flat in ASAP7 for 1.125 GHz (889 ps). It contains seven fakeram SRAM macros and 45,840 placed cells (run 15). It takes the CTU stream on its west edge, sends split probabilities to mode decision on its east edge, and is configured over AXI4-Lite on its north edge. The ports and their behaviour are given in the interface manual, and the design in the specification.
 
-Figures below name the run that measured them. Run 12 is release 1.0: its layout was signed off, and its hand-off views were read back in OpenROAD and KLayout in the same build (runs record, run 12). Figures that depend on the SRAMs' timing or power rest on their typical-only views and are estimates.
+Figures below name the run that measured them. Run 15 is release 1.1, whose registers are clock-gated by bank: its layout was signed off, and its hand-off views were read back in OpenROAD and KLayout (runs record, run 15). Run 12 is release 1.0, whose figures are kept where the top was balanced to them. Figures that depend on the SRAMs' timing or power rest on their typical-only views and are estimates.
 
 Views
 -----
@@ -89,17 +89,17 @@ The top connects its M9 straps to the block's M9 supply pins. The block joins M9
      - Value
      - Source
    * - Static IR drop of the block from its M9 pins, worst rail (estimate)
-     - 0.51% (3.5 mV)
-     - run 12, sign-off ``ir``
+     - 0.69% (4.9 mV)
+     - run 15, sign-off ``ir``
    * - Limit per rail for the block and the top together
      - 3%
      - specification
    * - Left to the top's grid up to the block's M9 pins
-     - 2.49%
+     - 2.31%
      - 3% less the block's own drop
    * - Power, ``func`` at TT on the testbench's workload run (estimate)
-     - 48.1 mW, of which the SRAMs 26.7 mW
-     - run 12, sign-off ``power``
+     - 38.4 mW, of which the SRAMs 26.7 mW (48.1 mW in release 1.0)
+     - run 15, sign-off ``power``
 
 The drops add, because the block's analysis holds its own M9 pins at the ideal supply. The IR analysis counts each 256 x 128 macro at 4 mW and each 256 x 64 macro at 2.5 mW. The workload run sends CTUs back to back with both streams unstalled. Power and IR drop rest on the fakeram views and on those per-macro figures, so they are estimates.
 
@@ -121,25 +121,40 @@ Clocks
 
 ``cfg_clk`` must reach its port within 20 ps of ``clk``'s rising edge at the port, at every corner, in both modes. The block is closed for that skew, because its constraints add the 20 ps to the uncertainty of every path between the two clocks. Every transfer between the clocks is a timed synchronous path, so the top must not treat them as asynchronous.
 
-The top balances each of its registers that exchanges data with the block to the block's insertion delay, the arrival at the block's registers after the clock pin. Run 12 read it at the register that each SDC view counts the budgets from, with 5% on-chip variation (early to late):
+The top balances each of its registers that exchanges data with the block to the block's insertion delay, the arrival at the block's registers after the clock pin. The views read-back reads it at the register that each SDC view counts the budgets from, with 5% on-chip variation (early to late):
 
 .. list-table:: Insertion delay after the clock pin (ps)
    :header-rows: 1
 
    * - Clock
+     - Release
      - SS
      - TT
      - FF
    * - ``clk``
+     - 1.0 (run 12)
      - 202.4 to 238.9
      - 149.7 to 175.6
      - 120.4 to 140.6
+   * - ``clk``
+     - 1.1 (run 15)
+     - 221.3 to 261.7
+     - 168.2 to 198.0
+     - 138.5 to 162.6
    * - ``cfg_clk``
+     - 1.0 (run 12)
      - 207.7 to 237.0
      - 156.2 to 177.8
      - 126.8 to 144.0
+   * - ``cfg_clk``
+     - 1.1 (run 15)
+     - 213.6 to 246.5
+     - 158.0 to 181.5
+     - 125.6 to 143.9
 
-The timing views carry the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin (at SS and zero input slew, 197.1 and 238.9 ps for ``clk``). Inside the block the clock skew was 20.8 ps and the skew between the registers on port paths 8.1 ps (run 12). Later layouts of the block keep every figure of the table within 5 ps, and the views read-back fails on one that moves further.
+Release 1.1 was to keep every figure within 5 ps of release 1.0's, and its ``clk`` tree does not: it reaches its registers 18 to 23 ps later at every corner, because the clock gates sit at the leaves of the tree. ``cfg_clk``, whose root is padded to release 1.0's figure, is within 5 ps at TT and FF and 5.9 and 9.5 ps later at SS. A top that was balanced to release 1.0 must balance its registers that exchange data with the block to release 1.1's figures, or lose the difference from the budgets below. The views read-back still holds the block to release 1.0's figures and fails on these, and the miss stands open (runs record, run 15).
+
+The timing views carry the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. Inside the block the clock skew was 29.9 ps (20.8 ps in release 1.0) and the skew between the registers on port paths 10.2 ps (run 15).
 
 Port budgets
 ------------
@@ -153,42 +168,42 @@ Each budget is an input or output delay counted from the block's registers' cloc
      - Clock
      - Input delay (ps)
      - Output delay (ps)
-     - Worst port slack through the SS model (ps, run 12)
+     - Worst port slack through the SS model (ps, run 15)
    * - ``ctu_in_data``, ``ctu_in_valid``, ``ctu_in_last``, ``ctu_in_ready``
      - ``clk``
      - 400
      - 400
-     - 252.5 in, 194.0 out
+     - 218.0 in, 268.4 out
    * - ``split_out_ready``
      - ``clk``
      - 580
      -
-     - 19.1
+     - 41.2
    * - ``split_out_data``, ``split_out_valid``
      - ``clk``
      - 
      - 580
-     - 130.5
+     - 98.3
    * - ``s_axi_*``
      - ``cfg_clk``
      - 890
      - 890
-     - 506.2 in, 655.7 out
+     - 648.3 in, 690.1 out
    * - ``rst_n``
      - ``clk``
      - 444.5
      -
-     - 108.2
+     - 76.6
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - 889
      -
-     - 595.4
+     - 635.9
    * - ``scan_in``, ``scan_out`` in ``func``
      - ``clk``
      - 400
      - 400
-     - 225.4 in, 186.7 out
+     - 211.1 in, 166.7 out
    * - every port in ``shift``
      - ``clk`` or ``cfg_clk``
      - 2,500
@@ -199,28 +214,28 @@ The split output faces mode decision, about 1.5 mm away across the reference-fra
 
 The setup budgets assume the sign-off's port driver (``BUFx2_ASAP7_75t_R``) and a 10 fF load on every output. Hold at the inputs assumes no driver: every input meets hold with none, in both modes at SS, TT and FF, so the top may drive any input from any cell. The views read-back times this on the netlist under a top, as flat timing at the top does. There ``read_spef -path`` leaves out the parasitics of the block's nets that end at its pins, so each input is read without the block's own wire from the pin, which is the pessimistic side for hold.
 
-.. list-table:: Worst input hold slack with no driving cell, ``func`` and ``shift`` alike (run 13)
+.. list-table:: Worst input hold slack with no driving cell, ``func`` and ``shift`` alike (run 15)
    :header-rows: 1
 
    * - Corner
      - Slack (ps)
      - Input
    * - SS
-     - 47.3
-     - ``scan_in[10]``
+     - 39.7
+     - ``scan_in[17]``
    * - TT
-     - 25.9
-     - ``s_axi_wdata[17]``
+     - 23.0
+     - ``s_axi_awaddr[12]``
    * - FF
-     - 12.7
-     - ``s_axi_wdata[17]``
+     - 11.2
+     - ``s_axi_awaddr[12]``
 
 In run 12's layout ``scan_in[0]`` read -9.5 ps at SS in this way, and the ECO has since lengthened its path (runs record, run 13).
 
 Timing views
 ~~~~~~~~~~~~
 
-Run 12 placed the Liberty model and the extracted netlist side by side in one top under the ``func`` view SDC, with ideal port drivers, at SS, TT and FF. Through the model, setup slack at each port read at most 0.4 ps more and 14.9 ps less than through the netlist. Hold slack through the model read up to 12.5 ps better at ``scan_in``, 9.8 ps better at ``scan_out`` (6.8 ps at FF) and at most 5.9 ps better on the functional ports (``ctu_in_ready``). The lead at ``scan_in[0]`` was the block's wire from the pin, which the netlist under the top goes without (Port budgets): timed in the block alone, its hold read +2.8 ps at SS against +2.5 ps through the model. OpenROAD takes the model's late clock-to-output arc for early paths as well, and ignores the early times that the views hold in their timing groups with an ``sdf_cond``. The top must therefore apply its own on-chip variation derates to the block's cell as to any other cell, and take hold at the block's outputs from flat timing (Hold margin).
+Run 12 placed the Liberty model and the extracted netlist side by side in one top under the ``func`` view SDC, with ideal port drivers, at SS, TT and FF. Through the model, setup slack at each port read at most 0.4 ps more and 14.9 ps less than through the netlist. Hold slack through the model read up to 12.5 ps better at ``scan_in``, 9.8 ps better at ``scan_out`` (6.8 ps at FF) and at most 5.9 ps better on the functional ports (``ctu_in_ready``). The lead at ``scan_in[0]`` was the block's wire from the pin, which the netlist under the top goes without (Port budgets): timed in the block alone, its hold read +2.8 ps at SS against +2.5 ps through the model. OpenROAD takes the model's late clock-to-output arc for early paths as well, and ignores the early times that the views hold in their timing groups with an ``sdf_cond``. In run 15 the model led the netlist by at most 0.3 ps in setup and 4.4 ps in hold (``scan_in[5]``), at every corner. The top must therefore apply its own on-chip variation derates to the block's cell as to any other cell, and take hold at the block's outputs from flat timing (Hold margin).
 
 Resets
 ------
@@ -245,7 +260,7 @@ Both resets are active low, synchronous to their own clock and registered on ent
 Scan
 ----
 
-Every flip-flop is a scan flip-flop (``SDFHx``). Run 12 stitched 10,607 of them into 21 chains, 20 on ``clk`` of 517 or 518 flip-flops and one on ``cfg_clk`` of 264 (chain 5). No chain crosses between the clocks. ``SDFHx`` has an inverting scan output, so every step of a chain inverts, and the chain map gives each flip-flop's polarity against ``scan_in``.
+Every flip-flop is a scan flip-flop (``SDFHx``). Run 15 stitched 10,607 of them into 21 chains, 20 on ``clk`` of 517 or 518 flip-flops and one on ``cfg_clk`` of 264 (chain 8). Every clock gate, the 346 of synthesis and the copies that layout made for spread banks (615 in all), takes ``scan_en`` as its test enable, so ``shift`` clocks every flip-flop. No chain crosses between the clocks. ``SDFHx`` has an inverting scan output, so every step of a chain inverts, and the chain map gives each flip-flop's polarity against ``scan_in``.
 
 .. list-table::
    :header-rows: 1
@@ -263,17 +278,17 @@ Every flip-flop is a scan flip-flop (``SDFHx``). Run 12 stitched 10,607 of them 
      - functional clocks
      - the same 200 MHz test clock
 
-The project's scan simulation shifts through every chain of the final netlist at zero delay (run 12, 2,959 bits checked). Capture mode was neither simulated nor timed, and no patterns were generated.
+The project's scan simulation shifts through every chain of the final netlist at zero delay (run 15, 2,959 bits checked). Capture mode was neither simulated nor timed, and no patterns were generated.
 
 Hold margin for flat timing
 ---------------------------
 
-The block keeps at least 6 ps of hold slack at FF in its own sign-off, because hold inside a block has read 4 to 6 ps worse in flat top-level timing than alone. Run 12 signed off with +11.0 ps at FF, +18.7 ps at TT and +33.4 ps at SS, so 5.0 ps are left at FF beyond the margin. The top must run flat timing with ``cpc.v`` and ``cpc.spef`` in every mode and at SS and FF, because the model reads hold at the outputs better than the netlist (Timing views).
+The block keeps at least 6 ps of hold slack at FF in its own sign-off, because hold inside a block has read 4 to 6 ps worse in flat top-level timing than alone. Run 15 signed off with +10.5 ps at FF, +17.5 ps at TT and +30.2 ps at SS, so 4.5 ps are left at FF beyond the margin. The top must run flat timing with ``cpc.v`` and ``cpc.spef`` in every mode and at SS and FF, because the model reads hold at the outputs better than the netlist (Timing views).
 
 Slice placement
 ---------------
 
-The MAC array's operand, product and accumulator registers (1,440 in run 12) are placed in bit slices facing W0's read-data pins. ``slices.tsv`` gives each register's slot, and ``slice_placement/`` holds the scripts that derive the slots from the netlist's register names and the macros' pins (``slice_plan.py``) and place the registers there (``slices.tcl``).
+The MAC array's operand, product and accumulator registers (1,440 in run 15) are placed in bit slices facing W0's read-data pins. ``slices.tsv`` gives each register's slot, and ``slice_placement/`` holds the scripts that derive the slots from the netlist's register names and the macros' pins (``slice_plan.py``) and place the registers there (``slices.tcl``).
 
 To rerun the slice placement on a newly synthesized netlist, run ``make slices`` in the block's repository, or ``make slices LAYOUT_NETLIST=FILE`` for a netlist from elsewhere. It repeats the floorplan, pins, power grid, taps and scan swap on that netlist, writes ``build/cpc/slices.tsv`` and places the registers in ``build/cpc/6_slices.odb``. The plan needs no hand edits, and the step stops if the netlist lacks the column registers or W0. ``make slice-check`` then places the design through detailed placement and checks every slotted register within one row and 1 um of its slot after detailed placement.
 
@@ -283,4 +298,4 @@ Not covered at block level
 * Flat timing of the block in the SoC. The block is one level, and its views were checked against its own netlist only.
 * Capture-mode scan, in simulation and in timing, and test pattern generation.
 * Paths through the SRAMs, power and IR drop at other than the fakeram views' typical characterization.
-* ``check_setup`` in ``shift``. OpenSTA passes no edge through a clock gate whose test enable is held at 1, so it reads the gated registers as unconstrained there (5,567 endpoints in run 12). The block's sign-off times them.
+* ``check_setup`` in ``shift``. OpenSTA passes no edge through a clock gate whose test enable is held at 1, so it reads the gated registers as unconstrained there (5,567 endpoints in run 12, and more behind release 1.1's gates, which were not counted). The block's sign-off times them.

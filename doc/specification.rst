@@ -306,7 +306,7 @@ Hold margin
 Register clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
-Flip-flops that load on an enable are clocked by bank through integrated clock gates (ICG cells) that synthesis infers. A bank is a group of flip-flops that share one enable, and its gate takes the place of the feedback multiplexer in front of each of them, so a bank that does not load is not clocked. These gates come in addition to the instantiated gates of the columns and the SRAMs. The bank width and the gate cell are chosen from the enable groups of the synthesized netlist.
+Flip-flops that load on an enable are clocked by bank through integrated clock gates (ICG cells) that synthesis infers. A bank is a group of flip-flops that share one enable, and its gate takes the place of the feedback multiplexer in front of each of them, so a bank that does not load is not clocked. These gates come in addition to the instantiated gates of the columns and the SRAMs. The enable groups of the synthesized netlist run from 4 to 800 bits, most of them 8 to 72. Each gate is an ICGx4, which loads the clock like an ICGx1 (2.27 fF, about five flip-flop clock pins) at four times its drive, and clocks 8 to 32 flip-flops. Groups under 8 bits keep their multiplexers, because a gate's clock load outweighs what it saves on fewer flip-flops (runs record, run 14). Layout cuts a bank that spreads over more than 24 um into clusters, copies its gate for each further cluster and places every gate in the middle of its cluster.
 
 Each gate takes ``scan_en`` as its test enable, so in ``shift`` all registers are clocked and no flip-flop drops out of its chain. Synthesis leaves the test enable of an inferred gate tied low, and the flow connects it to ``scan_en`` before the chains are stitched. The floorplan and scan check fails on a gate whose test enable is on any other net or unconnected.
 
@@ -333,6 +333,8 @@ A gate needs its enable at its own clock arrival, which is earlier than the flip
 
 The accumulators load about one cycle in eight while a column runs, and are gated by bank. A gated accumulator still takes its new sum at the edge after the sum is formed, so the one-cycle update of the fixed latencies is kept.
 
+The top balances to the block's published insertion delay, so each clock's insertion delay at its reference register must stay within 5 ps of release 1.0's at SS, TT and FF, the clock skew at or below release 1.0's 20.8 ps, and each port register's clock arrival against the reference register at release 1.0's offset or better. A tree that comes out short gets buffers at its root. Release 1.1 misses the insertion delay of ``clk`` at every corner and of ``cfg_clk`` at SS, the skew and the AXI registers' offset (runs record, run 15).
+
 Resets
 ~~~~~~
 
@@ -358,7 +360,7 @@ Floorplan
 
 The outline is fixed at 206.172 x 137.430 um (28,334 um2, 3:2), with the core 2.16 um inside the die on every side (201.852 x 133.110 um). It was derived once, at RTL freeze, from the scan-inserted netlist at the floorplan: 7,492 um2 of standard cells, each flip-flop counted as its scan twin, plus 7,022 um2 of macros at 54% starting utilization, rounded to whole rows and sites. The outline no longer follows the netlist, and the floorplan check fails on any other die or core.
 
-Register clock gating removes the feedback multiplexer of each gated flip-flop, so from release 1.1 the cells fill less of the frozen outline than 54%. The outline stays that of release 1.0, sized at 54% at RTL freeze, so that release 1.1 replaces release 1.0 at the top unchanged. A smaller outline would be a later derivative of the block. The starting-utilization check therefore holds the frozen die and fails above 55%, and reports the figure against the 54% at which the outline was sized.
+Register clock gating removes the feedback multiplexer of each gated flip-flop, so from release 1.1 the cells fill less of the frozen outline than 54%. The outline stays that of release 1.0, sized at 54% at RTL freeze, so that release 1.1 replaces release 1.0 at the top unchanged. A smaller outline would be a later derivative of the block. The starting-utilization check therefore holds the frozen die and fails above 55%, and reports the figure against the 54% at which the outline was sized. Release 1.1 starts at 50.32% (run 15).
 
 .. list-table:: Units by synthesized area, flip-flops as scan twins
    :header-rows: 1

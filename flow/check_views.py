@@ -36,8 +36,8 @@ PESSIMISM = 30.0
 GRID = 0.001
 
 # Insertion delay at each clock's reference register, early and late in ps,
-# as the integration notes publish it (Clocks). The top balances its
-# registers to these figures, so a view that moves them fails.
+# as the integration notes publish it for release 1.0 (Clocks). The top
+# balances its registers to these figures, so a view that moves them fails.
 PUBLISHED_INSERTION = {
     "slow": {"clk": (202.4, 238.9), "cfg_clk": (207.7, 237.0)},
     "typical": {"clk": (149.7, 175.6), "cfg_clk": (156.2, 177.8)},

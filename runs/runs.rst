@@ -166,3 +166,23 @@ One row for each run that decided something. Setup and hold are the worst slack 
      -
      - 0
      - 8,255
+   * - 14, register clock gating, trial layouts (``14-clock-gating.rst``)
+     - ``0108ec7`` with each trial's changes
+     - 3
+     - ECO, sign-off power and timing
+     - +7.8 to +27.8
+     - 0
+     - +10.0 to +10.7
+     - 0
+     - 0
+     - 7,415 to 7,812
+   * - 15, release 1.1 (``15-release-1.1.rst``)
+     - ``d6f613b``
+     - 3
+     - ECO, GDS, views, sign-off
+     - +21.0
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 7,653
