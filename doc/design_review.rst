@@ -187,12 +187,12 @@ Review of the release 1.1 plan
    * - G2
      - A clock tree 30 ps shorter than release 1.0's passed the plan's first rule, insertion delay and skew of 1.0 or better. The top balances its registers to the insertion delay published in the integration notes (Clocks), 202 to 239 ps for ``clk`` at SS, so the top's share of the ``split_out_ready`` budget would shrink by 30 ps and the zero minimum delays at the ports would no longer cover hold.
      - serious
-     - Each clock's insertion delay at the reference register stays within 5 ps of release 1.0's at SS, TT and FF, and the root is padded if the tree comes out short. The clock skew stays at or below 1.0's 20.8 ps.
+     - Each clock's insertion delay at the reference register stays within 5 ps of release 1.0's at SS, TT and FF, and the root is padded if the tree comes out short. The clock skew stays at or below 1.0's 20.8 ps. Release 1.1 pads the ``cfg_clk`` root, but its ``clk`` tree came out about 20 ps long and its skew 29.9 ps, and both stand open (runs record, runs 14 and 15).
      - the clock figures of the views read-back (``make views-check``), which fail on an insertion delay more than 5 ps from the published one
    * - G3
      - The port budgets count from a reference register near the clock's mean arrival. Gated branches move that mean and with it the reference register's clock, and the ungated east port registers, already 43 ps early in release 1.0, lose the difference from the split output's +11.5 ps.
      - serious
-     - Each port register's clock arrival against the reference register stays at release 1.0's offset or better.
+     - Each port register's clock arrival against the reference register stays at release 1.0's offset or better. In release 1.1 the east, west, scan and reset registers do, and the AXI registers lie 3.9 ps early against 0.9 ps, which stands open (runs record, run 15).
      - the port-register offsets of ``make paths``, which fail on an offset worse than release 1.0's, and sign-off's port-register skew
    * - G4
      - The planted read-stage fault found the ``operand_q`` registers by the ``$_DFFE_PP_`` suffix of their 1.0 synthesized names. The suffix names the cell that synthesis chose for the register, which clock gating may change, and a fault that finds no cell plants nothing, so the faults check of the release would fail.

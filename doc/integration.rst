@@ -3,7 +3,7 @@ Montserrat-CPC integration notes
 
 ``cpc`` is a hard macro of 206.172 x 137.430 um, hardened flat in ASAP7 for 1.125 GHz (889 ps). It contains seven fakeram SRAM macros and 45,840 placed cells (run 15). It takes the CTU stream on its west edge, sends split probabilities to mode decision on its east edge, and is configured over AXI4-Lite on its north edge. The ports and their behaviour are given in the interface manual, and the design in the specification.
 
-Figures below name the run that measured them. Run 15 is release 1.1, whose registers are clock-gated by bank: its layout was signed off, and its hand-off views were read back in OpenROAD and KLayout (runs record, run 15). Run 12 is release 1.0, whose figures are kept where the top was balanced to them. Figures that depend on the SRAMs' timing or power rest on their typical-only views and are estimates.
+Figures below name the run that measured them. Run 15 is release 1.1, whose registers are clock-gated by bank: its layout passed sign-off under the release bars, and its hand-off views were read back in OpenROAD and KLayout, where the insertion delays failed (Clocks; runs record, run 15). Run 12 is release 1.0, whose figures are kept where the top was balanced to them. Figures that depend on the SRAMs' timing or power rest on their typical-only views and are estimates.
 
 Views
 -----

@@ -10,6 +10,16 @@ Release 1.1 gates the clocks of the enable flip-flops by bank (runs record, run 
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS cpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
+The release run then took a fresh clone of ``d6f613b`` with an empty build folder through ``make release THREADS=8 SIGNOFF_CORES=8`` (39.2 minutes). Its routed DEF was byte-identical to the record build's. Sign-off under the release bars passed, with every planted fault caught and every figure within 2% of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  faults       22 of 22 items passed, 227 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cpc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The project's own checks in that run passed but for the views read-back, which failed on the insertion delays as below, so ``make release`` ended with exit 1. The rows of ``signoff/pending`` are the project's own keys, which the sign-off command does not judge.
+
 .. list-table:: Main figures, release 1.0 (run 12) and release 1.1 (this run)
    :header-rows: 1
 
@@ -195,3 +205,32 @@ Own checks
 ----------
 
 In the same build: the views read-back failed on the insertion delays alone, with every input meeting hold with no driving cell in both modes (worst 39.7, 23.0 and 11.2 ps at SS, TT and FF); the floorplan and scan check passed with 615 clock gates, each with its test enable on ``scan_en``; the four-state reset check passed (``XCHECK PASS``); the scan shift simulation passed (21 chains, 10,607 flip-flops, 2,959 bits at ``scan_out``); slice displacement 0.000 um on 1,440 registers after detailed placement and in the routed database; four register stages from the SRAM address register and a one-cycle accumulator on all 576 accumulator bits; SLVT 1.41%; starting utilization 50.32% in the frozen outline; every unit at least 91.0% in its bands (sequencer and head unit 100%).
+
+DRC draws
+---------
+
+The ``drc`` check reads the deck on 59 of the die's 294 windows, and ``--seed`` draws others. Besides the default draw of the sign-off run, three seeded draws ran on this layout, each into its own folder (``signoff run signoff/cpc.toml --only drc --seed N -j 1 --out build/signoff/drc-seedN`` for N = 3, 4, 5, about 64 minutes each). None found a violation that it judges. Together the four draws covered 139 distinct windows, with 19 to 25 shared by any two, and 155 of the 294 windows were in no draw. The window centres were read from the first front-end layer (1/0) of each window's clip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows (centre of each, um)
+     - Judged markers
+     - Stock markers
+   * - default
+     - (7, 93) (14, 103) (24, 123) (57, 93) (57, 103) (58, 34) (63, 25) (71, 34) (71, 54) (71, 64) (73, 25) (84, 6) (94, 15) (94, 23) (103, 6) (103, 123) (103, 131) (110, 15) (111, 94) (113, 25) (113, 121) (115, 34) (115, 93) (120, 44) (120, 64) (120, 74) (120, 83) (123, 25) (123, 33) (132, 34) (132, 44) (142, 44) (142, 54) (142, 83) (144, 15) (151, 34) (151, 74) (151, 83) (152, 15) (160, 6) (162, 23) (172, 6) (172, 25) (172, 131) (177, 44) (177, 83) (182, 15) (182, 34) (182, 74) (182, 83) (182, 93) (182, 103) (182, 123) (192, 44) (192, 74) (199, 6) (199, 34) (199, 44) (199, 74)
+     - 0
+     - 45,356 in rules that stock blocks also break
+   * - seed 3
+     - (7, 123) (14, 83) (14, 93) (58, 44) (58, 64) (61, 15) (63, 25) (63, 34) (63, 44) (63, 54) (63, 64) (71, 44) (73, 25) (74, 113) (94, 15) (94, 23) (95, 123) (111, 83) (113, 25) (115, 54) (115, 83) (119, 93) (120, 64) (120, 74) (120, 83) (123, 15) (123, 25) (132, 6) (132, 34) (132, 64) (133, 25) (133, 113) (133, 123) (142, 25) (142, 44) (142, 64) (142, 74) (142, 83) (144, 15) (152, 15) (156, 103) (160, 15) (160, 123) (162, 23) (162, 116) (172, 113) (182, 6) (182, 25) (182, 44) (182, 54) (182, 93) (192, 44) (192, 64) (192, 74) (193, 131) (199, 25) (199, 54) (199, 74) (200, 93)
+     - 0
+     - 45,487 in 12 rules
+   * - seed 4
+     - (6, 15) (7, 83) (7, 93) (54, 25) (58, 44) (58, 64) (58, 74) (61, 15) (63, 25) (63, 34) (63, 44) (73, 15) (73, 25) (94, 6) (94, 23) (103, 6) (103, 15) (113, 25) (114, 103) (115, 34) (115, 64) (115, 74) (115, 83) (120, 44) (120, 64) (120, 74) (120, 83) (122, 123) (123, 6) (123, 15) (123, 25) (123, 33) (133, 25) (133, 74) (142, 54) (142, 64) (142, 74) (142, 83) (142, 93) (151, 34) (151, 83) (151, 93) (152, 6) (152, 15) (172, 15) (172, 25) (172, 113) (172, 131) (182, 15) (182, 25) (182, 64) (182, 93) (182, 103) (182, 113) (182, 123) (192, 34) (192, 83) (192, 103) (199, 34)
+     - 0
+     - 45,622 in 12 rules
+   * - seed 5
+     - (7, 93) (14, 83) (14, 93) (14, 103) (18, 131) (19, 44) (19, 74) (45, 23) (54, 25) (58, 54) (63, 25) (63, 44) (73, 15) (94, 6) (110, 15) (111, 131) (113, 25) (115, 44) (115, 54) (115, 64) (115, 93) (119, 93) (120, 44) (120, 54) (120, 74) (120, 83) (122, 123) (123, 15) (123, 25) (123, 33) (133, 25) (142, 25) (142, 34) (142, 44) (142, 54) (144, 15) (151, 34) (151, 74) (151, 83) (152, 25) (153, 123) (160, 15) (160, 123) (162, 23) (172, 123) (182, 6) (182, 103) (192, 54) (192, 64) (192, 93) (192, 103) (193, 6) (193, 123) (199, 25) (199, 34) (199, 44) (199, 54) (199, 83) (200, 15)
+     - 0
+     - 45,068 in 13 rules

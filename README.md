@@ -10,7 +10,7 @@ The integrator's reference is `doc/integration.rst`: views, pins, grid, clocks, 
 
 ## Targets and results
 
-Release 1.1's figures come from run 15 (`runs/15-release-1.1.rst`): commit `d6f613b` built from an empty build folder, its views read back, its own checks, and `signoff run --record` on that build. Release 1.0's come from run 12 (`runs/12-release-1.0.rst`), `make release` on a fresh clone of `0d7d0a3`. Figures that rest on the SRAMs' typical-only models are marked as estimates.
+Release 1.1's figures come from run 15 (`runs/15-release-1.1.rst`): commit `d6f613b` built from an empty build folder, its views read back, its own checks, and `signoff run --record` on that build, whose layout `make release` on a fresh clone rebuilt byte for byte. Release 1.0's come from run 12 (`runs/12-release-1.0.rst`), `make release` on a fresh clone of `0d7d0a3`. Figures that rest on the SRAMs' typical-only models are marked as estimates.
 
 | Target | Specification | Release 1.1 (run 15) | Release 1.0 (run 12) | Source |
 |---|---|---|---|---|
@@ -39,7 +39,7 @@ Release 1.1's figures come from run 15 (`runs/15-release-1.1.rst`): commit `d6f6
 
 ## Status
 
-Release 1.1 is commit `d6f613b`. Its sign-off with `--record` gave SIGNOFF PASS with 29 checks passed and the power goal met. The release run, `make release` on a fresh clone of `d6f613b`, is recorded in run 15. Three targets of the release are missed and stand in `signoff/pending`, so release 1.1 is not signed off under the release bars: the insertion delay of `clk` (and of `cfg_clk` at SS), the clock skew, and the AXI port registers' offset.
+Release 1.1 is commit `d6f613b`. `make release` on a fresh clone of it with an empty build folder (run 15, 39 minutes) gave SIGNOFF PASS under the release bars: 30 checks passed, all 22 planted faults caught, the power goal met and every figure within 2% of `runs/signoff.csv`. The project's own checks in the same run passed but for the views read-back, which fails on the insertion delays, so the release run ended with exit 1. Three targets of the release are missed and stand in `signoff/pending`, so release 1.1 is not closed: the insertion delay of `clk` (and of `cfg_clk` at SS), the clock skew, and the AXI port registers' offset.
 
 Closed:
 - Release 1.0's design, documents and checks, unchanged in function (`doc/`, `model/`, `tb/`, `tests/`).
