@@ -84,7 +84,7 @@ The gates sit at the leaves of the tree, so a gated flip-flop's clock passes one
      - 241.6 to 271.5
      - 29.9
 
-BUFx16f and BUFx12 are the release's tree cells. On a placement with the release's floorplan and gate copies, BUFx24 at the root and in the tree (266.9 to 296.3 ps), clusters up to 60 um wide (255.7 to 281.1), a tree built without the data paths (306.9 to 333.1) and banks of up to 64 or 128 bits behind each gate (295.2 to 322.9 and 264.9 to 290.2) were no shorter. A tree that ignores the delay behind the gates came out with ungated registers at 226 ps and registers behind two gates at 345 ps (estimated), so the gates' delay cannot be left to the top of the tree. On run 15's placement, moving the 72 inferred gates that sit behind a column gate onto the column gate's own clock, each with the AND of both enables, left the tree builder at 204.1 to 274.9 ps with 70.8 ps of skew (estimated), so the column gates' own branches still set the latest arrival. That trial did not go further than the tree.
+BUFx16f and BUFx12 are the release's tree cells. On a placement with the release's floorplan and gate copies, BUFx24 at the root and in the tree (266.9 to 296.3 ps), clusters up to 60 um wide (255.7 to 281.1), a tree built without the data paths (306.9 to 333.1) and banks of up to 64 or 128 bits behind each gate (295.2 to 322.9 and 264.9 to 290.2) were no shorter. A tree that ignores the delay behind the gates came out with ungated registers at 226 ps and registers behind two gates at 345 ps (estimated), so the gates' delay cannot be left to the top of the tree. On run 15's placement, moving the 72 inferred gates that sit behind a column gate onto the column gate's own clock, each with the AND of both enables, left the tree builder at 204.1 to 274.9 ps with 70.8 ps of skew (estimated), so the column gates' own branches still set the latest arrival. Splitting every bank to at most 24 flip-flops as well (379 copies) gave 216.5 to 277.1 ps with 60.7 ps of skew: where gates drive their flip-flops directly, the builder no longer evened the branches out. Neither trial went further than the tree.
 
 The builder also delays the cfg_clk tree to meet the core clock's, and on extracted wires that left cfg_clk's mean register arrival 16 ps later than clk's (261.0 against 245.3 ps at SS). It now builds the cfg_clk tree as short as it goes (about 100 ps), and the flow pads its root, on estimated wires after the tree and again on extracted wires in the ECO, to the arrival that it read on release 1.0's layout. The release flow's tree then read, at each clock's reference register, late at SS with the constraints' port driver (flow timing):
 
