@@ -2,6 +2,7 @@
   "top": "cpc",
   "files": [
     "rtl/cpc_clock_gate.sv",
+    "rtl/cpc_revision.sv",
     "rtl/cpc_sram_256x128.sv",
     "rtl/cpc_sram_256x64.sv",
     "rtl/cpc_regs.sv",

@@ -53,9 +53,9 @@ module cpc_regs #(
   localparam logic [2:0] CTU_COUNT = 3'd4;
   localparam logic [2:0] FRAME_ERRORS = 3'd5;
 
-  localparam logic [31:0] ID_VALUE = {16'h4350, 8'h01, 8'(MAC_COLUMNS)};
 
   logic        cfg_rst;
+  logic [7:0]  revision;
 
   logic        core_reset_seen;
   logic        core_idle_seen;
@@ -112,6 +112,13 @@ module cpc_regs #(
   always_ff @(posedge cfg_clk) begin
     cfg_rst <= ~cfg_rst_n;
   end
+
+  // revision byte, metal-programmable
+  cpc_revision #(
+    .VALUE (8'h01)
+  ) u_revision (
+    .value (revision)
+  );
 
   // core state, sampled every cycle
   // These are not reset: after a configuration reset the slave must see the
@@ -253,7 +260,7 @@ module cpc_regs #(
   // register reads
   always_comb begin
     case (read_address[2:0])
-      ID: register_value = ID_VALUE;
+      ID: register_value = {16'h4350, revision, 8'(MAC_COLUMNS)};
       CTRL: register_value = {31'd0, enable};
       STATUS: register_value = {29'd0, core_reset_seen, frame_error_seen, core_idle_seen};
       COST_SHIFT: register_value = {28'd0, cost_shift};
