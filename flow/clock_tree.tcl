@@ -123,7 +123,7 @@ estimate_parasitics -placement
 # padded here on estimated wires to one buffer short of the target, and the
 # ECO pads and trims both clocks on extracted wires.
 foreach {clock target} $clock_insertion_late {
-  pad_clock_root $clock [expr {$target + $clock_driver_delay - $clock_pad_delay}]
+  pad_clock_root $clock [expr {$target - $clock_pad_delay}]
 }
 read_constraints
 estimate_parasitics -placement

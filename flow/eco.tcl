@@ -69,7 +69,7 @@ remove_fillers
 global_route -start_incremental
 # insertion delay on extracted wires
 foreach {clock target} $clock_insertion_late {
-  pad_clock_root $clock [expr {$target + $clock_driver_delay}] 1
+  pad_clock_root $clock $target 1
 }
 
 foreach mode {func ideal_drivers} {

@@ -12,6 +12,20 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# revision tie cells
+# Repair would merge them into one, and a change of metal needs one a bit.
+set revision_ties 0
+foreach inst [$block getInsts] {
+  if {[string match *u_revision*u_tie [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr revision_ties
+  }
+}
+if {$revision_ties == 0} {
+  error "no revision tie cells in the netlist"
+}
+puts "revision tie cells kept: $revision_ties"
+
 # area after scan insertion
 set cell_area 0.0
 set macro_area 0.0

@@ -37,7 +37,10 @@ $(LAYOUT_DIR)/6_slices.odb: flow/slices.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/slic
 $(LAYOUT_DIR)/7_global_place.odb: flow/global_place.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/6_slices.odb $(LAYOUT_SDC)
 	$(call run_layout,$<,$(LAYOUT_DIR)/logs/7_global_place.log)
 
-$(LAYOUT_DIR)/8_scan_stitch.odb: flow/scan_stitch.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/7_global_place.odb
+$(LAYOUT_DIR)/7_spares.odb: flow/spares.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/7_global_place.odb
+	$(call run_layout,$<,$(LAYOUT_DIR)/logs/7_spares.log)
+
+$(LAYOUT_DIR)/8_scan_stitch.odb: flow/scan_stitch.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/7_spares.odb
 	$(call run_layout,$<,$(LAYOUT_DIR)/logs/8_scan_stitch.log)
 
 $(LAYOUT_DIR)/9_detail_place.odb $(LAYOUT_DIR)/9_detail_place.v &: flow/detail_place.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/8_scan_stitch.odb

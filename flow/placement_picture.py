@@ -16,6 +16,7 @@ COLOURS = {
     "sequencer": (23, 190, 207),
     "regs": (148, 103, 189),
     "other": (170, 170, 170),
+    "spare": (0, 0, 0),
     "macro": (90, 90, 90),
     "band": (0, 0, 0),
 }
@@ -85,6 +86,7 @@ def main():
 
     plan = unit_plan(settings)
     placed = 0
+    spares = []
     for inst in block.getInsts():
         master = inst.getMaster()
         if not inst.isPlaced() or master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
@@ -95,8 +97,16 @@ def main():
         else:
             kind = unit_of(inst.getName(), plan) or "other"
             placed += 1
+        if inst.getName().startswith("spare_"):
+            spares.append(box)
+            continue
         c0, r0, c1, r1 = pixels(box.xMin(), box.yMin(), box.xMax(), box.yMax())
         image[r0:r1, c0:c1] = COLOURS[kind]
+
+    # spare cells on top, a pixel wider, so that every module shows
+    for box in spares:
+        c0, r0, c1, r1 = pixels(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        image[max(r0 - 1, 0):r1 + 1, max(c0 - 1, 0):c1 + 1] = COLOURS["spare"]
     if placed == 0:
         sys.exit(f"placement picture: {args.def_path} has no placed standard cells")
 
@@ -108,7 +118,7 @@ def main():
             image[[r0, min(r1, height - 1)], c0:c1] = COLOURS["band"]
 
     x = 8
-    for kind in ("ingest", "window", "sequencer", "array", "head", "regs", "other", "macro"):
+    for kind in ("ingest", "window", "sequencer", "array", "head", "regs", "other", "spare", "macro"):
         image[height + 12:height + 26, x:x + 14] = COLOURS[kind]
         text(image, x + 20, height + 12, kind, (0, 0, 0))
         x += 20 + 12 * len(kind) + 24

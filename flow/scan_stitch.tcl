@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] stage.tcl]
 
-open_stage 7_global_place
+open_stage 7_spares
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -134,6 +134,29 @@ set slice_offset 6.0
 set slice_group_gap 2.0
 set slice_tolerance 1.0
 
+# spare cells
+# One module at each point of a grid over the standard-cell rows, so that a
+# metal-only change finds gates of every kind within a few microns of any
+# register (specification, Spare cells). Inputs of the NAND-type gates are
+# tied high and all others low, so that each module offers both constants.
+set spare_module {
+  NAND2x1_ASAP7_75t_R  2 high
+  NOR2x1_ASAP7_75t_R   2 low
+  INVx1_ASAP7_75t_R    2 low
+  BUFx2_ASAP7_75t_R    2 low
+  AOI22x1_ASAP7_75t_R  1 low
+  OAI22x1_ASAP7_75t_R  1 high
+  XOR2x1_ASAP7_75t_R   1 low
+  AND5x1_ASAP7_75t_R   1 high
+  OR5x1_ASAP7_75t_R    1 low
+}
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_pitch_x 12.96
+set spare_pitch_y 10.8
+set spare_rows 2
+
 # placement and routing
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -154,17 +177,17 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_skew_max 30
-# Late clock arrival at SS at each clock's reference register, timed
-# without a port driver, as release 1.0's views publish it (integration
-# notes, Clocks). The top balances to it.
-set clock_insertion_late {clk 238.9 cfg_clk 237.0}
+# Late clock arrival at SS at each clock's reference register, from the
+# first cell after the clock pin, as the views read it without a port driver.
+# The top balances to the figures that release 1.1's views publish
+# (integration notes, Clocks), 261.7 ps for clk and 246.5 ps for cfg_clk.
+# This clk tree keeps 0.59 of its SS delay at FF, where release 1.1's kept
+# 0.62, so its FF figure comes out early. Its target lies 2.5 ps above the SS
+# figure, which takes 1.5 ps off that gap and keeps SS within 5 ps, and the
+# root is then trimmed, not padded, because a root buffer overshoots by 11 ps.
+set clock_insertion_late {clk 264.2 cfg_clk 246.5}
 set clock_pad_buffer BUFx4_ASAP7_75t_L
 set clock_pad_delay 25
-# The flow reads the late arrival with the constraints' port driver, which
-# the views leave out. Against the views of trial layouts it read 10 to 15 ps
-# more. A padded root speeds up more than the tree from SS to FF, so the
-# cfg_clk root is padded a little past the SS figure.
-set clock_driver_delay 16
 set clock_root_trims {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_pads_max 16
 # tree options of the installed tool, which its own options file sets
@@ -184,6 +207,12 @@ set cell_gds [list \
   $platform/gds/asap7sc7p5t_28_L_220121a.gds \
   $platform/gds/asap7sc7p5t_28_R_220121a.gds \
   $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+
+# metal-only change
+# The change's nets use M2 and M3 alone, the lowest pair that runs both ways,
+# so that M4 and every layer above stay as the base has them.
+set change_bottom_layer M2
+set change_top_layer M3
 
 # eco
 # On extracted wires the ECO repairs hold below 8 ps: the 6 ps that the block

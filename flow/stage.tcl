@@ -242,9 +242,17 @@ proc report_stage {name} {
 # reference register is more than one buffer short of the target. With
 # trim, the tree's root buffer then takes the size that comes nearest. The
 # clock's mean arrival picks the reference register, as in the constraints.
+# The views carry no port driver, whose delay follows the load of the first
+# cell after the clock pin. The arrival is counted from that cell's input, as
+# the views see it.
 proc reference_gap {clock target} {
   set reference [dict get [at_mean_arrival $clock] -reference_pin]
-  return [expr {$target - [get_property $reference arrival_max_rise]}]
+  set start 0.0
+  foreach iterm [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set start [expr {max($start, [get_property $pin arrival_max_rise])}]
+  }
+  return [expr {$target - ([get_property $reference arrival_max_rise] - $start)}]
 }
 
 proc pad_clock_root {clock target {trim 0}} {
@@ -253,8 +261,12 @@ proc pad_clock_root {clock target {trim 0}} {
   set dbu [$block getDbUnitsPerMicron]
   set location [list [expr {[$pin_box xCenter] / double($dbu)}] \
     [expr {[$pin_box yCenter] / double($dbu) - 2 * $::row_height}]]
+  # On extracted wires a root buffer goes in wherever it brings the
+  # reference register closer to its target, and the root's size then trims
+  # the rest either way.
+  set threshold [expr {$trim ? $::clock_pad_delay / 2.0 : $::clock_pad_delay}]
   set pads 0
-  while {[set gap [reference_gap $clock $target]] > $::clock_pad_delay} {
+  while {[set gap [reference_gap $clock $target]] > $threshold} {
     if {$pads == $::clock_pads_max} {
       error [format "%s: the reference register is still %.1f ps early after %d root buffers" $clock $gap $pads]
     }
@@ -264,7 +276,7 @@ proc pad_clock_root {clock target {trim 0}} {
     incr pads
   }
   set root [$block findInst clkbuf_0_$clock]
-  if {$trim && $gap > 0 && $root ne "NULL"} {
+  if {$trim && $root ne "NULL"} {
     set best [[$root getMaster] getName]
     set best_gap $gap
     foreach size $::clock_root_trims {

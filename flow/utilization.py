@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--frozen", type=float, default=54.0,
                         help="starting utilization at which the outline was frozen, percent")
     parser.add_argument("--limit", type=float, default=55.0, help="highest starting utilization, percent")
+    parser.add_argument("--spares", required=True, help="DEF of the stage that adds the spare modules")
     args = parser.parse_args()
 
     settings = flow_settings()
@@ -48,6 +49,19 @@ def main():
     if placed:
         sys.exit(f"utilization: {placed} standard cells are placed, so {args.def_path} is not a floorplan")
 
+    # Spare modules come after global placement, and count as if they were in
+    # the netlist from the start.
+    spares = read_layout(args.spares, settings)
+    spare_area = 0.0
+    spare_cells = 0
+    for inst in spares.getInsts():
+        if inst.getName().startswith("spare_"):
+            spare_area += area(inst.getMaster(), dbu)
+            spare_cells += 1
+    if spare_cells == 0:
+        sys.exit(f"utilization: {args.spares} holds no spare cell")
+    cells += spare_area
+
     core = block.getCoreArea()
     die = block.getDieArea()
     core_area = core.dx() * core.dy() / dbu / dbu
@@ -56,6 +70,7 @@ def main():
 
     print(f"outline of {args.def_path}: die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um ({ratio:.4f}:1), "
           f"core {core.dx() / dbu:.3f} x {core.dy() / dbu:.3f} um ({core_area:.1f} um2)")
+    print(f"spare cells: {spare_cells}, {spare_area:.1f} um2, counted with the cells")
     print(f"utilization: cells {cells:.1f} um2 and macros {macros:.1f} um2, {utilization:.2f}% of the core, "
           f"outline frozen at {args.frozen:.0f}%, at most {args.limit:.0f}%")
     print(f"FIGURE start_utilization_pct {utilization:.2f}")
