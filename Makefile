@@ -7,11 +7,12 @@ include tools/sim.mk
 include tools/scan.mk
 include flow/layout.mk
 include flow/latency.mk
+include flow/change.mk
 
 PLACED_DEF = $(LAYOUT_DIR)/9_detail_place.def
 SIGNOFF_CORES ?= 8
 
-.PHONY: synth floorplan place route early check model-test bench ci signoff own-checks slvt-check utilization-check views picture clean paths power-report release
+.PHONY: insertion-check spare-check synth floorplan place route early check model-test bench ci signoff own-checks slvt-check utilization-check views picture clean paths power-report release
 
 synth: $(SYNTH_NETLIST)
 
@@ -25,7 +26,7 @@ early: $(LAYOUT_DIR)/9_detail_place.odb
 	rm -rf build/signoff/early
 	signoff run signoff/cpc.toml --early $(PLACED_DEF) --out build/signoff/early
 
-check: layout-check slice-check utilization-check unit-check
+check: layout-check slice-check utilization-check unit-check spare-check
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -40,22 +41,39 @@ ci: model-test bench xcheck place check early equivalence
 slvt-check: $(LAYOUT_DIR)/final.def flow/slvt_share.py
 	$(LAYOUT_PYTHON) flow/slvt_share.py --def $(LAYOUT_DIR)/final.def
 
-utilization-check: $(LAYOUT_DIR)/5_scan_swap.odb flow/utilization.py
-	$(LAYOUT_PYTHON) flow/utilization.py --def $(LAYOUT_DIR)/5_scan_swap.def
+utilization-check: $(LAYOUT_DIR)/5_scan_swap.odb $(LAYOUT_DIR)/7_spares.odb flow/utilization.py
+	$(LAYOUT_PYTHON) flow/utilization.py --def $(LAYOUT_DIR)/5_scan_swap.def --spares $(LAYOUT_DIR)/7_spares.def
+
+# spare modules: contents, ties, chains, share and reach
+spare-check: $(LAYOUT_DIR)/9_detail_place.odb flow/spare_report.py
+	$(LAYOUT_PYTHON) flow/spare_report.py --def $(LAYOUT_DIR)/9_detail_place.def --chains $(LAYOUT_DIR)/scan_chains.tsv \
+	  --tsv $(LAYOUT_DIR)/spares.tsv
 
 # the checks that sign-off leaves to the project
 own-checks: xcheck scan-sim routed-check slvt-check utilization-check unit-check latency-check
 
-signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds picture own-checks
+signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds picture own-checks eco-checks
 	signoff run signoff/cpc.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/cpc_eco.toml -j $(SIGNOFF_CORES)
+
+# the base's clock insertion delay against release 1.1's published figures,
+# from the views read-back
+insertion-check: flow/clock_insertion_check.py
+	python3 flow/clock_insertion_check.py --work $(LAYOUT_DIR)/views_check --release 1.1
 
 # worst paths of the last sign-off by kind, setup at SS and hold at FF in func,
-# and the port registers' clock offsets against release 1.0's
+# and the port registers' clock offsets and the clock skew against earlier
+# releases
+# The offsets and the skew are held to release 1.1's, then to release 1.0's.
 PATHS_TIMING ?= build/signoff/cpc/timing/func
+PATHS_REPORT ?= $(dir $(patsubst %/,%,$(dir $(PATHS_TIMING))))report.json
 
 paths:
 	python3 flow/path_kinds.py --timing $(PATHS_TIMING)
+	python3 flow/port_offsets.py --timing $(PATHS_TIMING) --baseline runs/port-offsets-1.1.tsv
+	python3 flow/skew_check.py --report $(PATHS_REPORT) --max-ps 29.9 --release 1.1
 	python3 flow/port_offsets.py --timing $(PATHS_TIMING) --baseline runs/port-offsets-1.0.tsv
+	python3 flow/skew_check.py --report $(PATHS_REPORT) --max-ps 20.8 --release 1.0
 
 # power of the last sign-off by group, unit and clock gate
 POWER_TABLE ?= build/signoff/cpc/power/instances.tsv
@@ -66,19 +84,23 @@ power-report:
 	rm -f $(POWER_TSV)
 	python3 flow/power_report.py --table $(POWER_TABLE) --netlist $(POWER_NETLIST) --tsv $(POWER_TSV)
 
-# the whole flow from a clean checkout and an empty build folder, the
-# project's own checks, and sign-off under the release bars. A release
-# compares its figures with runs/signoff.csv, which a sign-off run of its own
-# with --record writes beforehand. A failing own check does not stop the run:
-# every check runs, sign-off judges the release, and the run fails at the end
-# if anything failed.
+# the whole flow from a clean checkout and an empty build folder: the base,
+# its own checks and its sign-off under the release bars, then the metal-only
+# change on the base, its own checks and its sign-off. A release compares its
+# figures with runs/signoff.csv, which sign-off runs of their own with
+# --record write beforehand. A failing own check does not stop the run: every
+# check runs, sign-off judges both layouts, and the run fails at the end if
+# anything failed.
 release:
 	@test -z "$$(git status --porcelain)" || { echo "release: the checkout has changes"; git status --short; exit 1; }
 	$(MAKE) clean
 	$(MAKE) route views picture
 	status=0; \
-	$(MAKE) -k views-check check own-checks || { status=1; echo "release: own checks failed"; }; \
+	$(MAKE) -k views-check insertion-check check own-checks || { status=1; echo "release: own checks of the base failed"; }; \
 	signoff run signoff/cpc.toml --release -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) eco eco-synth || { status=1; echo "release: the change did not build"; }; \
+	$(MAKE) -k eco-checks || { status=1; echo "release: own checks of the change failed"; }; \
+	signoff run signoff/cpc_eco.toml --release -j $(SIGNOFF_CORES) || status=1; \
 	exit $$status
 
 views: $(VIEWS)

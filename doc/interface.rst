@@ -93,6 +93,17 @@ Start of a CTU
 
   Exactly, a beat 0 accepted at ``clk`` edge ``t`` uses the ENABLE and COST_SHIFT values held at edge ``t-1``. CTRL and COST_SHIFT are written at the ``cfg_clk`` edge that raises ``s_axi_bvalid``, so a beat 0 accepted at the first ``clk`` edge after that edge still sees the old values, and one accepted later sees the new ones.
 
+Halt on frame error
+  While CTRL.HALT_ON_ERROR is set and the core's frame error flag is set, beat 0 of a new CTU is not accepted, exactly as if ENABLE were clear for the stream: ``ctu_in_ready`` is low at a CTU boundary, and a CTU whose beat 0 was already accepted is received to the end at up to one beat every two cycles and processed. Clearing STATUS.FRAME_ERROR or HALT_ON_ERROR lets the stream go on. The halt acts on the stream only. The weight window is still granted on ENABLE alone (Weight window), and the output side, the counters and the registers run as usual. With HALT_ON_ERROR clear the stream behaves as in revision 0x01.
+
+  The core's frame error flag is the flag that STATUS.FRAME_ERROR shows through its ``cfg_clk`` register. It is set at the second ``clk`` edge after the edge that accepts the beat deciding a drop, and a STATUS write that clears FRAME_ERROR clears it at the first ``clk`` edge after the ``cfg_clk`` edge that raises ``s_axi_bvalid``. A core reset clears it. A configuration reset clears HALT_ON_ERROR and ENABLE but leaves the flag as it is.
+
+  Exactly, a beat 0 accepted at ``clk`` edge ``t`` is refused when HALT_ON_ERROR and the flag, as held at edge ``t-1``, are both set, in the same way as ENABLE. It follows that, when the beat deciding a drop is accepted at edge ``d``:
+
+  * a beat 0 accepted at edge ``d+1``, ``d+2`` or ``d+3`` starts its CTU normally, because the flag is not yet set. This CTU is received to the end, at up to one beat every two cycles from edge ``d+4`` on, and processed. After an early ``last`` the next beat can be accepted at ``d+1``. After beat 2,303 without ``last``, the closing ``last`` can be accepted at ``d+2`` and the beat 0 after it at ``d+3``;
+  * from edge ``d+4`` on, no beat 0 is accepted until the halt is released;
+  * after a STATUS write that clears FRAME_ERROR at ``cfg_clk`` edge ``c``, beat 0 can be accepted from edge ``c+3`` on, and after a CTRL write that clears HALT_ON_ERROR at edge ``c``, from edge ``c+2`` on. ``c+1`` is the first ``clk`` edge after ``c``.
+
 Storage
   The block stores one CTU while it processes the previous one. ``ctu_in_ready`` is low while the store is full, that is from the end of a CTU until the first layer of that CTU has read it. With both streams unstalled the input is never the bottleneck (specification, Schedule and throughput).
 
@@ -213,13 +224,13 @@ Register map
    * - 0x0000
      - ID
      - RO
-     - 0x4350_01NN
-     - 31:16 block code 0x4350, 15:8 revision 0x01, 7:0 ``MAC_COLUMNS`` (NN)
+     - 0x4350_02NN
+     - 31:16 block code 0x4350, 15:8 revision 0x02, 7:0 ``MAC_COLUMNS`` (NN)
    * - 0x0004
      - CTRL
      - RW
      - 0
-     - 0 ENABLE
+     - 0 ENABLE, 1 HALT_ON_ERROR
    * - 0x0008
      - STATUS
      - RO, bit 1 W1C
@@ -246,7 +257,7 @@ Register map
      - kept
      - the weight image, 512 words of 128 bits (specification, Weight image)
 
-Bits not listed read as zero and ignore writes. A write to ID, CTU_COUNT or FRAME_ERRORS, and any access to another address below 0x2000, ends in SLVERR with no effect. A write to STATUS ends in OKAY, and clears FRAME_ERROR where bit 1 of the data is 1 and strobe 0 is set. Writes to CTRL and COST_SHIFT take effect on the bytes that ``s_axi_wstrb`` selects.
+Bits not listed read as zero and ignore writes. Revisions 0x01 (releases 1.0 and 1.1) have no HALT_ON_ERROR: there, CTRL bit 1 reads as zero and ignores writes. A write to ID, CTU_COUNT or FRAME_ERRORS, and any access to another address below 0x2000, ends in SLVERR with no effect. A write to STATUS ends in OKAY, and clears FRAME_ERROR where bit 1 of the data is 1 and strobe 0 is set. Writes to CTRL and COST_SHIFT take effect on the bytes that ``s_axi_wstrb`` selects.
 
 STATUS fields
   IDLE is 1 when no CTU is being received, stored or processed, and no window access is being carried out. Records still in the output FIFO do not count. CORE_RESET is 1 while the core reset is seen. FRAME_ERROR is set on every dropped CTU. A STATUS write that clears FRAME_ERROR acts on one ``clk`` edge, and a CTU dropped at that same edge leaves FRAME_ERROR set. STATUS, CTU_COUNT and FRAME_ERRORS are sampled from the core through a ``cfg_clk`` register, so a read shows the core state of at most two ``clk`` cycles earlier.
@@ -283,6 +294,16 @@ Where requests meet
      - That CTU completes and its 85 records are sent. The next CTU's beat 0 waits until ENABLE is set.
    * - ENABLE set while a CTU is waiting at ``ctu_in_``
      - Beat 0 is accepted within four ``clk`` cycles of the write's B response.
+   * - A CTU dropped while HALT_ON_ERROR is set
+     - Beat 0 of the next CTU waits until FRAME_ERROR or HALT_ON_ERROR is cleared, unless it is accepted within three ``clk`` edges of the beat that decided the drop (Halt on frame error).
+   * - HALT_ON_ERROR set while FRAME_ERROR is already set
+     - The next beat 0 waits, as for a drop while it is set. A CTU already started completes.
+   * - FRAME_ERROR cleared and a CTU dropped at the same ``clk`` edge, with HALT_ON_ERROR set
+     - FRAME_ERROR stays set (STATUS fields), so the halt holds.
+   * - Core reset while the stream is halted
+     - The flag is cleared with the rest of the core state, so the stream goes on after the reset if ENABLE is set.
+   * - Configuration reset while the stream is halted
+     - HALT_ON_ERROR and ENABLE are cleared. The stream waits for ENABLE, and is not halted by the flag that is still set.
    * - COST_SHIFT written while a CTU is being received
      - That CTU keeps the value sampled at its beat 0. The next CTU uses the new value.
    * - Core reset during a window access

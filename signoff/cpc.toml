@@ -124,7 +124,7 @@ release = true
 [[fault]]
 name = "die_edge_moved"
 build = "python3 tests/faults/move_die_edge.py --def build/cpc/5_scan_swap.def --east-um 3 --north-um 2"
-command = "make -o build/cpc/5_scan_swap.odb utilization-check"
+command = "make -o build/cpc/5_scan_swap.odb -o build/cpc/7_spares.odb utilization-check"
 says = "fixed at 206.172 x 137.430 um"
 needs = ["build/cpc/5_scan_swap.def"]
 release = true
@@ -159,6 +159,14 @@ build = "python3 tests/faults/gate_test_enable_off.py --def build/cpc/9_detail_p
 command = "make -o build/cpc/9_detail_place.odb layout-check"
 says = "not on scan_en"
 needs = ["build/cpc/1_floorplan.def", "build/cpc/9_detail_place.def"]
+release = true
+
+[[fault]]
+name = "spare_input_open"
+build = "python3 tests/faults/spare_input_open.py --def build/cpc/9_detail_place.def"
+command = "make -o build/cpc/9_detail_place.odb spare-check"
+says = "is not tied in its module"
+needs = ["build/cpc/9_detail_place.def", "build/cpc/scan_chains.tsv"]
 release = true
 
 [[fault]]
