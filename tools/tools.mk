@@ -49,3 +49,16 @@ equivalence: $(EQ_DIR)/ref.v $$(EQ_NETLIST) $(SYNTH_NETLIST)
 	  --constant scan_en=0 --remove-port scan_out --ignore-cell 'TAPCELL*' \
 	  $(addprefix --lib ,$(EQ_LIBS)) --threads $(THREADS) --budget 1800
 	cd "$$(realpath $(EQ_DIR)/work)" && $(EQCHECK) --config job.yaml
+
+# the metal-only change's RTL, synthesised afresh for its equivalence proof
+ECO_SYNTH_DIR = build/eco/synth
+
+$(ECO_SYNTH_DIR)/synth.v: tools/synth.tcl constraints/func.sdc build/eco/design.json
+	mkdir -p $(ECO_SYNTH_DIR)
+	SYNTH_OUT=$(ECO_SYNTH_DIR) MAC_COLUMNS= THREADS=$(THREADS) TMPDIR=/tmp \
+	  RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))')" \
+	  $(SYNTH) tools/synth.tcl 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+	cat $(ECO_SYNTH_DIR)/summary.txt
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_DIR)/synth.v
