@@ -12,7 +12,7 @@ include flow/change.mk
 PLACED_DEF = $(LAYOUT_DIR)/9_detail_place.def
 SIGNOFF_CORES ?= 8
 
-.PHONY: insertion-check spare-check synth floorplan place route early check model-test bench ci signoff own-checks slvt-check utilization-check views picture clean paths power-report release
+.PHONY: eco-bench insertion-check spare-check synth floorplan place route early check model-test bench ci signoff own-checks slvt-check utilization-check views picture clean paths power-report release
 
 synth: $(SYNTH_NETLIST)
 
@@ -35,8 +35,14 @@ bench:
 	rm -rf build/signoff/function
 	signoff run signoff/cpc.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function
 
-# the test command: model, bench, flow through placement, its checks and the equivalence proof
-ci: model-test bench xcheck place check early equivalence
+# the change's model tests and bench on the patched copy of the sources
+eco-bench: $(ECO_DIR)/design.json
+	rm -rf build/signoff/eco_function
+	signoff run signoff/cpc_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/eco_function
+
+# the test command: model, bench, flow through placement, its checks and the
+# equivalence proof, and the change's model tests and bench
+ci: model-test bench xcheck place check early equivalence eco-model-test eco-bench
 
 slvt-check: $(LAYOUT_DIR)/final.def flow/slvt_share.py
 	$(LAYOUT_PYTHON) flow/slvt_share.py --def $(LAYOUT_DIR)/final.def

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it. A second set of cases was found later by reading the plan and the requirements, and the specification was reviewed again once written. The plan for release 1.1, which gates the clocks of the enable registers, was reviewed in the same way against the requirements and the released design before the work began, and release 1.0 was reviewed after its hand-off. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Testbench runs are named by their ``+test`` argument. Where a patch can bring a serious case back, the patch is kept in ``tests/faults/`` as a planted fault, and the sign-off faults check requires the named run to fail on a copy of the design that carries it. No requirement was eased.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it. A second set of cases was found later by reading the plan and the requirements, and the specification was reviewed again once written. The plan for release 1.1, which gates the clocks of the enable registers, was reviewed in the same way against the requirements and the released design before the work began, and release 1.0 was reviewed after its hand-off. So were the plan for release 1.2, which adds spare cells and then a control bit by a metal-only change, and release 1.1 after its hand-off. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Testbench runs are named by their ``+test`` argument. Where a patch can bring a serious case back, the patch is kept in ``tests/faults/`` as a planted fault, and the sign-off faults check requires the named run to fail on a copy of the design that carries it. No requirement was eased.
 
 Plan review
 -----------
@@ -227,3 +227,59 @@ Review of release 1.0
      - moderate
      - The default draw and three seeded draws (``--seed``) of the sign-off DRC check run on release 1.1's layout, each into its own output folder, and the windows covered in all are recorded.
      - the runs record of release 1.1
+
+Plan review of release 1.2
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The bench checks revision 0x01 in three places and expects CTRL to read 0x1 after all ones are written. On the change's netlist ID reads 0x4350_02NN and CTRL 0x3, so the bench and the gate simulation fail in the change's sign-off, and the plan let the author of the RTL change edit the bench freely.
+     - serious
+     - The base keeps the bench as it is. The change's patch alters the bench only where the new function changes an expected value, and adds the HALT_ON_ERROR runs ``halt`` and ``halt_resets``, written from the interface manual apart from the RTL change.
+     - the bench and gate simulation of the change's sign-off (``signoff/cpc_eco.toml``), the bench diff in the runs record, run 17. Planted fault ``halt_ignored`` fails ``halt``.
+   * - S2
+     - Spare flip-flops kept from resizing and removal stop the tree builder, which must move their clock pins onto leaf nets, so the base never reaches routing.
+     - moderate
+     - Only the spare gates and their tie cells are kept. The spare flip-flops are left free.
+     - the base flow through routing, the spare check (every spare flip-flop on a chain of its domain) and the scan shift simulation through every chain, runs record, run 16
+   * - S3
+     - Destroying the touched wires and routing the routed database also moves neighbouring wires and the clock trunks. The frozen check's clock tree and base layers compare no wires, so a moved trunk passes while the insertion delay and skew shift, and no cell is left to pad the root.
+     - moderate
+     - The changed nets are routed in a scratch session from the patched DEF with every other net held as special wiring, and spliced into it. The frozen layers are M5 to M9 with their vias, and the rerouted nets must equal the change's own list.
+     - the change's ``frozen`` check, ``make change-nets-check`` (planted fault ``change_net_outside_list``), and the views read-back's clock figures of the change against the base's within 1 ps
+   * - S4
+     - The plan called the base signed off while release 1.1's clock items stay listed and its views read-back fails on them, which the requirements do not allow together.
+     - moderate
+     - The base gives SIGNOFF PASS with release 1.1's rows still listed against release 1.0. It is also held to release 1.1's published insertion delays within 5 ps, its skew of 29.9 ps and its port-register offsets, and the README says what is not closed.
+     - the base's sign-off run, ``make views-check insertion-check`` and ``make paths``, the README's status
+   * - S5
+     - The new path from the ``cfg_clk`` spare flip-flop to the ``clk`` ready register needs about 45 ps of delay at FF (17 ps earlier ``cfg_clk`` arrival, 20 ps added uncertainty between the clocks, 8 ps hold uncertainty), and a metal-only change gets no repair buffers.
+     - moderate
+     - The change's paths are timed at SS and FF on extracted wires before the change is committed (``make change-timing``). Spare modules hold buffers and inverters for a hold fix. None was needed, because the wire from the register unit's rows to ingest gives the delay.
+     - sign-off hold at FF on the change's layout, the worst hold path of the change's nets in the runs record, run 17
+
+Review of release 1.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The DRC of release 1.1's GDS covered 139 of the die's 294 windows in four draws, so 155 windows were in no draw.
+     - moderate
+     - The default draw and four seeded draws of the sign-off DRC check run on release 1.2's layout side by side, and the runs record names the windows that hold the change's nets and whether a draw covered them.
+     - the runs record of release 1.2, run 17

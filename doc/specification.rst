@@ -191,9 +191,9 @@ Units
      - cfg_clk
      - AXI4-Lite slave, register file, weight-window request path
    * - Wrappers
-     - ``cpc_sram_256x128``, ``cpc_sram_256x64``, ``cpc_clock_gate``
+     - ``cpc_sram_256x128``, ``cpc_sram_256x64``, ``cpc_clock_gate``, ``cpc_revision``
      -
-     - SRAMs and integrated clock gates. No other module instantiates a macro or a kit cell.
+     - SRAMs, integrated clock gates and the revision byte's tie cells. No other module instantiates a macro or a kit cell.
 
 ``MAC_COLUMNS`` is a parameter of ``cpc`` from 3 to 5. Its value is set at the first synthesis to bring the placed cell count nearest 50,000 (runs record, first synthesis).
 
@@ -333,7 +333,7 @@ A gate needs its enable at its own clock arrival, which is earlier than the flip
 
 The accumulators load about one cycle in eight while a column runs, and are gated by bank. A gated accumulator still takes its new sum at the edge after the sum is formed, so the one-cycle update of the fixed latencies is kept.
 
-The top balances to the block's published insertion delay, so each clock's insertion delay at its reference register must stay within 5 ps of release 1.0's at SS, TT and FF, the clock skew at or below release 1.0's 20.8 ps, and each port register's clock arrival against the reference register at release 1.0's offset or better. A tree that comes out short gets buffers at its root. Release 1.1 misses the insertion delay of ``clk`` at every corner and of ``cfg_clk`` at SS, the skew and the AXI registers' offset (runs record, run 15).
+The top balances to the block's published insertion delay, so each clock's insertion delay at its reference register must stay within 5 ps of release 1.0's at SS, TT and FF, the clock skew at or below release 1.0's 20.8 ps, and each port register's clock arrival against the reference register at release 1.0's offset or better. A tree that comes out short gets buffers at its root, and the root buffer's size trims what a whole buffer would overshoot. Release 1.1 misses the insertion delay of ``clk`` at every corner and of ``cfg_clk`` at SS, the skew and the AXI registers' offset (runs record, run 15). A top that took release 1.1 balances to its published figures, so release 1.2 is held to those as well: each insertion delay within 5 ps of release 1.1's, the skew at or below 29.9 ps and the port-register offsets at release 1.1's or better. The flow's root padding aims at release 1.1's figures, counting the arrival from the first cell after the clock pin as the views do.
 
 Resets
 ~~~~~~
@@ -360,7 +360,7 @@ Floorplan
 
 The outline is fixed at 206.172 x 137.430 um (28,334 um2, 3:2), with the core 2.16 um inside the die on every side (201.852 x 133.110 um). It was derived once, at RTL freeze, from the scan-inserted netlist at the floorplan: 7,492 um2 of standard cells, each flip-flop counted as its scan twin, plus 7,022 um2 of macros at 54% starting utilization, rounded to whole rows and sites. The outline no longer follows the netlist, and the floorplan check fails on any other die or core.
 
-Register clock gating removes the feedback multiplexer of each gated flip-flop, so from release 1.1 the cells fill less of the frozen outline than 54%. The outline stays that of release 1.0, sized at 54% at RTL freeze, so that release 1.1 replaces release 1.0 at the top unchanged. A smaller outline would be a later derivative of the block. The starting-utilization check therefore holds the frozen die and fails above 55%, and reports the figure against the 54% at which the outline was sized. Release 1.1 starts at 50.32% (run 15).
+Register clock gating removes the feedback multiplexer of each gated flip-flop, so from release 1.1 the cells fill less of the frozen outline than 54%. The outline stays that of release 1.0, sized at 54% at RTL freeze, so that release 1.1 replaces release 1.0 at the top unchanged. A smaller outline would be a later derivative of the block. The starting-utilization check therefore holds the frozen die and fails above 55%, and reports the figure against the 54% at which the outline was sized. It counts the spare cells (Spare cells) with the netlist, although layout adds them after global placement. Release 1.1 starts at 50.32% (run 15), and the base of release 1.2 at 51.21% (run 16).
 
 .. list-table:: Units by synthesized area, flip-flops as scan twins
    :header-rows: 1
@@ -467,3 +467,55 @@ Power
 The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps, with the block's supply pins on M9. M6 and M8 both run east to west, so the M7 straps (0.544 um wide at a 10.8 um pitch) join them. Each macro is tied in from M5 over its M4 pins. Signals use M2 to M7, within the specification's M1 to M7. The top joins the block on its M9 supply pins, and its own grid may pass over the block on M9 and on M8 between the block's M8 straps, which the abstract gives as obstructions. The block's own static drop counts against the 3% that it shares with the top. For IR analysis each 256 x 128 macro counts 4 mW and each 256 x 64 macro 2.5 mW, and the limit is 3% of the supply on each rail. The fakeram macros have a typical timing view only, so every figure that depends on their timing or power is an estimate.
 
 Clock gates are on the columns, on each SRAM's address and write-data registers, on each SRAM's clock, and on the banks of enable flip-flops (Register clock gating). SLVT cells are at most 25% of cells. Flip-flops and clock buffers are LVT.
+
+Spare cells
+-----------
+
+Spare cells let a function change be made by a change of metal and via alone, on the base layers of a released layout. They are placed as modules, one at each point of a grid over the standard-cell rows, after global placement and before the clock tree. Every unit's band lies under the grid.
+
+.. list-table:: Cells of a spare module
+   :header-rows: 1
+
+   * - Cells
+     - Inputs tied
+     - Use in a change
+   * - 2 NAND2x1, 2 NOR2x1
+     - NAND2 high, NOR2 low
+     - an enable or a gating term, either polarity
+   * - 2 INVx1, 2 BUFx2
+     - low
+     - a polarity, or a hold delay as a buffer or an inverter pair
+   * - AOI22x1, OAI22x1
+     - AOI22 low, OAI22 high
+     - a two-way select, such as a register's load multiplexer, or a term added to a read multiplexer
+   * - XOR2x1
+     - low
+     - one bit of a compare
+   * - AND5x1, OR5x1
+     - AND5 high, OR5 low
+     - a decode of up to five address bits and a strobe, or the merge of a compare
+   * - SDFHx1
+     - D low
+     - a register bit
+   * - TIEHIx1, TIELOx1
+     -
+     - the module's constants
+
+A module is 6.43 um of cells, 1.73 um2, laid over two rows. The cells are the smallest that the flow allows: the NAND4 and NOR4 of the kit come only in the sizes that synthesis and the flow bar, so the wide gates are AND5 and OR5. A control change of one register bit takes a load multiplexer, a term in the read multiplexer, a gate where the bit acts, and a few inverters or buffers for polarity and hold, which is four to ten gates near two or three places in the die. One module holds about that, so the grid spacing sets the reach. At 12.96 um across and 10.8 um up, 124 modules fit the rows, 215 um2 or 3.1% of the standard-cell area, and no register lies farther than 12.8 um from a module (run 16). The starting utilization counts them.
+
+Spare gates take their inputs from the tie cells of their own module and leave their outputs open. They and their tie cells are kept from resizing and removal. A spare flip-flop is an SDFH with D tied low, clocked from the ungated tree of ``cfg_clk`` in the register unit's rows and of ``clk`` elsewhere, and stitched into a chain of its domain. It is not kept, because the tree builder must move its clock pin onto a leaf net. A change that uses it changes neither the clock tree nor the scan chains. The spare check (``make spare-check``) fails on a module that lacks a cell, a gate input that is not tied in its module, a spare output that drives a pin, a spare flip-flop that is on no chain, a share outside 2 to 4%, or a revision bit without a tie cell of its own.
+
+Revision field
+  The revision byte of ID comes from ``cpc_revision``, one tie cell a bit, kept through synthesis and layout. A change of metal and via sets any bit to the other value by joining its net to a tie cell of that value, of another bit or of a spare module.
+
+Metal-only changes
+------------------
+
+A change after the base layers are committed is made on the base, the layout that the flow builds from the committed RTL and scripts, which stay as they are. The change's RTL, model and bench changes are patches in ``eco/`` that ``make`` applies to a copy of the sources in ``build/eco/src``. Its layout is a script on the base database (``eco/halt_on_error.tcl``) that finds the registers it needs by name and the logic between them by structure, checking each step, and rewires spare cells. No cell is added, moved or resized.
+
+The router, given the whole database, moves neighbouring wires and the clock trunks, so the changed nets are routed in a scratch session from the patched DEF, in which every other net is held as special wiring, and their wiring is spliced into the patched DEF. They are routed on M2 and M3. Nets whose pins change are routed whole, so M1 to M4 and vias V1 to V3 change wherever their old wiring ran, and M5 to M9 with V4 to V9 keep the base's masks. The change's nets check fails unless the nets whose connections or wiring differ from the base equal the change's own list, with every cell in place. The change's paths are timed on extracted wires at SS and FF (``make change-timing``) before sign-off, and a hold miss would be fixed with spare buffers or inverter pairs, not with repair buffers.
+
+The change has its own sign-off configuration, ``signoff/cpc_eco.toml``, with the locked limits. Its ``[frozen]`` table holds the base layers, ports, pins, pin order, outline and clock tree against the base's DEF and the layers M5 to M9 and V4 to V9, with no cell added, removed, moved or resized. Equivalence is against the patched RTL synthesised afresh, and the bench, gate simulation, coverage and mutants run on the patched copy.
+
+Release 1.2 change
+  CTRL bit 1, HALT_ON_ERROR, holds the next CTU at beat 0 while the core's frame-error flag is set (interface manual, Halt on frame error), and the revision byte reads 0x02. The core's own flag is used, not the ``cfg_clk`` copy that STATUS reads, so the halt takes hold a fixed number of ``clk`` edges after the dropping beat whatever the phase of ``cfg_clk``. One ``cfg_clk`` spare flip-flop holds the bit, an OR5 and an OAI22 load it like ENABLE, an inverter, an OR5 and a NAND2 add it to the read data of bit 1, and two NOR2 and an inverter gate the term of ingest's ready logic that ENABLE ends. That term is gated, not ENABLE's own net, because that net runs to the sequencer on M5 and M6 and ENABLE alone must still decide the window grant. Revision bits 0 and 1 trade tie cells.

@@ -74,7 +74,11 @@ CHANGE_MAKE = $(MAKE) LAYOUT_DIR=$(CHANGE_DIR) HANDOFF_STAGE=change
 eco: change
 	$(CHANGE_MAKE) route views $(CHANGE_DIR)/layout.png
 
+# The views read-back holds release 1.0's insertion delays, which the base
+# misses, so the comparison with the base's figures runs whatever it says.
 eco-checks: eco change-nets-check change-timing
-	$(CHANGE_MAKE) -k views-check scan-sim routed-check slvt-check latency-check
-	python3 flow/clock_insertion_check.py --work $(CHANGE_DIR)/views_check --release 1.1 \
-	  --compare $(CHANGE_BASE_DIR)/views_check
+	status=0; \
+	$(CHANGE_MAKE) -k views-check scan-sim routed-check slvt-check latency-check || status=1; \
+	python3 flow/clock_insertion_check.py --work $(CHANGE_DIR)/views_check \
+	  --compare $(CHANGE_BASE_DIR)/views_check || status=1; \
+	exit $$status

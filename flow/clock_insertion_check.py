@@ -22,11 +22,13 @@ PUBLISHED = {
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True, help="folder of the views read-back, with clocks_CORNER.tsv")
-    parser.add_argument("--release", required=True, choices=sorted(PUBLISHED))
+    parser.add_argument("--release", choices=sorted(PUBLISHED), help="published figures to hold")
     parser.add_argument("--tolerance", type=float, default=5.0, help="ps either way")
     parser.add_argument("--compare", help="a second read-back folder, whose figures must equal these")
     parser.add_argument("--compare-tolerance", type=float, default=1.0, help="ps either way")
     args = parser.parse_args()
+    if not args.release and not args.compare:
+        sys.exit("clock insertion: give --release, --compare or both")
 
     def read(folder, corner):
         path = os.path.join(folder, f"clocks_{corner}.tsv")
@@ -37,17 +39,23 @@ def main():
         return rows
 
     faults = []
-    for corner, clocks in PUBLISHED[args.release].items():
+    for corner, clocks in PUBLISHED["1.1"].items():
         rows = read(args.work, corner)
         other = read(args.compare, corner) if args.compare else {}
-        for clock, published in clocks.items():
+        for clock in clocks:
             if clock not in rows:
                 faults.append(f"{corner}: no arrival read for {clock}")
                 continue
             early, late = float(rows[clock]["early"]), float(rows[clock]["late"])
-            print(f"{corner:8} {clock:8} {early:7.1f} to {late:7.1f} ps, release {args.release} published "
-                  f"{published[0]:.1f} to {published[1]:.1f} ps ({early - published[0]:+.1f}, {late - published[1]:+.1f})")
-            for side, value, reference in (("early", early, published[0]), ("late", late, published[1])):
+            if not args.release:
+                print(f"{corner:8} {clock:8} {early:7.1f} to {late:7.1f} ps")
+            for side, value, reference in (() if not args.release else (
+                    ("early", early, PUBLISHED[args.release][corner][clock][0]),
+                    ("late", late, PUBLISHED[args.release][corner][clock][1]))):
+                if side == "early":
+                    published = PUBLISHED[args.release][corner][clock]
+                    print(f"{corner:8} {clock:8} {early:7.1f} to {late:7.1f} ps, release {args.release} published "
+                          f"{published[0]:.1f} to {published[1]:.1f} ps ({early - published[0]:+.1f}, {late - published[1]:+.1f})")
                 if abs(value - reference) > args.tolerance:
                     faults.append(f"{corner}: {clock} {side} {value:.1f} ps, more than {args.tolerance:.0f} ps from "
                                   f"release {args.release}'s {reference:.1f} ps")
@@ -65,7 +73,10 @@ def main():
         print(f"FAIL {fault}")
     if faults:
         sys.exit(f"clock insertion: {len(faults)} faults")
-    print(f"clock insertion: within {args.tolerance:.0f} ps of release {args.release}'s published figures")
+    if args.release:
+        print(f"clock insertion: within {args.tolerance:.0f} ps of release {args.release}'s published figures")
+    if args.compare:
+        print(f"clock insertion: within {args.compare_tolerance:.0f} ps of {args.compare}")
 
 
 if __name__ == "__main__":
