@@ -186,3 +186,23 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 7,653
+   * - 16, base of release 1.2, spare cells (``16-base-spares.rst``)
+     - ``c761950``
+     - 3
+     - ECO, GDS, views, sign-off
+     - +13.1
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 7,942
+   * - 17, release 1.2, metal-only change (``17-release-1.2.rst``)
+     - ``c761950``
+     - 3
+     - change, GDS, views, sign-off
+     - +13.1
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 7,942

@@ -106,7 +106,7 @@ max = 0
 [[fault]]
 name = "change_net_outside_list"
 build = "python3 tests/faults/change_other_net.py --def build/change/change.def --nets build/change/nets.txt"
-command = "make -o build/change/change.def change-nets-check"
+command = "make -o build/change/change.def -o build/cpc/final.def change-nets-check"
 says = "nets changed outside the list"
 needs = ["build/change/change.def", "build/change/nets.txt", "build/cpc/final.def"]
 release = true
