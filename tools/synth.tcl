@@ -43,9 +43,6 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # clock gates of the wrappers
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-# tie cells of the revision byte, which a change of metal rewires
-set_dont_touch [get_cells -hierarchical *u_revision*u_tie]
-
 # register clock gating
 # The enable groups run from 4 to 800 bits, most of them 8 to 72. ICGx4 loads
 # the clock like ICGx1 (2.27 fF, about five flip-flop clock pins) with four
