@@ -501,7 +501,7 @@ Spare cells let a function change be made by a change of metal and via alone, on
      -
      - the module's constants
 
-A module is 6.43 um of cells, 1.73 um2, laid over two rows. The cells are the smallest that the flow allows: the NAND4 and NOR4 of the kit come only in the sizes that synthesis and the flow bar, so the wide gates are AND5 and OR5. A control change of one register bit takes a load multiplexer, a term in the read multiplexer, a gate where the bit acts, and a few inverters or buffers for polarity and hold, which is four to ten gates near two or three places in the die. One module holds about that, so the grid spacing sets the reach. At 12.96 um across and 10.8 um up, 124 modules fit the rows, 215 um2 or 3.1% of the standard-cell area, and no register lies farther than 12.8 um from a module (run 16). The starting utilization counts them.
+A module is 6.43 um of cells, 1.73 um2, laid over two rows. The cells are the smallest that the flow allows: the NAND4 and NOR4 of the kit come only in the sizes that synthesis and the flow bar, so the wide gates are AND5 and OR5. A control change of one register bit takes a load multiplexer, a term in the read multiplexer, a gate where the bit acts, and a few inverters or buffers for polarity and hold, which is four to ten gates near two or three places in the die. One module holds about that, so the grid spacing sets the reach. At 12.96 um across and 10.8 um up, 124 modules fit the rows, 215 um2 or 3.1% of the standard-cell area, and no register lies farther than 14.0 um from a module (run 16). The starting utilization counts them.
 
 Spare gates take their inputs from the tie cells of their own module and leave their outputs open. They and their tie cells are kept from resizing and removal. A spare flip-flop is an SDFH with D tied low, clocked from the ungated tree of ``cfg_clk`` in the register unit's rows and of ``clk`` elsewhere, and stitched into a chain of its domain. It is not kept, because the tree builder must move its clock pin onto a leaf net. A change that uses it changes neither the clock tree nor the scan chains. The spare check (``make spare-check``) fails on a module that lacks a cell, a gate input that is not tied in its module, a spare output that drives a pin, a spare flip-flop that is on no chain, a share outside 2 to 4%, or a revision bit without a tie cell of its own.
 

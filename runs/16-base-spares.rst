@@ -49,12 +49,12 @@ The spare modules moved the placement, and the tree came out about 16 ps shorter
      - 156.9 to 185.6
      - 129.0 to 152.0
      - 216.6 to 247.3
-   * - ``clk`` 264.2, driver counted
+   * - ``clk`` 261.7, driver counted
      - 221.8 to 263.0
      - 164.8 to 194.5
      - 133.4 to 157.1
      - 216.5 to 247.4
-   * - ``clk`` 264.2, root buffer at half a pad's delay, driver counted
+   * - ``clk`` 264.2, a root buffer wherever it brings the target closer, driver counted
      - 231.4 to 276.2
      - 175.7 to 208.7
      - 144.5 to 170.9
@@ -65,7 +65,9 @@ The spare modules moved the placement, and the tree came out about 16 ps shorter
      - 131.9 to 155.6
      - 212.0 to 243.4
 
-This tree keeps 0.59 of its SS delay at FF, where release 1.1's kept 0.62. A root buffer or a root size scales like the rest of the tree, so SS and FF cannot both come within 5 ps of release 1.1's: SS within 5 ps needs an SS error under +3.6 ps, and FF within 5 ps then needs it over +3.4 ps. ``clk`` is aimed 2.5 ps above the SS figure and trimmed with its root size, and its FF figure stays 6.6 and 7.0 ps early. ``make insertion-check`` fails on it, and the miss is listed (``insertion_1_1``). A trial with a skew bound of 27 ps instead of 30 ps was stopped at the tree stage, where the ``clk`` tree read about 19 ps longer than this run's, as tighter bounds did in run 14.
+A later trial aimed ``clk`` 6 ps above the SS figure, counting from the first cell: the flow put in a root buffer and read the tree 11.2 ps past its target, and the trial went no further than the flow's reading.
+
+This tree keeps 0.59 of its SS delay at FF, where release 1.1's kept 0.62. A root buffer or a root size scales like the rest of the tree: from this run's errors of +1.4 ps at SS and -7.0 ps at FF, a delay added at the root that gives d at SS gives 0.59 d at FF, so SS stays within 5 ps for d under 3.6 ps and FF comes within 5 ps only for d over 3.4 ps. That window of 0.2 ps is finer than any step of the root's size. ``clk`` is aimed 2.5 ps above the SS figure and trimmed with its root size, and its FF figure stays 6.6 and 7.0 ps early. ``make insertion-check`` fails on it, and the miss is listed (``insertion_1_1``). A trial with a skew bound of 27 ps instead of 30 ps was stopped at the tree stage, where the ``clk`` tree read about 19 ps longer than this run's, as tighter bounds did in run 14.
 
 Figures
 -------

@@ -163,4 +163,34 @@ The views read-back of the changed layout read every insertion delay within 0.1 
 DRC draws
 ---------
 
-Besides the default draw of this sign-off run, seeded draws of the ``drc`` check ran on the changed layout side by side, each into its own folder (``signoff run signoff/cpc_eco.toml --only drc --seed N -j 1 --out build/signoff/eco-drc-seedN`` for N = 3, 4, 5 and 6). Their windows and the windows that hold the change's nets are recorded with the release run.
+The ``drc`` check reads the deck on 59 of the die's 294 windows, and ``--seed`` draws others. Besides the default draw of this sign-off run, four seeded draws ran on the changed layout side by side, each into its own folder (``signoff run signoff/cpc_eco.toml --only drc --seed N -j 1 --out build/signoff/eco-drc-seedN`` for N = 3, 4, 5 and 6, 62 to 65 minutes each). None found a violation that it judges. Together the five draws covered 152 distinct windows, and 142 of the 294 were in no draw. ``flow/drc_windows.py`` read each window from the extent of the first front-end layer (1/0) of its clip, and took the windows that hold the change's nets from the bounding box of each net's routing in the changed DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows (centre of each, um)
+     - Judged markers
+     - Stock markers
+   * - default
+     - (7, 74) (7, 93) (14, 103) (24, 123) (57, 93) (57, 103) (58, 34) (61, 15) (63, 25) (71, 34) (71, 54) (71, 64) (73, 25) (83, 6) (103, 123) (103, 131) (111, 15) (113, 25) (113, 121) (114, 93) (115, 34) (120, 44) (120, 64) (120, 74) (123, 25) (123, 33) (132, 34) (132, 44) (142, 44) (142, 54) (142, 83) (142, 103) (144, 15) (151, 34) (151, 54) (151, 74) (151, 83) (152, 15) (152, 113) (160, 6) (172, 6) (172, 15) (172, 25) (172, 131) (177, 44) (177, 83) (182, 15) (182, 34) (182, 74) (182, 83) (182, 93) (182, 103) (182, 123) (192, 44) (192, 74) (199, 34) (199, 44) (199, 74) (200, 6)
+     - 0
+     - 45,385
+   * - seed 3
+     - (7, 74) (7, 123) (14, 64) (14, 83) (14, 93) (58, 44) (58, 64) (61, 15) (62, 54) (62, 93) (63, 25) (63, 34) (63, 44) (63, 64) (71, 44) (73, 25) (74, 113) (95, 123) (111, 83) (113, 25) (115, 34) (115, 54) (115, 83) (120, 64) (120, 74) (120, 93) (123, 15) (123, 25) (123, 131) (132, 34) (133, 6) (133, 25) (133, 74) (133, 113) (133, 123) (142, 25) (142, 44) (142, 54) (142, 64) (144, 15) (152, 15) (156, 103) (160, 15) (160, 123) (162, 116) (172, 113) (181, 54) (182, 6) (182, 25) (182, 44) (182, 93) (192, 44) (192, 64) (192, 74) (193, 131) (199, 25) (199, 54) (199, 74) (199, 93)
+     - 0
+     - 45,058
+   * - seed 4
+     - (7, 15) (7, 83) (7, 93) (34, 15) (54, 25) (57, 54) (57, 74) (58, 44) (58, 64) (61, 15) (63, 25) (63, 34) (63, 44) (73, 15) (73, 25) (111, 131) (113, 25) (114, 103) (115, 34) (115, 64) (115, 74) (115, 83) (120, 44) (120, 64) (120, 74) (120, 83) (122, 123) (123, 6) (123, 15) (123, 25) (123, 33) (132, 93) (133, 25) (133, 74) (133, 83) (142, 54) (142, 64) (142, 74) (142, 83) (142, 93) (151, 34) (151, 74) (151, 83) (151, 93) (152, 6) (152, 15) (172, 15) (172, 25) (172, 113) (182, 15) (182, 25) (182, 64) (182, 93) (182, 103) (182, 113) (182, 123) (192, 34) (192, 103) (193, 83)
+     - 0
+     - 45,617
+   * - seed 5
+     - (7, 93) (14, 83) (14, 93) (14, 103) (18, 131) (19, 44) (19, 74) (45, 23) (54, 25) (57, 54) (63, 25) (63, 44) (73, 15) (111, 15) (111, 131) (112, 113) (113, 25) (115, 44) (115, 54) (115, 64) (120, 44) (120, 54) (120, 74) (120, 83) (120, 93) (122, 123) (123, 15) (123, 25) (123, 33) (133, 25) (133, 83) (142, 25) (142, 34) (142, 44) (142, 54) (142, 103) (144, 15) (151, 34) (151, 74) (151, 83) (152, 25) (160, 15) (160, 123) (162, 23) (172, 123) (182, 6) (182, 103) (192, 54) (192, 64) (192, 93) (192, 103) (193, 6) (193, 123) (199, 25) (199, 34) (199, 44) (199, 54) (199, 83) (200, 15)
+     - 0
+     - 45,020
+   * - seed 6
+     - (7, 15) (7, 103) (14, 74) (54, 15) (57, 74) (61, 15) (63, 25) (63, 34) (71, 54) (71, 103) (73, 15) (73, 25) (103, 123) (113, 25) (114, 93) (115, 54) (115, 64) (115, 74) (115, 83) (120, 44) (120, 54) (120, 64) (120, 74) (123, 15) (123, 25) (123, 33) (123, 131) (132, 34) (132, 93) (133, 15) (133, 74) (142, 44) (142, 74) (142, 83) (142, 93) (144, 15) (151, 34) (151, 54) (151, 74) (151, 103) (152, 25) (162, 23) (172, 6) (172, 15) (177, 44) (177, 74) (177, 83) (182, 6) (182, 64) (182, 93) (182, 103) (192, 25) (192, 64) (192, 74) (192, 103) (193, 6) (193, 15) (199, 54) (199, 123)
+     - 0
+     - 45,507
+
+Every one of the 26 changed nets has its bounding box in a drawn window. The change's cells by the ingest strip (``spare_r11_c01``, with ``eco_enable_term``, ``eco_halt_active`` and ``u_ingest._1947_``) lie in the default draw's window at (24, 123) alone, and those in the register unit's rows in the windows at (113, 121), (122, 123) and (123, 131) of the default draw and seeds 3 to 6. The revision bits' nets (``u_regs._0255_``, ``u_regs._0261_``) were drawn by the seeds only. A bounding box in a window does not mean every shape of a long net was drawn: the frame-error net and the spare flip-flop's output run about 100 um along the north rows, and only the windows named above lie on their way.
