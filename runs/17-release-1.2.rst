@@ -14,6 +14,23 @@ Release 1.2 is the base of run 16 changed by rewiring spare cells: CTRL bit 1, H
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS cpc_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
 
+Release run
+-----------
+
+The release run then took a fresh clone of commit ``408dc9d`` with an empty build folder through ``make release THREADS=4 SIGNOFF_CORES=8`` (80.1 minutes). Its routed DEFs of the base and of the change were byte-identical to the record builds'. Sign-off under the release bars passed for both, with every planted fault caught and every figure within 2% of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  faults       23 of 23 items passed, 256 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cpc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   ...
+   PASS  faults       2 of 2 items passed, 445 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cpc_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+The project's own checks in that run passed but for the views read-back of the base and of the change, which fail on release 1.0's insertion delays, and ``make insertion-check``, which fails at FF (run 16), so ``make release`` ended with exit 1. These misses stand in ``signoff/pending``. ``make paths``, which the release run does not include, reads the clock skew and port-register offsets listed there.
+
 The change
 ----------
 
@@ -62,12 +79,12 @@ The HALT path from ``cfg_clk`` into the ``clk`` ready register got no hold buffe
 Nets and layers
 ---------------
 
-The changed nets are the 26 of ``build/change/nets.txt``: 11 new nets of the change, the 4 tie nets of the modules whose inputs moved, the spare flip-flop's output, the revision bits 0 and 1, and 8 nets of ``u_regs`` and ``u_ingest`` that gained or lost a pin, among them the core's frame-error flag (about 100 um). The scratch session held 49,765 nets as special wiring (894,224 shapes) and routed the 26 on M2 and M3 in about 10 s, with 0 violations. ``make change-nets-check`` found exactly these 26 nets differing from the base and every one of the 436,701 components unchanged:
+The changed nets are the 26 of ``build/change/nets.txt``: 8 new nets of the change, the 4 tie nets of the modules whose inputs moved, the spare flip-flop's output, the revision bits 0 and 1, and 11 nets of the base that gained or lost a pin, among them the core's frame-error flag (``_1403_``, about 100 um). The scratch session held 49,765 nets as special wiring (894,224 shapes) and routed the 26 on M2 and M3 in 9 to 19 s, with 0 violations. ``make change-nets-check`` found exactly these 26 nets differing from the base and every one of the 436,623 components unchanged:
 
 .. code-block:: text
 
-   change nets check: 49801 nets and 2 special nets compared, 26 differ, 26 listed
-   change nets check: 436701 components compared, 0 differ
+   change nets check: 49846 nets and 2 special nets compared, 26 differ, 26 listed
+   change nets check: 436623 components compared, 0 differ
    change nets check: PASS
 
 The nets that gained or lost pins are rerouted whole, so the base wiring that they had on M4 and their V3 cuts go too. The change's masks are therefore M1 (the enclosures of new V1 cuts), V1, M2, V2, M3, V3 and M4, where 9 M4 segments and 22 V3 cuts were removed and none added. V4 to V9 and M5 to M9 keep the base's masks, and ``[frozen]`` holds them.

@@ -206,3 +206,13 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 7,942
+   * - 17, release run on a fresh clone (``17-release-1.2.rst``)
+     - ``408dc9d``
+     - 3
+     - base and change, GDS, views, sign-off under the release bars
+     - +13.1
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 7,942

@@ -1,6 +1,6 @@
 # Montserrat-CPC
 
-Montserrat-CPC is the CTU partition classifier of a 4K60 VVC encoder. For each 128 x 128 CTU it takes the luma and two lookahead cost maps on a 128-bit stream, runs a fixed four-layer convolutional network on a 4 x 4-downsampled copy, and sends mode decision five split probabilities (quadtree, binary and ternary in both directions) for each of the CTU's 85 quadtree nodes. It is hardened flat in ASAP7 at 1.125 GHz (889 ps) as the block `cpc`, 206.172 x 137.430 um, with seven single-port SRAM macros, three MAC columns, 124 spare-cell modules and 48,539 placed cells. Release 1.2, built from this tree, is release 1.1 with spare cells, changed by a metal-only ECO that adds CTRL.HALT_ON_ERROR and revision 0x02. Release 1.1 is commit `d6f613b` and release 1.0 is commit `0d7d0a3`.
+Montserrat-CPC is the CTU partition classifier of a 4K60 VVC encoder. For each 128 x 128 CTU it takes the luma and two lookahead cost maps on a 128-bit stream, runs a fixed four-layer convolutional network on a 4 x 4-downsampled copy, and sends mode decision five split probabilities (quadtree, binary and ternary in both directions) for each of the CTU's 85 quadtree nodes. It is hardened flat in ASAP7 at 1.125 GHz (889 ps) as the block `cpc`, 206.172 x 137.430 um, with seven single-port SRAM macros, three MAC columns, 124 spare-cell modules and 48,539 placed cells. Release 1.2 is commit `408dc9d`: release 1.1 with spare cells, changed by a metal-only ECO that adds CTRL.HALT_ON_ERROR and revision 0x02. Release 1.1 is commit `d6f613b` and release 1.0 is commit `0d7d0a3`.
 
 <img src="runs/layout.png" alt="Routed layout of cpc" width="480"> <img src="runs/placement.png" alt="Placement of cpc by unit" width="480">
 
@@ -10,7 +10,7 @@ The integrator's reference is `doc/integration.rst`: views, pins, grid, clocks, 
 
 ## Targets and results
 
-Release 1.2's figures come from runs 16 and 17 (`runs/16-base-spares.rst`, `runs/17-release-1.2.rst`): the base built from an empty build folder and `signoff run --record` on it, then the change on that base and `signoff run --record` on the change. Release 1.1's come from run 15 and release 1.0's from run 12. Figures that rest on the SRAMs' typical-only models are marked as estimates.
+Release 1.2's figures come from runs 16 and 17 (`runs/16-base-spares.rst`, `runs/17-release-1.2.rst`): the base built from an empty build folder and `signoff run --record` on it, then the change on that base and `signoff run --record` on the change. `make release` on a fresh clone of commit `408dc9d` rebuilt both layouts byte for byte. Release 1.1's come from run 15 and release 1.0's from run 12. Figures that rest on the SRAMs' typical-only models are marked as estimates.
 
 | Target | Specification | Release 1.2 (run 17) | Release 1.1 (run 15) | Release 1.0 (run 12) | Source |
 |---|---|---|---|---|---|
@@ -43,7 +43,7 @@ Release 1.2's figures come from runs 16 and 17 (`runs/16-base-spares.rst`, `runs
 
 ## Status
 
-Release 1.2 is built from this tree. Its base gave SIGNOFF PASS (`signoff/cpc.toml`, run 16) and so did the change on it (`signoff/cpc_eco.toml`, run 17), with the `frozen` check and the change's own goals passing. `make release` on a fresh clone of this tree is the release run. The targets missed against release 1.0 and release 1.1 stand in `signoff/pending`, so release 1.2 is not closed: the insertion delay of `clk` against release 1.0 (as in release 1.1) and against release 1.1 at FF, the clock skew, and the port-register offsets.
+Release 1.2 is commit `408dc9d`. `make release THREADS=4 SIGNOFF_CORES=8` on a fresh clone of it with an empty build folder (run 17, 80 minutes) rebuilt the base's and the change's routed DEFs byte for byte and gave SIGNOFF PASS under the release bars for both: the base (`signoff/cpc.toml`) with 30 checks passed, all 23 planted faults caught and every figure within 2% of `runs/signoff.csv`, and the change (`signoff/cpc_eco.toml`) with 31 checks passed, `frozen` among them, both of its planted faults caught and every figure within 2%. The project's own checks in the same run passed but for the views read-back of both layouts against release 1.0's insertion delays and `make insertion-check` at FF, which are listed, so the run ended with exit 1. Commits after `408dc9d` add records and documents, and drop a synthesis line that matched nothing, which leaves the netlist byte for byte as it was. The targets missed against release 1.0 and release 1.1 stand in `signoff/pending`, so release 1.2 is not closed: the insertion delay of `clk` against release 1.0 (as in release 1.1) and against release 1.1 at FF, the clock skew, and the port-register offsets.
 
 Closed:
 - Release 1.1's design, documents and checks, unchanged in function on the base (`doc/`, `model/`, `tb/`, `tests/`). The base's bench is the locked one.
@@ -96,14 +96,16 @@ Releases are named by their commit, and the repository holds no tags. Each is re
 
 ```
 git checkout COMMIT
-make release THREADS=8 SIGNOFF_CORES=8
+make release THREADS=N SIGNOFF_CORES=8
 ```
+
+with N = 4 for release 1.2 and N = 8 for releases 1.1 and 1.0, the thread count of each release's record builds.
 
 `make release` stops on a checkout with any change or untracked file, and empties `build/` itself. Sign-off then compares the release's figures with `runs/signoff.csv` as committed in that commit, which sign-off runs with `--record` wrote on the same layouts beforehand.
 
 | Release | Commit | What `make release` builds and signs off |
 |---|---|---|
-| 1.2 | built from this tree | the base with spare cells (`signoff/cpc.toml`), then the metal-only change on it (`signoff/cpc_eco.toml`), runs 16 and 17 |
+| 1.2 | `408dc9d` | the base with spare cells (`signoff/cpc.toml`), then the metal-only change on it (`signoff/cpc_eco.toml`), runs 16 and 17 |
 | 1.1 | `d6f613b` | the clock-gated layout, run 15 |
 | 1.0 | `0d7d0a3` | the first release, run 12; its `runs/signoff.csv` was recorded on the layout of commit `11d833d`, which the release rebuilt byte for byte |
 
