@@ -12,7 +12,7 @@ include flow/change.mk
 PLACED_DEF = $(LAYOUT_DIR)/9_detail_place.def
 SIGNOFF_CORES ?= 8
 
-.PHONY: eco-bench insertion-check spare-check synth floorplan place route early check model-test bench ci signoff own-checks slvt-check utilization-check views picture clean paths power-report release
+.PHONY: insertion-check spare-check synth floorplan place route early check model-test bench ci signoff own-checks slvt-check utilization-check views picture clean paths power-report release
 
 synth: $(SYNTH_NETLIST)
 
@@ -35,14 +35,9 @@ bench:
 	rm -rf build/signoff/function
 	signoff run signoff/cpc.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function
 
-# the change's model tests and bench on the patched copy of the sources
-eco-bench: $(ECO_DIR)/design.json
-	rm -rf build/signoff/eco_function
-	signoff run signoff/cpc_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/eco_function
-
 # the test command: model, bench, flow through placement, its checks and the
-# equivalence proof, and the change's model tests and bench
-ci: model-test bench xcheck place check early equivalence eco-model-test eco-bench
+# equivalence proof
+ci: model-test bench xcheck place check early equivalence
 
 slvt-check: $(LAYOUT_DIR)/final.def flow/slvt_share.py
 	$(LAYOUT_PYTHON) flow/slvt_share.py --def $(LAYOUT_DIR)/final.def
@@ -58,9 +53,8 @@ spare-check: $(LAYOUT_DIR)/9_detail_place.odb flow/spare_report.py
 # the checks that sign-off leaves to the project
 own-checks: xcheck scan-sim routed-check slvt-check utilization-check unit-check latency-check
 
-signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds picture own-checks eco-checks
+signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds picture own-checks
 	signoff run signoff/cpc.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/cpc_eco.toml -j $(SIGNOFF_CORES)
 
 # the base's clock insertion delay against release 1.1's published figures,
 # from the views read-back
@@ -90,12 +84,11 @@ power-report:
 	rm -f $(POWER_TSV)
 	python3 flow/power_report.py --table $(POWER_TABLE) --netlist $(POWER_NETLIST) --tsv $(POWER_TSV)
 
-# the whole flow from a clean checkout and an empty build folder: the base,
-# its own checks and its sign-off under the release bars, then the metal-only
-# change on the base, its own checks and its sign-off. A release compares its
+# the whole flow from a clean checkout and an empty build folder: the layout,
+# its own checks and its sign-off under the release bars. A release compares its
 # figures with runs/signoff.csv, which sign-off runs of their own with
 # --record write beforehand. A failing own check does not stop the run: every
-# check runs, sign-off judges both layouts, and the run fails at the end if
+# check runs, sign-off judges the layout, and the run fails at the end if
 # anything failed.
 release:
 	@test -z "$$(git status --porcelain)" || { echo "release: the checkout has changes"; git status --short; exit 1; }
@@ -104,9 +97,6 @@ release:
 	status=0; \
 	$(MAKE) -k views-check insertion-check check own-checks || { status=1; echo "release: own checks of the base failed"; }; \
 	signoff run signoff/cpc.toml --release -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) eco eco-synth || { status=1; echo "release: the change did not build"; }; \
-	$(MAKE) -k eco-checks || { status=1; echo "release: own checks of the change failed"; }; \
-	signoff run signoff/cpc_eco.toml --release -j $(SIGNOFF_CORES) || status=1; \
 	exit $$status
 
 views: $(VIEWS)

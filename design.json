@@ -60,7 +60,9 @@
       "+test=core_reset +seed=5",
       "+test=last_pass +seed=9",
       "+test=cfg_reset +seed=6",
-      "+test=both_resets +seed=7"
+      "+test=both_resets +seed=7",
+      "+test=halt +seed=10",
+      "+test=halt_resets +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

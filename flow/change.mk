@@ -1,25 +1,9 @@
 # metal-only change on the base layout
-# The base is the layout that the flow builds from the committed RTL. The
-# change's RTL, model and bench are the base's with the patches in eco/
-# applied to a copy, and its layout is the base's with spare cells rewired.
-ECO_DIR = build/eco
-ECO_SOURCE = $(ECO_DIR)/src
-ECO_PATCHES = eco/halt_on_error_rtl.patch eco/halt_on_error_model.patch eco/halt_on_error_bench.patch
-ECO_COPIED = design.json rtl tb model tests doc
-
-$(ECO_DIR)/design.json: $(ECO_PATCHES) flow/eco_design.py design.json $(RTL_FILES) tb/cpc_tb.sv model/cpc_model.py tests/test_model.py
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch -F0 < $$patch; done
-	python3 flow/eco_design.py --source $(ECO_SOURCE) --out $@
-
-.PHONY: eco-source eco-model-test
-eco-source: $(ECO_DIR)/design.json
-
-eco-model-test: $(ECO_DIR)/design.json
-	python3 -m pytest -q -p no:cacheprovider $(ECO_SOURCE)/tests/test_model.py
-
+# The base is the layout that the flow builds from the committed RTL. A change
+# is a script that rewires spare cells on the base's routed database
+# (CHANGE_SCRIPT); its RTL is the committed RTL of the release that it makes.
+# Release 1.3 has no change of its own, so these rules run only with
+# CHANGE_SCRIPT given.
 # layout
 # The change script rewires spare cells on the base database and writes the
 # patched DEF, with the changed nets unrouted, and their list. The changed
@@ -27,10 +11,11 @@ eco-model-test: $(ECO_DIR)/design.json
 # wiring, and their wiring is spliced into the patched DEF.
 CHANGE_DIR ?= build/change
 CHANGE_BASE_DIR ?= build/cpc
-CHANGE_SCRIPT = eco/halt_on_error.tcl
+CHANGE_SCRIPT ?=
 
 $(CHANGE_DIR)/patched.def $(CHANGE_DIR)/nets.txt &: $(CHANGE_SCRIPT) $(LAYOUT_SCRIPTS) $(CHANGE_BASE_DIR)/final.odb \
   $(CHANGE_BASE_DIR)/scan_chains.tsv
+	@test -n "$(CHANGE_SCRIPT)" || { echo "change: no CHANGE_SCRIPT given"; exit 1; }
 	mkdir -p $(CHANGE_DIR)/logs
 	CHANGE_DIR=$(CHANGE_DIR) CHANGE_BASE_DIR=$(CHANGE_BASE_DIR) LAYOUT_DIR=$(CHANGE_BASE_DIR) \
 	  $(call run_layout,$<,$(CHANGE_DIR)/logs/change_edit.log)
@@ -74,8 +59,8 @@ CHANGE_MAKE = $(MAKE) LAYOUT_DIR=$(CHANGE_DIR) HANDOFF_STAGE=change
 eco: change
 	$(CHANGE_MAKE) route views $(CHANGE_DIR)/layout.png
 
-# The views read-back holds release 1.0's insertion delays, which the base
-# misses, so the comparison with the base's figures runs whatever it says.
+# The change's clock figures are compared with the base's whatever the views
+# read-back says.
 eco-checks: eco change-nets-check change-timing
 	status=0; \
 	$(CHANGE_MAKE) -k views-check scan-sim routed-check slvt-check latency-check || status=1; \

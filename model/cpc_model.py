@@ -104,6 +104,43 @@ def frame(beats):
     return accepted, errors
 
 
+# halt on frame error
+
+def halt_open_edges(edges, drops=(), status_clears=(), control_writes=(), core_resets=(), halt=False, flag=False):
+    """The clk edges among edges at which the halt lets a beat 0 in, with ENABLE set.
+
+    drops are the edges that accept a beat deciding a drop, status_clears the cfg_clk edges that
+    raise bvalid of a STATUS write clearing FRAME_ERROR, control_writes pairs of the cfg_clk edge
+    that raises bvalid of a CTRL write and the HALT_ON_ERROR value written, and core_resets the
+    edges at which the core is in reset. halt and flag are the values before the earliest of them.
+    """
+    edges = sorted(edges)
+    sets = {drop + 2 for drop in drops}
+    clears = {clear + 1 for clear in status_clears}
+    writes = dict(control_writes)
+    resets = set(core_resets)
+    low = min([edges[0] - 2, *sets, *clears, *writes, *resets])
+
+    # a set wins over a clear at the same edge
+    halted = {}
+    for edge in range(low, edges[-1] - 1):
+        if edge in resets:
+            flag = False
+        elif edge in sets:
+            flag = True
+        elif edge in clears:
+            flag = False
+        halt = writes.get(edge, halt)
+        halted[edge] = halt and flag
+
+    return [edge for edge in edges if not halted[edge - 2]]
+
+
+def first_open_edge(offered, limit=256, **events):
+    open_edges = halt_open_edges(range(offered, offered + limit), **events)
+    return open_edges[0] if open_edges else None
+
+
 def _downsample_unclamped(lanes, cost_shift):
     lanes = np.asarray(lanes, dtype=np.int64)
     if lanes.shape != (BEATS_PER_CTU, LANES):

@@ -38,6 +38,7 @@ module cpc #(
   logic         core_reset_q;
 
   logic         enable;
+  logic         stream_enable;
   logic [3:0]   cost_shift;
   logic         frame_error_clear;
   logic         core_idle;
@@ -157,6 +158,7 @@ module cpc #(
     .s_axi_rvalid       (s_axi_rvalid),
     .s_axi_rready       (s_axi_rready),
     .enable             (enable),
+    .stream_enable      (stream_enable),
     .cost_shift         (cost_shift),
     .frame_error_clear  (frame_error_clear),
     .core_reset         (core_reset_q),
@@ -183,7 +185,7 @@ module cpc #(
     .ctu_in_valid       (ctu_in_valid),
     .ctu_in_last        (ctu_in_last),
     .ctu_in_ready       (ctu_in_ready),
-    .enable             (enable),
+    .enable             (stream_enable),
     .cost_shift         (cost_shift),
     .frame_error_clear  (frame_error_clear),
     .ctu_ram_request    (ingest_request),

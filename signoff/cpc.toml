@@ -215,5 +215,9 @@ patch = "tests/faults/window_grant_with_ctu.patch"
 fails = "bench:run/test=axi,seed=2"
 
 [[fault]]
+patch = "tests/faults/halt_ignored.patch"
+fails = "bench:run/test=halt,seed=10"
+
+[[fault]]
 patch = "tests/faults/five_logit_sums.patch"
 fails = "bench:run/test=workload"

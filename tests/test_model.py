@@ -1,4 +1,5 @@
 import pathlib
+import re
 import sys
 
 import numpy as np
@@ -197,6 +198,61 @@ def test_framing_ignores_an_unfinished_ctu():
     accepted, errors = model.frame(ctu_beats("a") + ctu_beats("open", length=1000))
     assert errors == 0
     assert len(accepted) == 1
+
+
+# halt on frame error
+
+def bench_figure(name):
+    text = (ROOT / "tb" / "cpc_tb.sv").read_text()
+    match = re.search(rf"localparam int {name} = (\d+);", text)
+    assert match, f"the testbench has no {name}"
+    return int(match[1])
+
+
+def test_halt_starts_three_edges_after_the_deciding_beat():
+    assert model.halt_open_edges(range(95, 112), drops=[100], halt=True) == list(range(95, 104))
+
+
+def test_halt_clear_lets_every_beat_0_in():
+    edges = range(95, 112)
+    assert model.halt_open_edges(edges, drops=[100]) == list(edges)
+    assert model.halt_open_edges(edges, drops=[100], halt=True, control_writes=[(90, False)]) == list(edges)
+
+
+def test_halt_released_by_status_write():
+    assert model.first_open_edge(104, drops=[100], status_clears=[200], halt=True) == 203
+
+
+def test_halt_released_by_control_write():
+    assert model.first_open_edge(104, drops=[100], control_writes=[(200, False)], halt=True) == 202
+
+
+def test_halt_set_over_a_frame_error_already_set():
+    assert model.halt_open_edges(range(195, 206), control_writes=[(200, True)], flag=True) == list(range(195, 202))
+
+
+@pytest.mark.parametrize("clear, first", [(98, None), (99, None), (100, None), (101, None), (102, 105), (103, 106)])
+def test_halt_clear_against_the_setting_edge(clear, first):
+    assert model.first_open_edge(104, drops=[100], status_clears=[clear], halt=True) == first
+
+
+def test_halt_drop_inside_an_open_stream():
+    edges = range(100, 120)
+    assert model.halt_open_edges(edges, drops=[100, 110], status_clears=[105], halt=True) == [100, 101, 102, 103, 108, 109, 110, 111, 112, 113]
+
+
+def test_halt_cleared_by_core_reset():
+    assert model.first_open_edge(104, drops=[100], core_resets=range(150, 154), halt=True) == 152
+
+
+def test_halt_figures_in_the_bench():
+    last_start = max(offset for offset in range(1, 12) if 100 + offset in model.halt_open_edges(range(101, 112), drops=[100], halt=True))
+    status_release = model.first_open_edge(104, drops=[100], status_clears=[200], halt=True) - 200
+    control_release = model.first_open_edge(104, drops=[100], control_writes=[(200, False)], halt=True) - 200
+    assert (last_start, status_release, control_release) == (3, 3, 2)
+    assert bench_figure("HALT_LAST_START") == last_start
+    assert bench_figure("STATUS_RELEASE") == status_release
+    assert bench_figure("CTRL_RELEASE") == control_release
 
 
 # convolution
