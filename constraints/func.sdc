@@ -1,5 +1,31 @@
-set clk_period 889
+# speed grade
+# The level cpc is the hand-off sheet's 1.125 GHz grade; cpc_1g25 runs clk at
+# 1.25 GHz with the hand-off sheet's shares of the period at the ports: the
+# CTU stream 45%, the split output 65%, AXI4-Lite 50% of cfg_clk and the resets
+# half of their own clock (specification, Speed grades). Each sign-off
+# configuration names its grade; the layout is built at cpc_1g25.
+if {[info exists ::env(CPC_GRADE)]} {
+    set grade $::env(CPC_GRADE)
+} else {
+    set grade cpc
+}
+switch -- $grade {
+    cpc {
+        set clk_period 889
+        set stream_budget 400
+        set split_budget 580
+    }
+    cpc_1g25 {
+        set clk_period 800
+        set stream_budget 360
+        set split_budget 520
+    }
+    default {
+        error "func.sdc: unknown speed grade $grade"
+    }
+}
 set cfg_period [expr {2 * $clk_period}]
+set axi_budget [expr {0.5 * $cfg_period}]
 
 # core clock
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -56,25 +82,25 @@ set_input_delay {*}$config -max [expr {0.5 * $cfg_period}] [get_ports cfg_rst_n]
 set_input_delay {*}$config -min 0 [get_ports cfg_rst_n]
 
 # CTU stream, west edge
-set_input_delay {*}$core -max 400 [get_ports -filter "direction == input" ctu_in_*]
+set_input_delay {*}$core -max $stream_budget [get_ports -filter "direction == input" ctu_in_*]
 set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" ctu_in_*]
-set_output_delay {*}$core -max 400 [get_ports -filter "direction == output" ctu_in_*]
+set_output_delay {*}$core -max $stream_budget [get_ports -filter "direction == output" ctu_in_*]
 set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" ctu_in_*]
 
 # split output, east edge
-set_input_delay {*}$core -max 580 [get_ports -filter "direction == input" split_out_*]
+set_input_delay {*}$core -max $split_budget [get_ports -filter "direction == input" split_out_*]
 set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" split_out_*]
-set_output_delay {*}$core -max 580 [get_ports -filter "direction == output" split_out_*]
+set_output_delay {*}$core -max $split_budget [get_ports -filter "direction == output" split_out_*]
 set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" split_out_*]
 
 # AXI4-Lite, north edge
-set_input_delay {*}$config -max 890 [get_ports -filter "direction == input" s_axi_*]
+set_input_delay {*}$config -max $axi_budget [get_ports -filter "direction == input" s_axi_*]
 set_input_delay {*}$config -min 0 [get_ports -filter "direction == input" s_axi_*]
-set_output_delay {*}$config -max 890 [get_ports -filter "direction == output" s_axi_*]
+set_output_delay {*}$config -max $axi_budget [get_ports -filter "direction == output" s_axi_*]
 set_output_delay {*}$config -min 0 [get_ports -filter "direction == output" s_axi_*]
 
 # scan, south edge
-set_input_delay {*}$core -max 400 [get_ports scan_in*]
+set_input_delay {*}$core -max $stream_budget [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 400 [get_ports scan_out*]
+set_output_delay {*}$core -max $stream_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

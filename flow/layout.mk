@@ -1,6 +1,9 @@
 LAYOUT_DIR ?= build/cpc
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= constraints/func.sdc
+# The layout is built with the 1.25 GHz grade's constraints and signed off at
+# both grades (specification, Speed grades).
+LAYOUT_GRADE ?= cpc_1g25
 OPENROAD ?= openroad
 STREAM ?= python3
 
@@ -146,3 +149,12 @@ $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
 
 EQ_NETLIST = $(LAYOUT_DIR)/9_detail_place.v
+
+# worst paths of a saved stage by kind: make stage-paths PATHS_STAGE=9_detail_place
+PATHS_STAGE ?= 9_detail_place
+PATHS_CORNER ?= slow
+.PHONY: stage-paths
+stage-paths: flow/stage_paths.tcl flow/path_kinds.py
+	PATHS_STAGE=$(PATHS_STAGE) PATHS_CORNER=$(PATHS_CORNER) PATHS_TABLE=$(LAYOUT_DIR)/$(PATHS_STAGE)_paths.tsv \
+	  $(call run_layout,$<,$(LAYOUT_DIR)/logs/$(PATHS_STAGE)_paths.log)
+	python3 flow/path_kinds.py --table $(LAYOUT_DIR)/$(PATHS_STAGE)_paths.tsv

@@ -75,10 +75,23 @@ def worst_by_kind(path, check):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--timing", required=True, help="sign-off's timing folder of one mode, such as build/signoff/cpc/timing/func")
+    parser.add_argument("--timing", help="sign-off's timing folder of one mode, such as build/signoff/cpc/timing/func")
+    parser.add_argument("--table", help="a stage's table from flow/stage_paths.tcl, in place of --timing")
+    parser.add_argument("--check", choices=("setup", "hold"), default="setup", help="with --table: the table's check")
     parser.add_argument("--setup-corner", default="SS")
     parser.add_argument("--hold-corner", default="FF")
     args = parser.parse_args()
+    if bool(args.timing) == bool(args.table):
+        sys.exit("path kinds: give --timing or --table")
+
+    if args.table:
+        worst = worst_by_kind(args.table, args.check)
+        print(f"worst {args.check} slack by kind of path in {args.table}")
+        for kind in [GATE_ENABLE] + [kind for kind, _, _ in KINDS] + ["other"]:
+            if kind in worst:
+                slack, startpoint, endpoint = worst[kind]
+                print(f"  {kind:36} {1000 * slack:8.1f} ps  {startpoint} -> {endpoint}")
+        return
 
     for check, corner in (("setup", args.setup_corner), ("hold", args.hold_corner)):
         worst = worst_by_kind(os.path.join(args.timing, corner, "sta.tsv"), check)

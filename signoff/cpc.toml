@@ -6,9 +6,11 @@ synth = "build/synth/synth.v"
 def = "build/cpc/final.def"
 gds = "build/cpc/final.gds"
 
+# the hand-off sheet's 1.125 GHz grade (constraints, speed grade)
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CPC_GRADE = "cpc" }
 
 [[mode]]
 name = "shift"
