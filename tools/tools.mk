@@ -22,13 +22,15 @@ EQ_DIR = build/eqcheck
 # options that only the router knows, sourced by flow/stage.tcl
 export LAYOUT_TOOL_OPTIONS = tools/layout_options.tcl
 
-# layout stage: $(call run_layout,SCRIPT,LOG)
-run_layout = $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
+# layout stage: $(call run_layout,SCRIPT,LOG), with the constraints of the
+# speed grade that the layout is built at (LAYOUT_GRADE, set by the flow)
+run_layout = CPC_GRADE=$(LAYOUT_GRADE) $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
 
 $(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES)
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_OUT=$(SYNTH_DIR) MAC_COLUMNS=$(MAC_COLUMNS) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" TMPDIR=/tmp \
+	  CPC_GRADE=$(LAYOUT_GRADE) \
 	  $(SYNTH) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/summary.txt
 
@@ -49,16 +51,3 @@ equivalence: $(EQ_DIR)/ref.v $$(EQ_NETLIST) $(SYNTH_NETLIST)
 	  --constant scan_en=0 --remove-port scan_out --ignore-cell 'TAPCELL*' \
 	  $(addprefix --lib ,$(EQ_LIBS)) --threads $(THREADS) --budget 1800
 	cd "$$(realpath $(EQ_DIR)/work)" && $(EQCHECK) --config job.yaml
-
-# the metal-only change's RTL, synthesised afresh for its equivalence proof
-ECO_SYNTH_DIR = build/eco/synth
-
-$(ECO_SYNTH_DIR)/synth.v: tools/synth.tcl constraints/func.sdc build/eco/design.json
-	mkdir -p $(ECO_SYNTH_DIR)
-	SYNTH_OUT=$(ECO_SYNTH_DIR) MAC_COLUMNS= THREADS=$(THREADS) TMPDIR=/tmp \
-	  RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))')" \
-	  $(SYNTH) tools/synth.tcl 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
-	cat $(ECO_SYNTH_DIR)/summary.txt
-
-.PHONY: eco-synth
-eco-synth: $(ECO_SYNTH_DIR)/synth.v
