@@ -38,7 +38,7 @@ module cpc #(
   logic         core_reset_q;
 
   logic         enable;
-  logic         stream_enable;
+  logic         halt_on_error;
   logic [3:0]   cost_shift;
   logic         frame_error_clear;
   logic         core_idle;
@@ -158,7 +158,7 @@ module cpc #(
     .s_axi_rvalid       (s_axi_rvalid),
     .s_axi_rready       (s_axi_rready),
     .enable             (enable),
-    .stream_enable      (stream_enable),
+    .halt_on_error      (halt_on_error),
     .cost_shift         (cost_shift),
     .frame_error_clear  (frame_error_clear),
     .core_reset         (core_reset_q),
@@ -185,7 +185,8 @@ module cpc #(
     .ctu_in_valid       (ctu_in_valid),
     .ctu_in_last        (ctu_in_last),
     .ctu_in_ready       (ctu_in_ready),
-    .enable             (stream_enable),
+    .enable             (enable),
+    .halt_on_error      (halt_on_error),
     .cost_shift         (cost_shift),
     .frame_error_clear  (frame_error_clear),
     .ctu_ram_request    (ingest_request),

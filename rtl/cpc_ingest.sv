@@ -7,6 +7,7 @@ module cpc_ingest (
   input  logic         ctu_in_last,
   output logic         ctu_in_ready,
   input  logic         enable,
+  input  logic         halt_on_error,
   input  logic [3:0]   cost_shift,
   input  logic         frame_error_clear,
   output logic         ctu_ram_request,
@@ -30,6 +31,7 @@ module cpc_ingest (
 
   logic [11:0]  beat_count;
   logic         discarding;
+  logic         stream_enable;
   logic         taken;
   logic         at_end;
   logic         kept;
@@ -135,10 +137,15 @@ module cpc_ingest (
   // for a cycle when that beat could close a CTU. While enable is low any
   // taken beat could be an early last, so ready is never high two cycles in
   // a row.
+  // A frame error holds the next CTU at beat 0 while HALT_ON_ERROR is set.
+  // The flag itself is used, not the register unit's sampled copy, so the
+  // halt takes hold a fixed number of clk edges after the dropping beat.
+  assign stream_enable = enable & ~(halt_on_error & frame_error);
+
   assign next_at_boundary = (count_next == 12'd0) & ~discarding_next;
   assign next_at_end = (count_next == LAST_BEAT) & ~discarding_next;
   assign store_claimed = final_beat | stage_final | write_final | (ctu_stored & ~ctu_released);
-  assign ready_next = ~store_claimed & ~(ctu_in_ready & next_at_end) & (enable | (~ctu_in_ready & ~next_at_boundary));
+  assign ready_next = ~store_claimed & ~(ctu_in_ready & next_at_end) & (stream_enable | (~ctu_in_ready & ~next_at_boundary));
 
   always_ff @(posedge clk) begin
     if (rst || !port_rst_n) begin

@@ -25,7 +25,7 @@ module cpc_regs #(
   output logic        s_axi_rvalid,
   input  logic        s_axi_rready,
   output logic        enable,
-  output logic        stream_enable,
+  output logic        halt_on_error,
   output logic [3:0]  cost_shift,
   output logic        frame_error_clear,
   input  logic        core_reset,
@@ -57,7 +57,6 @@ module cpc_regs #(
 
   logic        cfg_rst;
   logic [7:0]  revision;
-  logic        halt_on_error;
 
   logic        core_reset_seen;
   logic        core_idle_seen;
@@ -260,11 +259,6 @@ module cpc_regs #(
       frame_error_clear <= status_clear;
     end
   end
-
-  // A frame error holds the next CTU at beat 0 while HALT_ON_ERROR is set.
-  // The core's own flag is used, not its sampled copy, so the halt takes
-  // hold a fixed number of clk edges after the dropping beat.
-  assign stream_enable = enable & ~(halt_on_error & frame_error);
 
   // register reads
   always_comb begin
