@@ -14,18 +14,19 @@ switch -- $grade {
         set clk_period 889
         set stream_budget 400
         set split_budget 580
+        set axi_budget 890
     }
     cpc_1g25 {
         set clk_period 800
         set stream_budget 360
         set split_budget 520
+        set axi_budget 800
     }
     default {
         error "func.sdc: unknown speed grade $grade"
     }
 }
 set cfg_period [expr {2 * $clk_period}]
-set axi_budget [expr {0.5 * $cfg_period}]
 
 # core clock
 create_clock -name clk -period $clk_period [get_ports clk]
