@@ -15,6 +15,14 @@ from gds import flow_settings
 from view_top import write_constraints, write_top
 
 CORNERS = ("slow", "typical", "fast")
+
+# constraint views: the mode of each, and the design file and sign-off
+# configuration whose clocks and port budgets it must carry
+VIEWS = {
+    "func": ("func", "design.json", "signoff/cpc.toml"),
+    "1g25_func": ("func", "design_1g25.json", "signoff/cpc_1g25.toml"),
+    "shift": ("shift", "design.json", "signoff/cpc.toml"),
+}
 MODES = ("func", "shift")
 
 # edges and layers of the specification
@@ -35,15 +43,26 @@ PESSIMISM = 30.0
 
 GRID = 0.001
 
-# Insertion delay at each clock's reference register, early and late in ps,
-# as the integration notes publish it for release 1.0 (Clocks). The top
-# balances its registers to these figures, so a view that moves them fails.
-PUBLISHED_INSERTION = {
-    "slow": {"clk": (202.4, 238.9), "cfg_clk": (207.7, 237.0)},
-    "typical": {"clk": (149.7, 175.6), "cfg_clk": (156.2, 177.8)},
-    "fast": {"clk": (120.4, 140.6), "cfg_clk": (126.8, 144.0)},
-}
+# Insertion delay at each clock's reference register, early and late, within
+# this many ps of the figures that the integration notes publish from the
+# release's record run (Clocks). The top balances its registers to them, so a
+# view that moves them fails.
 INSERTION_TOLERANCE = 5.0
+
+
+def read_insertion(path):
+    if not os.path.isfile(path):
+        sys.exit(f"views check: FAIL, the published insertion delays {path} are missing")
+    published = {}
+    for row in read_table(path):
+        try:
+            published.setdefault(row["corner"], {})[row["clock"]] = (float(row["early"]), float(row["late"]))
+        except (KeyError, ValueError):
+            sys.exit(f"views check: FAIL, unreadable row in {path}: {row}")
+    for corner in CORNERS:
+        if sorted(published.get(corner, {})) != sorted(CLOCK_PORTS):
+            sys.exit(f"views check: FAIL, {path} lacks {corner} figures for {CLOCK_PORTS}")
+    return published
 
 
 def port_edge(name):
@@ -139,9 +158,9 @@ def check_ports(work, faults):
     return netlist
 
 
-def check_timing(work, held, faults, summary):
+def check_timing(work, view, held, published, faults, summary):
     for corner in CORNERS:
-        rows = read_table(f"{work}/ports_{corner}.tsv")
+        rows = read_table(f"{work}/ports_{corner}.tsv" if view == "func" else f"{work}/ports_{view}_{corner}.tsv")
         worst = {}
         for row in rows:
             name = row["port"]
@@ -160,13 +179,13 @@ def check_timing(work, held, faults, summary):
                                   f"and netlist ({row['netlist_' + check]})")
                     continue
                 if model < 0:
-                    faults.append(f"liberty {corner}: {name} misses its budget by {-model:.1f} ps in {check} through the model")
+                    faults.append(f"liberty {view} {corner}: {name} misses its budget by {-model:.1f} ps in {check} through the model")
                 difference = model - netlist
                 if difference > optimism:
-                    faults.append(f"liberty {corner}: {name} {check} slack is {difference:.1f} ps better through the model "
+                    faults.append(f"liberty {view} {corner}: {name} {check} slack is {difference:.1f} ps better through the model "
                                   f"than through the netlist")
                 if -difference > PESSIMISM:
-                    faults.append(f"liberty {corner}: {name} {check} slack is {-difference:.1f} ps worse through the model "
+                    faults.append(f"liberty {view} {corner}: {name} {check} slack is {-difference:.1f} ps worse through the model "
                                   f"than through the netlist")
                 for copy, value in (("model", model), ("netlist", netlist)):
                     if (check, copy) not in worst or value < worst[check, copy][0]:
@@ -174,23 +193,21 @@ def check_timing(work, held, faults, summary):
                 key = (check, "difference")
                 if key not in worst or difference > worst[key][0]:
                     worst[key] = (difference, name)
-        clocks = read_table(f"{work}/clocks_{corner}.tsv")
-        if sorted(row["clock"] for row in clocks) != sorted(CLOCK_PORTS):
+        clocks = read_table(f"{work}/clocks_{corner}.tsv") if view == "func" else []
+        if view == "func" and sorted(row["clock"] for row in clocks) != sorted(CLOCK_PORTS):
             faults.append(f"clock {corner}: no arrival read for {CLOCK_PORTS}")
         for row in clocks:
-            published = PUBLISHED_INSERTION[corner].get(row["clock"])
-            if published is None:
-                continue
+            figures = published[corner][row["clock"]]
             summary.append(f"clock {corner}: {row['clock']} reaches its reference register at {row['early']} to "
-                           f"{row['late']} ps, published {published[0]} to {published[1]} ps")
-            for side, value, reference in (("early", row["early"], published[0]), ("late", row["late"], published[1])):
+                           f"{row['late']} ps, published {figures[0]} to {figures[1]} ps")
+            for side, value, reference in (("early", row["early"], figures[0]), ("late", row["late"], figures[1])):
                 value = number(value)
                 if value is None or abs(value - reference) > INSERTION_TOLERANCE:
                     faults.append(f"clock {corner}: {row['clock']} reaches its reference register at {row[side]} ps "
                                   f"{side}, more than {INSERTION_TOLERANCE:.0f} ps from the published {reference} ps")
         for check in ("setup", "hold"):
             if (check, "model") in worst:
-                summary.append(f"liberty {corner}: worst {check} port slack through the model {worst[check, 'model'][0]:.1f} ps "
+                summary.append(f"liberty {view} {corner}: worst {check} port slack through the model {worst[check, 'model'][0]:.1f} ps "
                                f"({worst[check, 'model'][1]}), through the netlist {worst[check, 'netlist'][0]:.1f} ps "
                                f"({worst[check, 'netlist'][1]}), largest lead of the model "
                                f"{worst[check, 'difference'][0]:+.1f} ps ({worst[check, 'difference'][1]})")
@@ -199,7 +216,7 @@ def check_timing(work, held, faults, summary):
 def check_input_hold(work, netlist, held_by_mode, faults, summary):
     """Hold at every input without a driving cell, in each mode and at each corner."""
     inputs = [row["port"] for row in netlist if row["direction"] == "input" and row["port"] not in CLOCK_PORTS]
-    for mode in MODES:
+    for mode in VIEWS:
         held = held_by_mode.get(mode)
         if held is None:
             continue
@@ -230,36 +247,40 @@ def check_input_hold(work, netlist, held_by_mode, faults, summary):
                            f"({worst[1]} to {worst[2]})")
 
 
-def port_entries(project):
+def port_entries(project, config):
+    """Port entries of a sign-off configuration and the files it includes, in the order that they bind."""
+    with open(os.path.join(project, config), "rb") as source:
+        settings = tomllib.load(source)
     entries = []
-    for name in ("signoff/cpc.limits.toml", "signoff/cpc.toml"):
+    includes = settings.get("include", [])
+    for name in [includes] if isinstance(includes, str) else includes:
         with open(os.path.join(project, name), "rb") as source:
             entries += tomllib.load(source).get("timing", {}).get("port", [])
-    return entries
+    return entries + settings.get("timing", {}).get("port", [])
 
 
 DELAY = re.compile(r"^set_(input|output)_delay\s+(\S+)\s+-clock \[get_clocks \{(\S+)\}\]\s+-(min|max)\s+(.*)$")
 
 
 def check_sdc(views, project, netlist, faults, summary):
-    """Port budgets of each mode, and the ports that each mode holds."""
-    with open(os.path.join(project, "design.json")) as source:
-        periods = {clock["port"]: clock["period_ns"] for clock in json.load(source)["clocks"]}
-    entries = port_entries(project)
+    """Port budgets of each constraint view, and the ports that each holds."""
     directions = {row["port"]: row["direction"] for row in netlist}
     held_by_mode = {}
-    for mode in MODES:
-        path = f"{views}/cpc_{mode}.sdc"
+    for view, (mode, design, config) in VIEWS.items():
+        with open(os.path.join(project, design)) as source:
+            periods = {clock["port"]: clock["period_ns"] for clock in json.load(source)["clocks"]}
+        entries = port_entries(project, config)
+        path = f"{views}/cpc_{view}.sdc"
         if not os.path.exists(path):
-            faults.append(f"sdc {mode}: {path} is missing")
+            faults.append(f"sdc {view}: {path} is missing")
             continue
         delays, held, clocks = {}, set(), {}
-        held_by_mode[mode] = held
+        held_by_mode[view] = held
         with open(path) as sdc:
             for number_, line in enumerate(sdc, 1):
                 line = line.strip()
                 if re.match(r"(source|read_\w+|package|load|exec|open)\b", line) or "/opt/" in line or "env(" in line:
-                    faults.append(f"sdc {mode}: line {number_} reaches outside the views: {line[:80]}")
+                    faults.append(f"sdc {view}: line {number_} reaches outside the views: {line[:80]}")
                 clock = re.match(r"create_(?:generated_)?clock -name (\S+)(?: -period (\S+))?", line)
                 if clock:
                     clocks[clock.group(1)] = float(clock.group(2) or 0)
@@ -272,12 +293,12 @@ def check_sdc(views, project, netlist, faults, summary):
                     reference = re.search(r"-reference_pin \[get_pins \{([^}]*)\}\]", rest)
                     ports = re.search(r"\[get_ports \{([^}]*)\}\]\s*$", rest)
                     if not ports:
-                        faults.append(f"sdc {mode}: line {number_} names no port")
+                        faults.append(f"sdc {view}: line {number_} names no port")
                         continue
                     for port in ports.group(1).split():
                         delays.setdefault(port, []).append((kind, side, float(value), clock_name, bool(reference)))
         if mode == "func" and abs(clocks.get("clk", 0) - 1000 * periods["clk"]) > 0.01:
-            faults.append(f"sdc {mode}: clk has a period of {clocks.get('clk')}, not {1000 * periods['clk']} ps")
+            faults.append(f"sdc {view}: clk has a period of {clocks.get('clk')}, not {1000 * periods['clk']} ps")
         checked = 0
         for port, direction in directions.items():
             if port in CLOCK_PORTS or port in held:
@@ -285,14 +306,14 @@ def check_sdc(views, project, netlist, faults, summary):
             kind = "input" if direction == "input" else "output"
             given = [delay for delay in delays.get(port, []) if delay[0] == kind]
             if not given:
-                faults.append(f"sdc {mode}: {port} has no {kind} delay")
+                faults.append(f"sdc {view}: {port} has no {kind} delay")
                 continue
             expected_clock = "cfg_clk" if port.startswith(CONFIG_PORTS) else "clk"
             for _, side, value, clock_name, referenced in given:
                 if clock_name != expected_clock:
-                    faults.append(f"sdc {mode}: {port} counts from {clock_name}, not {expected_clock}")
+                    faults.append(f"sdc {view}: {port} counts from {clock_name}, not {expected_clock}")
                 if not referenced:
-                    faults.append(f"sdc {mode}: {port} has a {side} {kind} delay without the register it counts from")
+                    faults.append(f"sdc {view}: {port} has a {side} {kind} delay without the register it counts from")
             for entry in entries:
                 if mode not in entry.get("modes", MODES) or f"{kind}_ns" not in entry:
                     continue
@@ -302,13 +323,13 @@ def check_sdc(views, project, netlist, faults, summary):
                 for _, side, value, _, _ in given:
                     budget = high if side == "max" else low
                     if abs(value - budget) > 0.01:
-                        faults.append(f"sdc {mode}: {port} has a {side} {kind} delay of {value} ps, "
+                        faults.append(f"sdc {view}: {port} has a {side} {kind} delay of {value} ps, "
                                       f"its budget ({entry['name']}) is {budget} ps")
                 checked += 1
                 break
             else:
-                faults.append(f"sdc {mode}: {port} has no budget in the limits")
-        summary.append(f"sdc {mode}: {len(clocks)} clocks, {checked} port budgets as the limits give them, "
+                faults.append(f"sdc {view}: {port} has no budget in the limits")
+        summary.append(f"sdc {view}: {len(clocks)} clocks, {checked} port budgets as the limits give them, "
                        f"{len(held)} ports held by case analysis")
     return held_by_mode
 
@@ -401,6 +422,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--insertion", required=True, help="published insertion delays: corner, clock, early, late in ps")
     args = parser.parse_args()
     project = os.getcwd()
     flow = os.path.dirname(os.path.abspath(__file__))
@@ -408,7 +430,7 @@ def main():
     work = os.path.abspath(args.work)
 
     required = ["cpc.gds", "cpc.lef", "cpc.v", "cpc.spef", "scan_chains.tsv", "slices.tsv"]
-    required += [f"cpc_{corner}.lib" for corner in CORNERS] + [f"cpc_{mode}.sdc" for mode in MODES]
+    required += [f"cpc_{corner}.lib" for corner in CORNERS] + [f"cpc_{view}.sdc" for view in VIEWS]
     missing = [name for name in required if not os.path.exists(f"{views}/{name}")]
     if missing:
         sys.exit(f"views check: FAIL, missing {missing}")
@@ -416,15 +438,19 @@ def main():
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
     write_top(f"{views}/cpc.v", work)
-    for mode in MODES:
-        write_constraints(f"{views}/cpc_{mode}.sdc", f"{work}/top_{mode}.sdc")
+    published = read_insertion(args.insertion)
+    for view in VIEWS:
+        write_constraints(f"{views}/cpc_{view}.sdc", f"{work}/top_{view}.sdc")
 
-    # one session a corner with the model and the netlist, one a mode for the
-    # constraints, and one a mode and corner for hold at the inputs
-    sessions = [(f"{flow}/views_check.tcl", {"VIEW_CORNER": corner}, f"{work}/timing_{corner}.log") for corner in CORNERS]
-    sessions += [(f"{flow}/views_sdc_check.tcl", {"VIEW_MODE": mode}, f"{work}/sdc_{mode}.log") for mode in MODES]
+    # one session a corner and grade with the model and the netlist, one a view
+    # for the constraints, and one a view and corner for hold at the inputs
+    timed = [view for view, (mode, _, _) in VIEWS.items() if mode == "func"]
+    sessions = [(f"{flow}/views_check.tcl", {"VIEW_CORNER": corner, "VIEW_SDC": view},
+                 f"{work}/timing_{corner}.log" if view == "func" else f"{work}/timing_{view}_{corner}.log")
+                for view in timed for corner in CORNERS]
+    sessions += [(f"{flow}/views_sdc_check.tcl", {"VIEW_MODE": view}, f"{work}/sdc_{view}.log") for view in VIEWS]
     sessions += [(f"{flow}/views_hold_check.tcl", {"VIEW_MODE": mode, "VIEW_CORNER": corner},
-                  f"{work}/hold_{mode}_{corner}.log") for mode in MODES for corner in CORNERS]
+                  f"{work}/hold_{mode}_{corner}.log") for mode in VIEWS for corner in CORNERS]
     faults, summary = [], []
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         runs = {pool.submit(run_session, args.openroad, script, {"VIEW_DIR": views, "CHECK_DIR": work, **environment}, log): log
@@ -432,12 +458,13 @@ def main():
         for run in concurrent.futures.as_completed(runs):
             if run.result():
                 faults.append(f"session failed (exit {run.result()}), see {runs[run]}")
-    for mode in MODES:
+    for mode in VIEWS:
         with open(f"{work}/sdc_{mode}.log") as log:
             summary += [line.strip() for line in log if line.startswith("view sdc")]
 
     outputs = ["lef.tsv", "ports.tsv"] + [f"{kind}_{corner}.tsv" for kind in ("ports", "liberty", "clocks") for corner in CORNERS]
-    outputs += [f"hold_{mode}_{corner}.tsv" for mode in MODES for corner in CORNERS]
+    outputs += [f"ports_{view}_{corner}.tsv" for view in timed if view != "func" for corner in CORNERS]
+    outputs += [f"hold_{mode}_{corner}.tsv" for mode in VIEWS for corner in CORNERS]
     absent = [name for name in outputs if not os.path.exists(f"{work}/{name}")]
     if absent:
         faults.append(f"no read-back for {absent}")
@@ -445,7 +472,8 @@ def main():
         width, height, pins, obstructions = check_lef(work, faults)
         netlist = check_ports(work, faults)
         held = check_sdc(views, project, netlist, faults, summary)
-        check_timing(work, held.get("func", set()), faults, summary)
+        for view in timed:
+            check_timing(work, view, held.get(view, set()), published, faults, summary)
         check_input_hold(work, netlist, held, faults, summary)
         check_gds(views, width, height, pins, obstructions, faults, summary)
         summary.insert(0, f"lef: cpc {width} x {height} um, {len(pins)} pins, obstructions on "

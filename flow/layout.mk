@@ -75,9 +75,10 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py flow/settings.tcl
 # views
 VIEW_DIR = $(LAYOUT_DIR)/views
 VIEW_CORNERS = slow typical fast
-VIEW_MODES = func shift
+# constraint views: func at each speed grade, and shift
+VIEW_SDCS = cpc_func.sdc cpc_1g25_func.sdc cpc_shift.sdc
 SLICE_SCRIPTS = flow/slice_plan.py flow/layout_db.py flow/slices.tcl flow/settings.tcl flow/stage.tcl
-VIEWS = $(addprefix $(VIEW_DIR)/,cpc.gds cpc.lef cpc.v cpc.spef $(VIEW_CORNERS:%=cpc_%.lib) $(VIEW_MODES:%=cpc_%.sdc) \
+VIEWS = $(addprefix $(VIEW_DIR)/,cpc.gds cpc.lef cpc.v cpc.spef $(VIEW_CORNERS:%=cpc_%.lib) $(VIEW_SDCS) \
   scan_chains.tsv slices.tsv $(addprefix slice_placement/,$(notdir $(SLICE_SCRIPTS))))
 export VIEW_DIR
 
@@ -89,9 +90,21 @@ $(VIEW_DIR)/cpc.lef: flow/abstract.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/final.odb
 	mkdir -p $(VIEW_DIR)
 	$(call run_layout,$<,$(LAYOUT_DIR)/logs/view_abstract.log)
 
-$(VIEW_DIR)/cpc_%.sdc: flow/view_sdc.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef constraints/%.sdc
+VIEW_SDC_SOURCES = flow/view_sdc.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
+
+$(VIEW_DIR)/cpc_func.sdc: $(VIEW_SDC_SOURCES) constraints/func.sdc
 	mkdir -p $(VIEW_DIR)
-	VIEW_MODE=$* LAYOUT_SDC=constraints/$*.sdc $(call run_layout,$<,$(LAYOUT_DIR)/logs/view_sdc_$*.log)
+	VIEW_GRADE=cpc VIEW_FILE=$(notdir $@) LAYOUT_SDC=constraints/func.sdc \
+	  $(call run_layout,$<,$(LAYOUT_DIR)/logs/view_sdc_func.log)
+
+$(VIEW_DIR)/cpc_1g25_func.sdc: $(VIEW_SDC_SOURCES) constraints/func.sdc
+	mkdir -p $(VIEW_DIR)
+	VIEW_GRADE=cpc_1g25 VIEW_FILE=$(notdir $@) LAYOUT_SDC=constraints/func.sdc \
+	  $(call run_layout,$<,$(LAYOUT_DIR)/logs/view_sdc_1g25_func.log)
+
+$(VIEW_DIR)/cpc_shift.sdc: $(VIEW_SDC_SOURCES) constraints/shift.sdc
+	mkdir -p $(VIEW_DIR)
+	VIEW_FILE=$(notdir $@) LAYOUT_SDC=constraints/shift.sdc $(call run_layout,$<,$(LAYOUT_DIR)/logs/view_sdc_shift.log)
 
 # The kit's extraction rules hold one corner, so one SPEF serves every corner.
 $(VIEW_DIR)/cpc.%: $(LAYOUT_DIR)/final.%
@@ -111,11 +124,15 @@ $(VIEW_DIR)/slice_placement/%: flow/%
 slices: $(LAYOUT_DIR)/6_slices.odb
 
 # read-back of every view in the tools of an integrator
+# The insertion delays that the views must keep are release 1.3's, from its
+# record run (integration notes, Clocks).
 VIEW_CHECK_DIR = $(LAYOUT_DIR)/views_check
+CLOCK_INSERTION ?= runs/clock-insertion-1.3.tsv
 
-views-check: $(VIEWS) flow/check_views.py flow/view_top.py flow/views_check.tcl flow/views_sdc_check.tcl \
+views-check: $(VIEWS) $(CLOCK_INSERTION) flow/check_views.py flow/view_top.py flow/views_check.tcl flow/views_sdc_check.tcl \
   flow/views_hold_check.tcl
-	python3 flow/check_views.py --views $(VIEW_DIR) --work $(VIEW_CHECK_DIR) --openroad $(OPENROAD)
+	python3 flow/check_views.py --views $(VIEW_DIR) --work $(VIEW_CHECK_DIR) --openroad $(OPENROAD) \
+	  --insertion $(CLOCK_INSERTION)
 
 # checks
 .PHONY: place layout-check slice-check routed-check layout-picture unit-check placement-picture

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set views $::env(VIEW_DIR)
 set work $::env(CHECK_DIR)
 set corner $::env(VIEW_CORNER)
+set view [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "func"}]
 
 # kit, macros and the block's abstract
 read_lef $tech_lef
@@ -22,9 +23,14 @@ read_verilog $work/netlist.v
 read_verilog $work/top.v
 link_design -hier views_top
 read_spef -path u_netlist $views/cpc.spef
-read_sdc $work/top_func.sdc
+read_sdc $work/top_$view.sdc
+
+# The hand-off sheet's grade reads the abstract, the pins and the clocks, and
+# each other grade its port slack alone.
+set primary [expr {$view eq "func"}]
 
 # abstract as read
+if {$primary} {
 set master [[ord::get_db] findMaster cpc]
 if {$master eq "NULL"} {
   error "cpc.lef holds no cpc"
@@ -58,11 +64,12 @@ foreach port [get_lib_pins cpc_$corner/cpc/*] {
   puts $table "[get_name $port]\t[get_property $port direction]"
 }
 close $table
+}
 
 # port slack of the model and of the netlist
 # A port that no path reaches has an infinite slack in the model. In the
 # netlist its slack is read from the paths that start or end there.
-set table [open $work/ports_$corner.tsv w]
+set table [open $work/[expr {$primary ? "ports_$corner.tsv" : "ports_${view}_$corner.tsv"}] w]
 puts $table "port\tdirection\tmodel_setup\tnetlist_setup\tmodel_hold\tnetlist_hold\tnetlist_paths"
 foreach model_port [get_ports m_*] {
   set name [string range [get_name $model_port] 2 end]
@@ -77,32 +84,34 @@ foreach model_port [get_ports m_*] {
 }
 close $table
 
-# insertion delay: the arrival at each clock's reference register, which the
-# port budgets count from
-set channel [open $work/top_func.sdc]
-set constraints [read $channel]
-close $channel
-set table [open $work/clocks_$corner.tsv w]
-puts $table "clock\tpin\tearly\tlate"
-foreach clock {clk cfg_clk} {
-  set pattern [format {-clock \[get_clocks \{%s\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}} $clock]
-  if {![regexp -- $pattern $constraints -> pin]} {
-    error "top_func.sdc has no reference register for $clock"
+if {$primary} {
+  # insertion delay: the arrival at each clock's reference register, which the
+  # port budgets count from
+  set channel [open $work/top_func.sdc]
+  set constraints [read $channel]
+  close $channel
+  set table [open $work/clocks_$corner.tsv w]
+  puts $table "clock\tpin\tearly\tlate"
+  foreach clock {clk cfg_clk} {
+    set pattern [format {-clock \[get_clocks \{%s\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}} $clock]
+    if {![regexp -- $pattern $constraints -> pin]} {
+      error "top_func.sdc has no reference register for $clock"
+    }
+    with_output_to_variable arrival [list report_arrival -digits 2 [get_pins $pin]]
+    if {![regexp [format {\(%s \^\) r ([0-9.]+):([0-9.]+)} $clock] $arrival -> early late]} {
+      error "no rising arrival of $clock at $pin: $arrival"
+    }
+    puts $table [join [list $clock $pin $early $late] \t]
   }
-  with_output_to_variable arrival [list report_arrival -digits 2 [get_pins $pin]]
-  if {![regexp [format {\(%s \^\) r ([0-9.]+):([0-9.]+)} $clock] $arrival -> early late]} {
-    error "no rising arrival of $clock at $pin: $arrival"
-  }
-  puts $table [join [list $clock $pin $early $late] \t]
-}
-close $table
+  close $table
 
-# worst paths through the east ports, for the record
-foreach port {split_out_ready split_out_valid} {
-  foreach copy {m n} {
-    foreach delay {max min} {
-      report_checks -path_delay $delay -through [get_ports ${copy}_$port] -digits 1
+  # worst paths through the east ports, for the record
+  foreach port {split_out_ready split_out_valid} {
+    foreach copy {m n} {
+      foreach delay {max min} {
+        report_checks -path_delay $delay -through [get_ports ${copy}_$port] -digits 1
+      }
     }
   }
+  report_clock_latency -digits 1
 }
-report_clock_latency -digits 1

@@ -32,7 +32,7 @@ with_output_to_variable messages {
 }
 puts -nonewline $messages
 if {[regexp -line {^Warning: There (is|are) \d+ .*$} $messages line]} {
-  if {$mode eq "func"} {
+  if {[string match *func $mode]} {
     error "cpc_$mode.sdc leaves parts of the block untimed: $line"
   }
   puts "view sdc $mode: $line"
