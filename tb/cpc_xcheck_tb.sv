@@ -268,7 +268,7 @@ module cpc_xcheck_tb;
 
     axi_read(ID, response, data);
     expect_okay(response, "read of ID");
-    if (data[31:8] !== 24'h435001) fail($sformatf("ID reads %h", data));
+    if (data[31:8] !== 24'h435002) fail($sformatf("ID reads %h", data));
     columns = int'(data[7:0]);
 
     // first CTU of the workload case
