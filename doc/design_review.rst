@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it. A second set of cases was found later by reading the plan and the requirements, and the specification was reviewed again once written. The plan for release 1.1, which gates the clocks of the enable registers, was reviewed in the same way against the requirements and the released design before the work began, and release 1.0 was reviewed after its hand-off. So were the plan for release 1.2, which adds spare cells and then a control bit by a metal-only change, and release 1.1 after its hand-off. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Testbench runs are named by their ``+test`` argument. Where a patch can bring a serious case back, the patch is kept in ``tests/faults/`` as a planted fault, and the sign-off faults check requires the named run to fail on a copy of the design that carries it. No requirement was eased.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it. A second set of cases was found later by reading the plan and the requirements, and the specification was reviewed again once written. The plan for release 1.1, which gates the clocks of the enable registers, was reviewed in the same way against the requirements and the released design before the work began, and release 1.0 was reviewed after its hand-off. So were the plan for release 1.2, which adds spare cells and then a control bit by a metal-only change, and release 1.1 after its hand-off. The plan for release 1.3, which signs one new layout off at 1.125 GHz and at 1.25 GHz with release 1.2's function in its RTL, was reviewed in the same way against the requirements, the released design and its runs records. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Testbench runs are named by their ``+test`` argument. Where a patch can bring a serious case back, the patch is kept in ``tests/faults/`` as a planted fault, and the sign-off faults check requires the named run to fail on a copy of the design that carries it. No requirement was eased.
 
 Plan review
 -----------
@@ -283,3 +283,53 @@ Review of release 1.1
      - moderate
      - The default draw and four seeded draws of the sign-off DRC check run on release 1.2's layout side by side, and the runs record names the windows that hold the change's nets and whether a draw covered them.
      - the runs record of release 1.2, run 17
+
+Plan review of release 1.3
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - With one design file for both grades, the bench ran the workload at 889 ps while the 1.25 GHz constraints give 800 ps. The power check needs the two periods within 1%, so it would fail at 1.25 GHz, and its figure would rest on the activity of the slower clock.
+     - serious
+     - The 1.25 GHz grade has its own design file with the same RTL, bench and runs and clocks of 0.800 and 1.600 ns, written from ``design.json`` by ``flow/grade_design.py``.
+     - ``signoff run signoff/cpc_1g25.toml --only design,bench,power`` with the workload at 800 ps. Run 18 read 43.17 mW at 1.25 GHz (estimate).
+   * - T2
+     - The plan let the accumulate loop or the read-to-operand path take another cycle with a written reason, but the specification fixes both latencies. The accumulate loop reads about -60 ps at 800 ps (+28.9 ps at 889 ps in release 1.1), so a stage there is the obvious fix, and it is forbidden and would break the 1.125 GHz grade as well.
+     - serious
+     - Both latencies stay. The two paths close by structure, cell choice and placement, or stay listed as misses.
+     - ``make latency-check`` on the 800 ps layout, and setup at SS at 800 ps into ``sum_q`` and ``operand_q``. Run 18 read +27.6 ps into the accumulators and +125.1 ps into the operand registers with no stage added.
+   * - T3
+     - The 1.125 GHz grade was to keep every target of release 1.2, which include release 1.0's and 1.1's insertion delays, skew and port-register offsets. A tree built for 800 ps, in a floorplan that may move, fails them, so ``make release`` would exit 1 and close nothing new.
+     - serious
+     - Release 1.3 has its own clock targets: the clock skew at most 30.2 ps and the port registers' skew at most 12.6 ps (release 1.2's), and insertion delays published from its record run, to which the views read-back, the insertion check and the port-offset baseline are held. The older rows retire for release 1.3 with that reason and stay listed for release 1.2. The integration notes tell the top of either grade to re-time.
+     - ``make release`` on a fresh clone, and the views read-back and ``make paths`` against release 1.3's record run (run 20)
+   * - T4
+     - Release 1.2 reads 39.01 mW of its 40.0 mW goal, which leaves the speed work about 1 mW, and an ungated 432-bit product stage alone costs about 0.5 mW. The first 1.25 GHz goal, 44.4 mW, was also 0.07 mW below the same energy per cycle with the macros at the limits' rounded figures.
+     - serious
+     - A new register stage sits behind an existing column or bank gate with an enable qualified by valid data. Power at both clocks is measured on the first placed 800 ps run, before the RTL is frozen. The 1.25 GHz goal is 44.5 mW.
+     - the ``power`` check at both levels, and ``make power-report`` by unit against release 1.2's. Run 18 read 38.92 mW at 1.125 GHz and 43.17 mW at 1.25 GHz (estimates).
+   * - T5
+     - The HALT_ON_ERROR term into ``ctu_in_ready`` runs from the register unit under the north edge to the ingest unit on the west edge. It read +35.0 ps at 889 ps in release 1.2's change and about -54 ps at 800 ps, and a register on it would move the halt by one edge and fail the locked ``halt`` runs, which fix those edges.
+     - serious
+     - No register on the term. It is formed in the ingest unit next to the ready register, from CTRL.HALT_ON_ERROR and the ingest unit's own frame-error flag, whose timing the interface manual already fixes.
+     - ``halt`` and ``halt_resets`` of the locked bench, and setup at SS at 800 ps into ``ctu_in_ready`` (run 19). Planted fault ``halt_ignored`` fails ``halt``.
+   * - T6
+     - The new lock (release 1.2's bench and the 1.25 GHz limits) fails the lock check of the commits of earlier releases, so release 1.2 would no longer pass its own sign-off when rebuilt.
+     - moderate
+     - Each release was signed off against the lock of its time, which its runs record shows, and a rebuild of it compares its figures with its own record.
+     - the README's release table
+   * - T7
+     - The planted faults patch ``cpc_head.sv``, ``cpc_mac_column.sv`` and the change copy's ``cpc_regs.sv``, the files that the speed work and the folding of the change touch. A patch that no longer applies is a crash, not a catch, so the faults check would fail under ``--release``.
+     - moderate
+     - The fault patches are rebased on release 1.3's RTL in the commit that changes it, and the HALT_ON_ERROR fault moves into both configurations.
+     - ``signoff run --only faults --release`` for both configurations, with ``halt_ignored`` now patching ``rtl/cpc_ingest.sv`` in both
+
+The review also had the views carry the ``func`` constraints of each grade with a read-back of each grade's port budgets, the revision name the function that the registers show rather than the mask set, and the specification restate its single-cycle path and reset figures for each grade.

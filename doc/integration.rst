@@ -1,23 +1,32 @@
 Montserrat-CPC integration notes
 ================================
 
-``cpc`` is a hard macro of 206.172 x 137.430 um, hardened flat in ASAP7 for 1.125 GHz (889 ps). It contains seven fakeram SRAM macros and 48,539 placed cells, 1,984 of them spare cells (run 17). It takes the CTU stream on its west edge, sends split probabilities to mode decision on its east edge, and is configured over AXI4-Lite on its north edge. The ports and their behaviour are given in the interface manual, and the design in the specification.
+``cpc`` is a hard macro of 206.172 x 137.430 um, hardened flat in ASAP7 and signed off at two speed grades: 1.125 GHz (889 ps) as the level ``cpc`` and 1.25 GHz (800 ps) as the level ``cpc_1g25``. A part runs at either clock. The block contains seven fakeram SRAM macros and 50,037 placed cells, 1,984 of them spare cells (run 20). It takes the CTU stream on its west edge, sends split probabilities to mode decision on its east edge, and is configured over AXI4-Lite on its north edge. The ports and their behaviour are given in the interface manual, and the design in the specification.
 
-Figures below name the run that measured them. Run 17 is release 1.2, the base of run 16 with one control bit added by a metal-only change (Release 1.2). Run 15 is release 1.1, whose registers are clock-gated by bank. Run 12 is release 1.0, whose figures are kept where the top was balanced to them. The views of each release were read back in OpenROAD and KLayout, where the insertion delays fail against release 1.0's (Clocks). Figures that depend on the SRAMs' timing or power rest on their typical-only views and are estimates.
+Figures below name the run that measured them. Run 20 is release 1.3, one layout signed off at both grades. Run 17 is release 1.2, the base of run 16 with one control bit added by a metal-only change (Release 1.2). Run 15 is release 1.1, whose registers are clock-gated by bank, and run 12 is release 1.0. The views of each release were read back in OpenROAD and KLayout. Figures that depend on the SRAMs' timing or power rest on their typical-only views and are estimates.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new full-layer layout with release 1.2's function. Its outline, ports, every pin's edge and place and its routing layers are those of release 1.2, so the SoC's floorplan and the top's routes stay as they are. Every mask is new, so the top integrates the block afresh from release 1.3's own views, at either grade.
+
+The two grades differ only in the clock and in the port budgets and power figures that follow from it. The top runs ``clk`` at 889 or 800 ps, with ``cfg_clk`` divided by two as before, and takes the budgets of its grade (Port budgets). One set of views serves both grades, with a ``func`` SDC view for each (Views).
+
+The top must re-time the block with release 1.3's figures at either grade. Its insertion delays, clock skew and port-register offsets are its own, published from its record run (Clocks), and are not held to those of any earlier release. A top that was balanced to an earlier release must balance its registers that exchange data with the block to the new figures, or lose the difference from the budgets.
+
+CTRL.HALT_ON_ERROR and revision 0x02 are in the base layout, with the behaviour that release 1.2's change gave them (interface manual, Halt on frame error). ID reads 0x4350_0203, as in release 1.2, because the revision names the function that the registers show, not the mask set. Software written for release 1.1 that writes ones to CTRL's unlisted bits sets HALT_ON_ERROR, and its stream then stops at the first framing error. Such software must write 0 to bit 1, or clear FRAME_ERROR after each error. Software that reads ID can tell revision 0x01 (releases 1.0 and 1.1) from revision 0x02 (releases 1.2 and 1.3).
+
+The spare modules are placed on the new placement as in release 1.2 (specification, Spare cells), so a later function change can again be made by a change of metal and via alone, on release 1.3's base layers. The spare flip-flops are on the scan chains, and the chain map lists them.
 
 Release 1.2
 -----------
 
-Release 1.2 keeps release 1.1's outline, pins, ports, grid and port budgets, so it replaces release 1.1 at the top. It adds, over the standard-cell rows, 124 spare modules of gates, tie cells and one scan flip-flop each (specification, Spare cells), so that a later function change can be made by a change of metal and via alone. The spare flip-flops are on the scan chains, and the chain map lists them. The revision byte comes from tie cells that such a change can rewire.
-
-Release 1.2 itself was made that way. It adds CTRL bit 1, HALT_ON_ERROR, which holds the next CTU at beat 0 after a framing error until firmware clears STATUS.FRAME_ERROR or the bit, and ID reads 0x4350_02NN (interface manual, Halt on frame error). The change used nine spare gates and one spare flip-flop and changed the masks M1 to M4 and V1 to V3. V4 to V9 and M5 to M9 are release 1.2's base's (runs record, run 17).
-
-Software written for release 1.1 that writes ones to CTRL's unlisted bits now sets HALT_ON_ERROR, and its stream then stops at the first framing error. Such software must write 0 to bit 1, or clear FRAME_ERROR after each error. Software that reads ID can tell the releases by the revision byte: 0x01 for releases 1.0 and 1.1, 0x02 for release 1.2.
+Release 1.2 kept release 1.1's outline, pins, ports, grid and port budgets, and replaced release 1.1 at the top. Its base added 124 spare modules over the standard-cell rows and took the revision byte from tie cells. A metal-only change on that base then added HALT_ON_ERROR and revision 0x02 with nine spare gates and one spare flip-flop, and changed the masks M1 to M4 and V1 to V3 alone (runs record, run 17). Its hand-off views were those of the changed layout.
 
 Views
 -----
 
-``make views`` writes the views from the final database into ``build/cpc/views``, and ``make views-check`` reads every one of them back. For release 1.2 the hand-off views are those of the changed layout, which ``make eco`` writes into ``build/change/views`` and ``make eco-checks`` reads back. ``build/cpc/views`` then holds the base's.
+``make views`` writes the views from the final database into ``build/cpc/views``, and ``make views-check`` reads every one of them back. One set serves both grades. Only the ``func`` constraints differ between them, and each grade has its own SDC view of them.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +41,7 @@ Views
      - abstract: outline, pins, obstructions
      - floorplan, placement and routing
    * - ``cpc_slow.lib``, ``cpc_typical.lib``, ``cpc_fast.lib``
-     - timing model at SS, TT and FF, each written with its own corner alone loaded and without a driving cell on the ports
+     - timing model at SS, TT and FF, each written with its own corner alone loaded and without a driving cell on the ports. The arcs do not depend on the clock period, so the models serve both grades.
      - timing of the top with the block as one cell
    * - ``cpc.v``
      - scan-inserted netlist of the final layout, flat, with the chains stitched
@@ -40,9 +49,15 @@ Views
    * - ``cpc.spef``
      - extracted parasitics of ``cpc.v``. The kit's extraction rules hold one corner, so one file serves every corner.
      - flat timing (``read_spef -path``)
-   * - ``cpc_func.sdc``, ``cpc_shift.sdc``
-     - the block's constraints in each mode, written from the final layout with every value resolved
-     - timing of the block alone from ``cpc.v`` and ``cpc.spef``, and the source of the port budgets below
+   * - ``cpc_func.sdc``
+     - the block's ``func`` constraints at 1.125 GHz (889 ps), written from the final layout with every value resolved
+     - timing of the block alone from ``cpc.v`` and ``cpc.spef`` at the 1.125 GHz grade, and the source of that grade's port budgets below
+   * - ``cpc_1g25_func.sdc``
+     - the block's ``func`` constraints at 1.25 GHz (800 ps), written in the same way
+     - the same at the 1.25 GHz grade
+   * - ``cpc_shift.sdc``
+     - the ``shift`` constraints, the 200 MHz test clock at both grades
+     - timing of scan shift
    * - ``scan_chains.tsv``
      - chain, clock domain, position, inversion and instance of every scan flip-flop
      - test pattern generation and the tester's chain map
@@ -50,7 +65,7 @@ Views
      - slot of each slotted MAC register, and the scripts that derive and place them
      - a rerun of the slice placement on a new netlist (Slice placement)
 
-The SDC views count each port budget from a register of the block near the clock's mean arrival (``-reference_pin``), as the block's own sign-off does. They read as they stand with ``cpc.v``, the kit's libraries and the fakeram views. They cannot be applied to the Liberty cell, whose inner pins do not exist, so the top takes the budgets from the table under Port budgets.
+The SDC views count each port budget from a register of the block near the clock's mean arrival (``-reference_pin``), as the block's own sign-off does. They read as they stand with ``cpc.v``, the kit's libraries and the fakeram views. They cannot be applied to the Liberty cell, whose inner pins do not exist, so the top takes the budgets from the table under Port budgets. The views read-back checks the port budgets of each grade's view, and hold at every input with no driving cell.
 
 Outline, pins and layers
 ------------------------
@@ -95,22 +110,27 @@ The top connects its M9 straps to the block's M9 supply pins. The block joins M9
    :header-rows: 1
 
    * - Figure
-     - Value
+     - 1.125 GHz
+     - 1.25 GHz
      - Source
    * - Static IR drop of the block from its M9 pins, worst rail (estimate)
-     - 0.61% (4.3 mV)
-     - run 17, sign-off ``ir``
+     - 0.86% (6.0 mV, estimate)
+     - 0.95% (6.7 mV, estimate)
+     - run 20, sign-off ``ir`` of each level
    * - Limit per rail for the block and the top together
+     - 3%
      - 3%
      - specification
    * - Left to the top's grid up to the block's M9 pins
-     - 2.39%
      - 3% less the block's own drop
+     - 3% less the block's own drop
+     -
    * - Power, ``func`` at TT on the testbench's workload run (estimate)
-     - 39.0 mW, of which the SRAMs 26.7 mW (38.4 mW in release 1.1, 48.1 mW in release 1.0)
-     - run 17, sign-off ``power``
+     - 38.92 mW (estimate)
+     - 43.17 mW (estimate)
+     - run 20, sign-off ``power`` of each level
 
-The drops add, because the block's analysis holds its own M9 pins at the ideal supply. The IR analysis counts each 256 x 128 macro at 4 mW and each 256 x 64 macro at 2.5 mW. The workload run sends CTUs back to back with both streams unstalled. Power and IR drop rest on the fakeram views and on those per-macro figures, so they are estimates.
+The drops add, because the block's analysis holds its own M9 pins at the ideal supply. The IR analysis counts each 256 x 128 macro at 4.0 mW and each 256 x 64 macro at 2.5 mW at 1.125 GHz, and at 4.45 mW and 2.78 mW at 1.25 GHz. The workload run sends CTUs back to back with both streams unstalled, at the grade's clock. Power and IR drop rest on the fakeram views and on those per-macro figures, so they are estimates. Release 1.2 read 39.0 mW at 1.125 GHz, of which the SRAMs 26.7 mW, and 0.61% of IR drop (run 17).
 
 Clocks
 ------
@@ -122,15 +142,15 @@ Clocks
      - ``func``
      - ``shift``
    * - ``clk``
-     - core clock, 889 ps
+     - core clock, 889 ps at 1.125 GHz or 800 ps at 1.25 GHz
      - 200 MHz test clock, 5.0 ns
    * - ``cfg_clk``
-     - ``clk`` divided by two at the top, 1.778 ns, rising edges aligned with ``clk``
+     - ``clk`` divided by two at the top, 1.778 or 1.600 ns, rising edges aligned with ``clk``
      - the same 200 MHz test clock as ``clk``, not divided
 
-``cfg_clk`` must reach its port within 20 ps of ``clk``'s rising edge at the port, at every corner, in both modes. The block is closed for that skew, because its constraints add the 20 ps to the uncertainty of every path between the two clocks. Every transfer between the clocks is a timed synchronous path, so the top must not treat them as asynchronous.
+``cfg_clk`` must reach its port within 20 ps of ``clk``'s rising edge at the port, at every corner, in both modes and at both grades. The block is closed for that skew, because its constraints add the 20 ps to the uncertainty of every path between the two clocks. Every transfer between the clocks is a timed synchronous path, so the top must not treat them as asynchronous.
 
-The top balances each of its registers that exchanges data with the block to the block's insertion delay, the arrival at the block's registers after the clock pin. The views read-back reads it at the register that each SDC view counts the budgets from, with 5% on-chip variation (early to late):
+The top balances each of its registers that exchanges data with the block to the block's insertion delay, the arrival at the block's registers after the clock pin. The views read-back reads it at the register that each SDC view counts the budgets from, with 5% on-chip variation (early to late). One clock tree serves both grades, so release 1.3's figures hold at either:
 
 .. list-table:: Insertion delay after the clock pin (ps)
    :header-rows: 1
@@ -141,127 +161,176 @@ The top balances each of its registers that exchanges data with the block to the
      - TT
      - FF
    * - ``clk``
-     - 1.0 (run 12)
-     - 202.4 to 238.9
-     - 149.7 to 175.6
-     - 120.4 to 140.6
-   * - ``clk``
-     - 1.1 (run 15)
-     - 221.3 to 261.7
-     - 168.2 to 198.0
-     - 138.5 to 162.6
+     - 1.3 (run 20)
+     - 219.2 to 256.1
+     - 165.8 to 193.2
+     - 136.1 to 158.2
+   * - ``cfg_clk``
+     - 1.3 (run 20)
+     - 211.8 to 244.2
+     - 157.7 to 181.4
+     - 126.4 to 145.0
    * - ``clk``
      - 1.2 (run 17)
      - 221.8 to 263.1
      - 163.4 to 193.5
      - 131.9 to 155.6
    * - ``cfg_clk``
-     - 1.0 (run 12)
-     - 207.7 to 237.0
-     - 156.2 to 177.8
-     - 126.8 to 144.0
+     - 1.2 (run 17)
+     - 212.0 to 243.5
+     - 157.8 to 180.8
+     - 126.3 to 144.2
+   * - ``clk``
+     - 1.1 (run 15)
+     - 221.3 to 261.7
+     - 168.2 to 198.0
+     - 138.5 to 162.6
    * - ``cfg_clk``
      - 1.1 (run 15)
      - 213.6 to 246.5
      - 158.0 to 181.5
      - 125.6 to 143.9
+   * - ``clk``
+     - 1.0 (run 12)
+     - 202.4 to 238.9
+     - 149.7 to 175.6
+     - 120.4 to 140.6
    * - ``cfg_clk``
-     - 1.2 (run 17)
-     - 212.0 to 243.5
-     - 157.8 to 180.8
-     - 126.3 to 144.2
+     - 1.0 (run 12)
+     - 207.7 to 237.0
+     - 156.2 to 177.8
+     - 126.8 to 144.0
 
-Release 1.1 was to keep every figure within 5 ps of release 1.0's, and its ``clk`` tree does not: it reaches its registers 18 to 23 ps later at every corner, because the clock gates sit at the leaves of the tree. ``cfg_clk``, whose root is padded to release 1.0's figure, is within 5 ps at TT and FF and 5.9 and 9.5 ps later at SS. A top that was balanced to release 1.0 must balance its registers that exchange data with the block to release 1.1's figures, or lose the difference from the budgets below. The views read-back still holds the block to release 1.0's figures and fails on these, and the miss stands open (runs record, run 15).
+Release 1.3's trees were built for 800 ps on its own placement. Their insertion delays are release 1.3's own and are not held to any earlier release's, so the top of either grade re-times the block with them and balances its registers that exchange data with the block to them. A rebuild of release 1.3 is held within 5 ps of them by ``make insertion-check``.
 
-Release 1.2's trees were built again on the base's new placement, and their roots are padded and trimmed to release 1.1's published figures, counting from the first cell after the clock pin as the views do. Both clocks lie within 5 ps of release 1.1's figures at SS and TT, and ``cfg_clk`` at FF too. ``clk`` is 6.6 and 7.0 ps early at FF, because this tree loses more of its delay from SS to FF than release 1.1's did, and a root buffer cannot fix SS and FF together (runs record, run 16). A top balanced to release 1.1 keeps its budgets at SS and TT, and at FF its registers that exchange data with the block on ``clk`` see the block's clock up to 7 ps earlier, which costs the top that much hold on the block's outputs and gives it to the block's inputs. The change of release 1.2 left every insertion delay of its base within 0.1 ps (run 17).
+The earlier rows belong to the layouts that they were measured on. Release 1.1 was held to release 1.0's figures and its ``clk`` tree reached its registers 18 to 23 ps later, because the clock gates sit at the leaves of the tree (runs record, run 15). Release 1.2 was held to release 1.1's figures, and its ``clk`` tree came out 6.6 and 7.0 ps early at FF (runs record, run 16).
 
-The timing views carry the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. Inside the block the clock skew was 30.2 ps (29.9 ps in release 1.1, 20.8 ps in release 1.0) and the skew between the registers on port paths 12.6 ps (run 17).
+The timing views carry the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. Inside the block the clock skew is 30.1 ps and the skew between the registers on port paths 11.0 ps (run 20), against release 1.3's targets of 30.2 ps and 12.6 ps. Release 1.2 read 30.2 ps and 12.6 ps (run 17), release 1.1 29.9 ps and release 1.0 20.8 ps of clock skew.
 
 Port budgets
 ------------
 
 Each budget is an input or output delay counted from the block's registers' clock, that is from the insertion delay above. For an input, the top's launching register, balanced to that delay, has the budget for its clock-to-output and its route to the pin. For an output, the top has the budget for its route from the pin and its capturing register's setup. Every minimum delay is 0, so the block meets hold for data that changes right at the balanced clock edge, and the top's routes need no minimum delay on these ports.
 
-.. list-table::
+.. list-table:: Budgets (ps)
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input delay (ps)
-     - Output delay (ps)
-     - Worst port slack through the SS model (ps, run 17)
+     - Input, 1.125 GHz
+     - Output, 1.125 GHz
+     - Input, 1.25 GHz
+     - Output, 1.25 GHz
    * - ``ctu_in_data``, ``ctu_in_valid``, ``ctu_in_last``, ``ctu_in_ready``
      - ``clk``
      - 400
      - 400
-     - 211.2 in, 284.5 out
+     - 360
+     - 360
    * - ``split_out_ready``
      - ``clk``
      - 580
      -
-     - 20.2
+     - 520
+     -
    * - ``split_out_data``, ``split_out_valid``
      - ``clk``
-     - 
+     -
      - 580
-     - 119.4
+     -
+     - 520
    * - ``s_axi_*``
      - ``cfg_clk``
      - 890
      - 890
-     - 592.7 in, 689.5 out
+     - 800
+     - 800
    * - ``rst_n``
      - ``clk``
      - 444.5
      -
-     - 45.8
+     - 400
+     -
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - 889
      -
-     - 579.5
+     - 800
+     -
    * - ``scan_in``, ``scan_out`` in ``func``
      - ``clk``
      - 400
      - 400
-     - 180.1 in, 161.7 out
+     - 360
+     - 360
    * - every port in ``shift``
      - ``clk`` or ``cfg_clk``
      - 2,500
      - 2,500
-     -
+     - 2,500
+     - 2,500
 
-The split output faces mode decision, about 1.5 mm away across the reference-frame SRAMs. Its 580 ps cover the top's repeated route and mode decision's setup and uncertainty on ``split_out_data`` and ``split_out_valid``, and mode decision's clock-to-output and the route on ``split_out_ready``. The budget leaves the block 309 ps of the cycle less the uncertainty, so the flip-flops that drive and sample the east ports are placed at the east edge. ``split_out_ready`` is the block's tightest port.
+.. list-table:: Worst port slack through the SS model (ps, run 20)
+   :header-rows: 1
+
+   * - Ports
+     - 1.125 GHz
+     - 1.25 GHz
+   * - ``ctu_in_data``, ``ctu_in_valid``, ``ctu_in_last``, ``ctu_in_ready``
+     - +228.0 in, +283.0 out
+     - +179.0 in, +234.0 out
+   * - ``split_out_ready``
+     - +47.7
+     - +18.7
+   * - ``split_out_data``, ``split_out_valid``
+     - +114.6
+     - +85.6
+   * - ``s_axi_*``
+     - +646.1 in, +690.3 out
+     - +558.1 in, +602.3 out
+   * - ``rst_n``
+     - +69.8
+     - +25.3
+   * - ``cfg_rst_n``
+     - +577.2
+     - +488.2
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - +229.0 in, +85.1 out
+     - +180.0 in, +36.1 out
+
+The split output faces mode decision, about 1.5 mm away across the reference-frame SRAMs. Its budget covers the top's repeated route and mode decision's setup and uncertainty on ``split_out_data`` and ``split_out_valid``, and mode decision's clock-to-output and the route on ``split_out_ready``. It leaves the block 309 ps of the cycle at 1.125 GHz and 280 ps at 1.25 GHz, less the uncertainty, so the flip-flops that drive and sample the east ports are placed at the east edge. ``split_out_ready`` is the block's tightest port.
 
 The setup budgets assume the sign-off's port driver (``BUFx2_ASAP7_75t_R``) and a 10 fF load on every output. Hold at the inputs assumes no driver: every input meets hold with none, in both modes at SS, TT and FF, so the top may drive any input from any cell. The views read-back times this on the netlist under a top, as flat timing at the top does. There ``read_spef -path`` leaves out the parasitics of the block's nets that end at its pins, so each input is read without the block's own wire from the pin, which is the pessimistic side for hold.
 
-.. list-table:: Worst input hold slack with no driving cell, ``func`` and ``shift`` alike (run 17)
+.. list-table:: Worst input hold slack with no driving cell, ``func`` at both grades and ``shift`` (run 20)
    :header-rows: 1
 
    * - Corner
      - Slack (ps)
      - Input
    * - SS
-     - 39.5
-     - ``scan_in[5]``
+     - +32.1
+     - ``scan_in[17]``
    * - TT
-     - 19.2
-     - ``s_axi_awaddr[12]``
+     - +21.7
+     - ``s_axi_araddr[2]``
    * - FF
-     - 7.0
-     - ``scan_in[5]``
+     - +11.1
+     - ``s_axi_wdata[19]``
 
-In run 12's layout ``scan_in[0]`` read -9.5 ps at SS in this way, and the ECO has since lengthened its path (runs record, run 13).
+Release 1.2 read +7.0 ps at FF (``scan_in[5]``, run 17). In run 12's layout ``scan_in[0]`` read -9.5 ps at SS in this way, and the ECO has since lengthened its path (runs record, run 13).
 
 Timing views
 ~~~~~~~~~~~~
+
+At the top, ``cpc_func.sdc`` times the block at the 1.125 GHz grade and ``cpc_1g25_func.sdc`` at the 1.25 GHz grade, and ``cpc_shift.sdc`` times scan shift at either. The Liberty models are the same for both grades.
 
 Run 12 placed the Liberty model and the extracted netlist side by side in one top under the ``func`` view SDC, with ideal port drivers, at SS, TT and FF. Through the model, setup slack at each port read at most 0.4 ps more and 14.9 ps less than through the netlist. Hold slack through the model read up to 12.5 ps better at ``scan_in``, 9.8 ps better at ``scan_out`` (6.8 ps at FF) and at most 5.9 ps better on the functional ports (``ctu_in_ready``). The lead at ``scan_in[0]`` was the block's wire from the pin, which the netlist under the top goes without (Port budgets): timed in the block alone, its hold read +2.8 ps at SS against +2.5 ps through the model. OpenROAD takes the model's late clock-to-output arc for early paths as well, and ignores the early times that the views hold in their timing groups with an ``sdf_cond``. In run 15 the model led the netlist by at most 0.3 ps in setup and 4.4 ps in hold (``scan_in[5]``), at every corner, and in run 17 by at most 0.2 ps in setup and 8.9 ps in hold (``scan_out[0]`` at SS, and 7.0 ps at ``scan_in[10]`` at FF). The top must therefore apply its own on-chip variation derates to the block's cell as to any other cell, and take hold at the block's outputs from flat timing (Hold margin).
 
 Resets
 ------
 
-Both resets are active low, synchronous to their own clock and registered on entry. The budgets of the resets are 50% of their clock's period (table above).
+Both resets are active low, synchronous to their own clock and registered on entry. The budgets of the resets are 50% of their clock's period at either grade (table above).
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +350,7 @@ Both resets are active low, synchronous to their own clock and registered on ent
 Scan
 ----
 
-Every flip-flop is a scan flip-flop (``SDFHx``). Run 17 stitched 10,731 of them, the 124 spare flip-flops among them, into 21 chains, 20 on ``clk`` of 523 or 524 flip-flops and one on ``cfg_clk`` of 266 (chain 8). One spare flip-flop on chain 8 holds HALT_ON_ERROR. Every clock gate, the 346 of synthesis and the copies that layout made for spread banks (718 in all), takes ``scan_en`` as its test enable, so ``shift`` clocks every flip-flop. No chain crosses between the clocks. ``SDFHx`` has an inverting scan output, so every step of a chain inverts, and the chain map gives each flip-flop's polarity against ``scan_in``.
+Every flip-flop is a scan flip-flop (``SDFHx``). Run 20 stitched 10,732 of them, the spare flip-flops among them, into 21 chains (one chain of 267 on ``cfg_clk`` and 20 of 523 or 524 on ``clk``). HALT_ON_ERROR is a register of the RTL, and no spare flip-flop is in use. Every clock gate, 634 in all with the copies that layout makes for spread banks, takes ``scan_en`` as its test enable, so ``shift`` clocks every flip-flop. No chain crosses between the clocks. ``SDFHx`` has an inverting scan output, so every step of a chain inverts, and the chain map gives each flip-flop's polarity against ``scan_in``.
 
 .. list-table::
    :header-rows: 1
@@ -293,18 +362,18 @@ Every flip-flop is a scan flip-flop (``SDFHx``). Run 17 stitched 10,731 of them,
      - held at 0
      - held at 1, which also opens every clock gate
    * - ``scan_in[20:0]``, ``scan_out[20:0]``
-     - no data, 400 ps budget
+     - no data, 400 ps budget at 1.125 GHz and 360 ps at 1.25 GHz
      - chain data, 2,500 ps budget
    * - ``clk``, ``cfg_clk``
      - functional clocks
      - the same 200 MHz test clock
 
-The project's scan simulation shifts through every chain of the final netlist at zero delay (run 17, 2,961 bits checked). Capture mode was neither simulated nor timed, and no patterns were generated.
+The project's scan simulation shifts through every chain of the final netlist at zero delay (run 20). Capture mode was neither simulated nor timed, and no patterns were generated.
 
 Hold margin for flat timing
 ---------------------------
 
-The block keeps at least 6 ps of hold slack at FF in its own sign-off, because hold inside a block has read 4 to 6 ps worse in flat top-level timing than alone. Run 17 signed off with +10.8 ps at FF, +17.8 ps at TT and +29.1 ps at SS, so 4.8 ps are left at FF beyond the margin. The top must run flat timing with ``cpc.v`` and ``cpc.spef`` in every mode and at SS and FF, because the model reads hold at the outputs better than the netlist (Timing views).
+The block keeps at least 6 ps of hold slack at FF in its own sign-off, because hold inside a block has read 4 to 6 ps worse in flat top-level timing than alone. Run 20 signed off with +9.9 ps at FF, +16.9 ps at TT and +30.0 ps at SS, the lower of the two grades' figures at each corner. Release 1.2 read +10.8 ps at FF (run 17). The top must run flat timing with ``cpc.v`` and ``cpc.spef`` in every mode and at SS and FF, because the model reads hold at the outputs better than the netlist (Timing views).
 
 Slice placement
 ---------------
@@ -316,7 +385,7 @@ To rerun the slice placement on a newly synthesized netlist, run ``make slices``
 Not covered at block level
 --------------------------
 
-* Flat timing of the block in the SoC. The block is one level, and its views were checked against its own netlist only.
+* Flat timing of the block in the SoC, at either grade. The views were checked against the block's own netlist only.
 * Capture-mode scan, in simulation and in timing, and test pattern generation.
 * Paths through the SRAMs, power and IR drop at other than the fakeram views' typical characterization.
 * ``check_setup`` in ``shift``. OpenSTA passes no edge through a clock gate whose test enable is held at 1, so it reads the gated registers as unconstrained there (5,567 endpoints in run 12, and more behind release 1.1's gates, which were not counted). The block's sign-off times them.

@@ -14,16 +14,18 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 889 ps in mode ``func``, 5.0 ns in mode ``shift``.
+     - Core clock, 889 ps (1.125 GHz grade) or 800 ps (1.25 GHz grade) in mode ``func``, 5.0 ns in mode ``shift``.
    * - ``cfg_clk``
      - in
-     - Configuration clock, ``clk`` divided by two at the SoC top with rising edges aligned to ``clk``. 5.0 ns in mode ``shift``.
+     - Configuration clock, ``clk`` divided by two at the SoC top with rising edges aligned to ``clk``, so 1,778 or 1,600 ps in mode ``func``. 5.0 ns in mode ``shift``.
    * - ``rst_n``
      - in
      - Core reset, active low, synchronous to ``clk``. At least 4 ``clk`` cycles.
    * - ``cfg_rst_n``
      - in
      - Configuration reset, active low, synchronous to ``cfg_clk``. At least 2 ``cfg_clk`` cycles.
+
+The block is signed off at both speed grades (specification, Speed grades). Every timing figure in this manual is counted in cycles of ``clk`` or ``cfg_clk``, so the behaviour at the ports is the same at both.
 
 Every port other than the clocks is sampled or driven on the rising edge of its clock. The ``ctu_in_``, ``split_out_`` and ``scan_`` ports belong to ``clk`` and the ``s_axi_`` ports to ``cfg_clk``.
 
@@ -94,7 +96,7 @@ Start of a CTU
   Exactly, a beat 0 accepted at ``clk`` edge ``t`` uses the ENABLE and COST_SHIFT values held at edge ``t-1``. CTRL and COST_SHIFT are written at the ``cfg_clk`` edge that raises ``s_axi_bvalid``, so a beat 0 accepted at the first ``clk`` edge after that edge still sees the old values, and one accepted later sees the new ones.
 
 Halt on frame error
-  While CTRL.HALT_ON_ERROR is set and the core's frame error flag is set, beat 0 of a new CTU is not accepted, exactly as if ENABLE were clear for the stream: ``ctu_in_ready`` is low at a CTU boundary, and a CTU whose beat 0 was already accepted is received to the end at up to one beat every two cycles and processed. Clearing STATUS.FRAME_ERROR or HALT_ON_ERROR lets the stream go on. The halt acts on the stream only. The weight window is still granted on ENABLE alone (Weight window), and the output side, the counters and the registers run as usual. With HALT_ON_ERROR clear the stream behaves as in revision 0x01.
+  While CTRL.HALT_ON_ERROR is set and the core's frame error flag is set, beat 0 of a new CTU is not accepted, exactly as if ENABLE were clear for the stream: ``ctu_in_ready`` is low at a CTU boundary, and a CTU whose beat 0 was already accepted is received to the end at up to one beat every two cycles and processed. Clearing STATUS.FRAME_ERROR or HALT_ON_ERROR lets the stream go on. The halt acts on the stream only. The weight window is still granted on ENABLE alone (Weight window), and the output side, the counters and the registers run as usual. With HALT_ON_ERROR clear the stream behaves as in revision 0x01. HALT_ON_ERROR belongs to the function of revision 0x02: release 1.2 added it by a metal-only change, release 1.3 has it in its base layout, and the edges below are the same in both.
 
   The core's frame error flag is the flag that STATUS.FRAME_ERROR shows through its ``cfg_clk`` register. It is set at the second ``clk`` edge after the edge that accepts the beat deciding a drop, and a STATUS write that clears FRAME_ERROR clears it at the first ``clk`` edge after the ``cfg_clk`` edge that raises ``s_axi_bvalid``. A core reset clears it. A configuration reset clears HALT_ON_ERROR and ENABLE but leaves the flag as it is.
 
@@ -257,7 +259,7 @@ Register map
      - kept
      - the weight image, 512 words of 128 bits (specification, Weight image)
 
-Bits not listed read as zero and ignore writes. Revisions 0x01 (releases 1.0 and 1.1) have no HALT_ON_ERROR: there, CTRL bit 1 reads as zero and ignores writes. A write to ID, CTU_COUNT or FRAME_ERRORS, and any access to another address below 0x2000, ends in SLVERR with no effect. A write to STATUS ends in OKAY, and clears FRAME_ERROR where bit 1 of the data is 1 and strobe 0 is set. Writes to CTRL and COST_SHIFT take effect on the bytes that ``s_axi_wstrb`` selects.
+Bits not listed read as zero and ignore writes. Revision 0x01 (releases 1.0 and 1.1) has no HALT_ON_ERROR: there, CTRL bit 1 reads as zero and ignores writes. Revision 0x02 covers releases 1.2 and 1.3, whose registers behave alike, so release 1.3 at three columns reads 0x4350_0203. The revision names the function that the registers show, not the mask set. A write to ID, CTU_COUNT or FRAME_ERRORS, and any access to another address below 0x2000, ends in SLVERR with no effect. A write to STATUS ends in OKAY, and clears FRAME_ERROR where bit 1 of the data is 1 and strobe 0 is set. Writes to CTRL and COST_SHIFT take effect on the bytes that ``s_axi_wstrb`` selects.
 
 STATUS fields
   IDLE is 1 when no CTU is being received, stored or processed, and no window access is being carried out. Records still in the output FIFO do not count. CORE_RESET is 1 while the core reset is seen. FRAME_ERROR is set on every dropped CTU. A STATUS write that clears FRAME_ERROR acts on one ``clk`` edge, and a CTU dropped at that same edge leaves FRAME_ERROR set. STATUS, CTU_COUNT and FRAME_ERRORS are sampled from the core through a ``cfg_clk`` register, so a read shows the core state of at most two ``clk`` cycles earlier.

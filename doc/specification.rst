@@ -3,7 +3,7 @@ Montserrat-CPC specification
 
 Montserrat-CPC is the CTU partition classifier of the 4K60 VVC encoder. For each 128 x 128 CTU it takes the luma and two lookahead cost maps, runs a fixed four-layer convolutional network on a 4 x 4-downsampled copy, and sends mode decision five split probabilities for each of the 85 quadtree nodes of the CTU: quadtree, horizontal and vertical binary, and horizontal and vertical ternary. Mode decision uses them to skip unlikely splits.
 
-The block is one level, ``cpc``, with top module ``cpc``, hardened flat in ASAP7 at 1.125 GHz (889 ps) with seven single-port SRAM macros and about 50,000 placed cells. Ports, registers and stream formats are given in the interface manual. The Python model in ``model/`` is bit-exact to the RTL and is the reference for every figure below.
+The block is hardened flat in ASAP7, with top module ``cpc``, seven single-port SRAM macros and about 50,000 placed cells. One layout is signed off at two speed grades: the level ``cpc`` at 1.125 GHz (889 ps) and the level ``cpc_1g25`` at 1.25 GHz (800 ps) (Speed grades). Ports, registers and stream formats are given in the interface manual. The Python model in ``model/`` is bit-exact to the RTL and is the reference for every figure below.
 
 Network
 -------
@@ -169,7 +169,7 @@ Units
    * - Ingest
      - ``cpc_ingest``
      - clk
-     - west stream, skid buffer, beat counting and framing, 4 x 4 luma sums, cost shift and clamp, CTU memory writes and ownership
+     - west stream, skid buffer, beat counting and framing, frame-error flag and halt, 4 x 4 luma sums, cost shift and clamp, CTU memory writes and ownership
    * - Sequencer
      - ``cpc_sequencer``
      - clk
@@ -282,21 +282,26 @@ Clocks, resets and modes
      - Definition
    * - ``clk``
      - clock port
-     - 889 ps in ``func``, 5.0 ns in ``shift``
+     - the grade's period in ``func`` (889 or 800 ps), 5.0 ns in ``shift``
    * - ``cfg_clk``
      - clock port
-     - ``clk`` divided by two at the SoC top, rising edges aligned with ``clk``. A generated clock of ``clk`` on its port, 1.778 ns in ``func``. In ``shift`` the top gives it the 200 MHz test clock.
+     - ``clk`` divided by two at the SoC top, rising edges aligned with ``clk``. A generated clock of ``clk`` on its port, twice the period of ``clk`` in ``func``. In ``shift`` the top gives it the 200 MHz test clock.
    * - ``func``
      - mode
-     - ``constraints/func.sdc``, ``scan_en`` held at 0
+     - ``constraints/func.sdc`` for the grade that ``CPC_GRADE`` names, ``scan_en`` held at 0
    * - ``shift``
      - mode
      - ``constraints/shift.sdc``, ``scan_en`` held at 1
 
-Transfers between ``cfg_clk`` and ``clk`` are synchronous single-cycle paths of 889 ps, timed with no exception and no synchronizer. Every ``s_axi_`` output comes straight from a ``cfg_clk`` flip-flop, core state reaches the AXI logic only through a ``cfg_clk`` register, and no AXI input reaches an AXI output or a ``clk`` flip-flop without a register, because the AXI budgets leave no time for logic.
+Transfers between ``cfg_clk`` and ``clk`` are synchronous single-cycle paths of one ``clk`` period (Speed grades), timed with no exception and no synchronizer. Every ``s_axi_`` output comes straight from a ``cfg_clk`` flip-flop, core state reaches the AXI logic only through a ``cfg_clk`` register, and no AXI input reaches an AXI output or a ``clk`` flip-flop without a register, because the AXI budgets leave no time for logic.
 
 Window-access path
   The slave holds a request (address, lane, data, strobes, read or write) in ``cfg_clk`` registers and raises a request level. The core copies the fields into ``clk`` registers when it takes the request and uses only the copy, because a configuration reset may clear the slave's registers one ``clk`` cycle before the core sees the request fall. The core decides at once: it grants while the engine is idle and ENABLE is clear, and otherwise refuses. It returns the decision, and the read data, in ``clk`` registers with an acknowledge level. For a granted write, the memory request that writes the merged word is registered in the wrapper at the same edge that raises the acknowledge, so an acknowledge seen by the slave always means that the word is written, even if a core reset follows at once. The slave completes the access when it sees the acknowledge and drops the request, and the core drops the acknowledge when it sees the request low. This four-phase exchange never depends on the ratio of the clocks.
+
+Halt on frame error
+  CTRL.HALT_ON_ERROR is a ``cfg_clk`` register of the register unit. The ingest unit forms its stream enable, ENABLE and not (HALT_ON_ERROR and the frame-error flag), next to the ``ctu_in_ready`` register, and the stream enable takes the place of ENABLE in the ready logic. The flag is the ingest unit's own, not the ``cfg_clk`` copy that STATUS reads, so the halt takes hold a fixed number of ``clk`` edges after the dropping beat whatever the phase of ``cfg_clk``. ENABLE alone still decides the window grant.
+
+  The term has no register, because one would move every edge of the halt by a ``clk`` edge (interface manual, Halt on frame error). It is a single-cycle path from the register unit under the north edge to the ready register in the ingest strip, and at 800 ps it must close by placement and cell choice.
 
 Hold margin
   The block keeps at least 6 ps of hold slack at the fast corner in its own sign-off, because hold inside a block has read 4 to 6 ps worse in flat timing at the top than in the block alone. The flow repairs hold to a 10 ps margin on estimated wires, and the ECO on extracted wires to 8 ps.
@@ -333,7 +338,7 @@ A gate needs its enable at its own clock arrival, which is earlier than the flip
 
 The accumulators load about one cycle in eight while a column runs, and are gated by bank. A gated accumulator still takes its new sum at the edge after the sum is formed, so the one-cycle update of the fixed latencies is kept.
 
-The top balances to the block's published insertion delay, so each clock's insertion delay at its reference register must stay within 5 ps of release 1.0's at SS, TT and FF, the clock skew at or below release 1.0's 20.8 ps, and each port register's clock arrival against the reference register at release 1.0's offset or better. A tree that comes out short gets buffers at its root, and the root buffer's size trims what a whole buffer would overshoot. Release 1.1 misses the insertion delay of ``clk`` at every corner and of ``cfg_clk`` at SS, the skew and the AXI registers' offset (runs record, run 15). A top that took release 1.1 balances to its published figures, so release 1.2 is held to those as well: each insertion delay within 5 ps of release 1.1's, the skew at or below 29.9 ps and the port-register offsets at release 1.1's or better. The flow's root padding aims at release 1.1's figures, counting the arrival from the first cell after the clock pin as the views do.
+The top balances to the block's published insertion delay, so release 1.1 was held to release 1.0's clock figures: each clock's insertion delay at its reference register within 5 ps at SS, TT and FF, the clock skew at or below 20.8 ps, and each port register's clock arrival against the reference register at release 1.0's offset or better. A tree that comes out short gets buffers at its root, and the root buffer's size trims what a whole buffer would overshoot. Release 1.1 misses the insertion delay of ``clk`` at every corner and of ``cfg_clk`` at SS, the skew and the AXI registers' offset (runs record, run 15). Release 1.2 was held to release 1.1's published figures in the same way: each insertion delay within 5 ps, the skew at or below 29.9 ps and the port-register offsets at release 1.1's or better. Its root padding aimed at release 1.1's figures, counting the arrival from the first cell after the clock pin as the views do. These targets belong to the layouts of releases 1.1 and 1.2. Release 1.3 is a new layout, which the top times afresh, and it has clock targets of its own (Speed grades).
 
 Resets
 ~~~~~~
@@ -343,9 +348,9 @@ Each reset is registered on entry in its own domain. The registered core reset c
 Each side clears its half of the window-access exchange when it sees the other side's reset. The core, coming out of reset, takes a request only after it has seen the request level low, so a request held from before its reset is never taken twice. The slave ends a waiting window access with SLVERR when it sees the core reset.
 
 Minimum lengths
-  ``rst_n`` must be low for at least 4 ``clk`` cycles. One edge registers it, one edge lets the column clock gates open on the registered reset, and the slave samples core state only on alternate ``clk`` edges, so a registered reset of two ``clk`` cycles is the shortest that the slave always sees. Four cycles cover all three with the entry register.
+  ``rst_n`` must be low for at least 4 ``clk`` cycles, 3,556 ps at 1.125 GHz and 3,200 ps at 1.25 GHz. One edge registers it, one edge lets the column clock gates open on the registered reset, and the slave samples core state only on alternate ``clk`` edges, so a registered reset of two ``clk`` cycles is the shortest that the slave always sees. Four cycles cover all three with the entry register.
 
-  ``cfg_rst_n`` must be low for at least 2 ``cfg_clk`` cycles. One edge registers it and one clears the AXI outputs. Each ``cfg_clk`` cycle spans two ``clk`` edges, so the core always sees it.
+  ``cfg_rst_n`` must be low for at least 2 ``cfg_clk`` cycles, the same 3,556 ps or 3,200 ps. One edge registers it and one clears the AXI outputs. Each ``cfg_clk`` cycle spans two ``clk`` edges, so the core always sees it.
 
 Clock relationship
   ``cfg_clk`` must reach its port within 20 ps of ``clk``'s rising edge at the port, at every corner. The constraints add these 20 ps to the uncertainty of every path between the two clocks, for setup and for hold, so the block is closed for any such skew at the top.
@@ -355,12 +360,122 @@ Scan
 
 Every flip-flop is a scan flip-flop, on chains built per clock domain. Clock gates, instantiated or inferred, take ``scan_en`` as test enable, so in ``shift`` every register is clocked. The scan ports are declared in the RTL with ``scan_out`` tied low, and are connected when the chains are stitched after global placement. ``SCAN_CHAINS`` is set from the synthesized flip-flop count at about 500 flip-flops a chain.
 
+Speed grades
+------------
+
+One layout is signed off at two speed grades, and a part runs at either clock. The function, the cycle behaviour at every port and the cycles a CTU takes are the same at both, so the interface manual, which counts ``clk`` and ``cfg_clk`` cycles, holds at both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``clk`` in ``func``
+     - ``cfg_clk`` in ``func``
+     - Sign-off configuration
+   * - ``cpc``
+     - 889 ps (1.125 GHz)
+     - 1,778 ps
+     - ``signoff/cpc.toml`` with the locked ``cpc.limits.toml``
+   * - ``cpc_1g25``
+     - 800 ps (1.25 GHz)
+     - 1,600 ps
+     - ``signoff/cpc_1g25.toml`` with the locked ``cpc_1g25.limits.toml``
+
+At both grades ``cfg_clk`` is ``clk`` divided by two at the top and synchronous, and ``shift`` runs at 200 MHz. Setup is timed at SS with 25 ps of uncertainty and hold at SS and FF with 8 ps, under 5% OCV, and paths between the two clocks take 45 ps and 28 ps (Clock relationship). ``constraints/func.sdc`` takes the grade from the variable ``CPC_GRADE`` (``cpc``, the default, or ``cpc_1g25``), and each sign-off configuration names its own. Both configurations judge the same routed database.
+
+The 1.25 GHz grade has its own design file, ``design_1g25.json``, which ``flow/grade_design.py`` writes from ``design.json`` with the clocks at 0.800 and 1.600 ns. The bench, the workload's activity and the power check therefore run at the grade's own clock. The script's ``--check`` fails where the committed file differs from what it would write.
+
+Port budgets
+  Each budget is a maximum input or output delay, counted from the mean clock arrival at the block's registers, and every minimum delay is 0. The 1.25 GHz grade keeps the share of the period that each port has at 1.125 GHz.
+
+.. list-table:: Port budgets (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Share of the period
+     - 1.125 GHz
+     - 1.25 GHz
+   * - ``ctu_in_*``, in and out
+     - ``clk``
+     - 45%
+     - 400
+     - 360
+   * - ``split_out_ready`` in, ``split_out_data`` and ``split_out_valid`` out
+     - ``clk``
+     - 65%
+     - 580
+     - 520
+   * - ``s_axi_*``, in and out
+     - ``cfg_clk``
+     - 50%
+     - 890
+     - 800
+   * - ``rst_n``
+     - ``clk``
+     - 50%
+     - 444.5
+     - 400
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 50%
+     - 889
+     - 800
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - ``clk``
+     - 45%, as the CTU stream
+     - 400
+     - 360
+   * - every port in ``shift``
+     - test clock, 5.0 ns
+     - 50%
+     - 2,500
+     - 2,500
+
+At 800 ps every register path and every port has less time than at 889 ps. The CTU stream's inputs, for example, leave the block 440 ps of the cycle against 489 ps, and the split output 280 ps against 309 ps. The layout is therefore built once with the 1.25 GHz constraints, through synthesis, placement, the clock tree, repair and routing, and the 1.125 GHz grade is judged on the same database with its own constraints.
+
+Power
+  The 1.25 GHz figures keep the energy per cycle of the 1.125 GHz ones. The macros' figures for IR analysis scale with the clock to 4.44 and 2.78 mW, rounded up to 4.45 and 2.78 mW. With the macros at those figures, 40.0 mW at the same energy per cycle is 44.47 mW at 1.25 GHz, and the goal is 44.5 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - 1.125 GHz
+     - 1.25 GHz
+   * - Power on the bench's workload at TT
+     - at most 40.0 mW
+     - at most 44.5 mW
+   * - Macro power counted in IR analysis, each 256 x 128 and 256 x 64 macro
+     - 4.0 and 2.5 mW
+     - 4.45 and 2.78 mW
+   * - Static IR drop
+     - at most 3% per rail
+     - at most 3% per rail
+   * - SLVT cells
+     - at most 25%
+     - at most 25%
+
+Function and cycles
+  Release 1.3 has release 1.2's function in its RTL, model and bench: CTRL.HALT_ON_ERROR (Halt on frame error) and revision 0x02, so ID reads 0x4350_0203 at three columns. The revision names the function that the registers show, not the mask set. No pipeline is deeper than in release 1.2, so a CTU takes as many cycles as in release 1.2, 13,273 at three columns in the bench's workload. The throughput limits of 36,760 cycles and ``108,000 / N`` apply in cycles at both grades. Each accumulator still updates in one cycle, and R0 reaches R4 in four register stages (``make latency-check``). A register stage added for speed must sit behind an existing column or bank gate with an enable qualified by valid data, because the power goals leave about 1 mW for the speed work. The first placed run at 800 ps needed no RTL change for speed (runs record, run 18).
+
+Layout
+  The outline, every pin's edge and place and the routing layers stay those of release 1.2, so the SoC's floorplan and the top's routes are unchanged. The starting utilization stays at or below 55% of the frozen outline with the spare cells counted. Macros and bands may move where a path at 800 ps calls for it, with the reason in the runs record. The spare modules are placed on the new placement as in release 1.2 (Spare cells), and the revision byte comes from one kept tie cell a bit.
+
+Clock targets
+  Release 1.3's tree is built for 800 ps on its own placement, and its clock targets are its own. The clock skew must stay at or below 30.2 ps and the port registers' skew at or below 12.6 ps, release 1.2's figures (``make paths``). Each clock's insertion delay at the reference register at SS, TT and FF is published from the release's record run (integration notes, Clocks), and the views read-back, ``make insertion-check`` and the port-offset baseline of ``make paths`` compare with that run. One tree serves both grades, so one set of figures does.
+
+  The targets that held releases 1.1 and 1.2 to release 1.0's and 1.1's insertion delays, skew and port offsets belong to those layouts. They retire for release 1.3, because the top integrates a new full-layer layout afresh at either grade and re-times it from its own views.
+
+Views
+  One set of views serves both grades, because the timing models' arcs do not depend on the clock period. It carries the ``func`` constraints of each grade and the ``shift`` constraints, and the views read-back checks each grade's port budgets and hold at the inputs with no driving cell (integration notes, Views).
+
 Floorplan
 ---------
 
 The outline is fixed at 206.172 x 137.430 um (28,334 um2, 3:2), with the core 2.16 um inside the die on every side (201.852 x 133.110 um). It was derived once, at RTL freeze, from the scan-inserted netlist at the floorplan: 7,492 um2 of standard cells, each flip-flop counted as its scan twin, plus 7,022 um2 of macros at 54% starting utilization, rounded to whole rows and sites. The outline no longer follows the netlist, and the floorplan check fails on any other die or core.
 
-Register clock gating removes the feedback multiplexer of each gated flip-flop, so from release 1.1 the cells fill less of the frozen outline than 54%. The outline stays that of release 1.0, sized at 54% at RTL freeze, so that release 1.1 replaces release 1.0 at the top unchanged. A smaller outline would be a later derivative of the block. The starting-utilization check therefore holds the frozen die and fails above 55%, and reports the figure against the 54% at which the outline was sized. It counts the spare cells (Spare cells) with the netlist, although layout adds them after global placement. Release 1.1 starts at 50.32% (run 15), and the base of release 1.2 at 51.21% (run 16).
+Register clock gating removes the feedback multiplexer of each gated flip-flop, so from release 1.1 the cells fill less of the frozen outline than 54%. The outline stays that of release 1.0, sized at 54% at RTL freeze, so that release 1.1 replaces release 1.0 at the top unchanged. A smaller outline would be a later derivative of the block. The starting-utilization check therefore holds the frozen die and fails above 55%, and reports the figure against the 54% at which the outline was sized. It counts the spare cells (Spare cells) with the netlist, although layout adds them after global placement. Release 1.1 starts at 50.32% (run 15), the base of release 1.2 at 51.21% (run 16), and release 1.3 at 51.46% (run 20).
 
 .. list-table:: Units by synthesized area, flip-flops as scan twins
    :header-rows: 1
@@ -464,7 +579,7 @@ Slice placement
 Power
 -----
 
-The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps, with the block's supply pins on M9. M6 and M8 both run east to west, so the M7 straps (0.544 um wide at a 10.8 um pitch) join them. Each macro is tied in from M5 over its M4 pins. Signals use M2 to M7, within the specification's M1 to M7. The top joins the block on its M9 supply pins, and its own grid may pass over the block on M9 and on M8 between the block's M8 straps, which the abstract gives as obstructions. The block's own static drop counts against the 3% that it shares with the top. For IR analysis each 256 x 128 macro counts 4 mW and each 256 x 64 macro 2.5 mW, and the limit is 3% of the supply on each rail. The fakeram macros have a typical timing view only, so every figure that depends on their timing or power is an estimate.
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps, with the block's supply pins on M9. M6 and M8 both run east to west, so the M7 straps (0.544 um wide at a 10.8 um pitch) join them. Each macro is tied in from M5 over its M4 pins. Signals use M2 to M7, within the specification's M1 to M7. The top joins the block on its M9 supply pins, and its own grid may pass over the block on M9 and on M8 between the block's M8 straps, which the abstract gives as obstructions. The block's own static drop counts against the 3% that it shares with the top. For IR analysis each macro counts the figure of its grade (Speed grades), and the limit is 3% of the supply on each rail. The fakeram macros have a typical timing view only, so every figure that depends on their timing or power is an estimate.
 
 Clock gates are on the columns, on each SRAM's address and write-data registers, on each SRAM's clock, and on the banks of enable flip-flops (Register clock gating). SLVT cells are at most 25% of cells. Flip-flops and clock buffers are LVT.
 
@@ -506,16 +621,16 @@ A module is 6.43 um of cells, 1.73 um2, laid over two rows. The cells are the sm
 Spare gates take their inputs from the tie cells of their own module and leave their outputs open. They and their tie cells are kept from resizing and removal. A spare flip-flop is an SDFH with D tied low, clocked from the ungated tree of ``cfg_clk`` in the register unit's rows and of ``clk`` elsewhere, and stitched into a chain of its domain. It is not kept, because the tree builder must move its clock pin onto a leaf net. A change that uses it changes neither the clock tree nor the scan chains. The spare check (``make spare-check``) fails on a module that lacks a cell, a gate input that is not tied in its module, a spare output that drives a pin, a spare flip-flop that is on no chain, a share outside 2 to 4%, or a revision bit without a tie cell of its own.
 
 Revision field
-  The revision byte of ID comes from ``cpc_revision``, one tie cell a bit, kept through synthesis and layout. A change of metal and via sets any bit to the other value by joining its net to a tie cell of that value, of another bit or of a spare module.
+  The revision byte of ID comes from ``cpc_revision``, one tie cell a bit, kept through synthesis and layout. A change of metal and via sets any bit to the other value by joining its net to a tie cell of that value, of another bit or of a spare module. Release 1.2's base read 0x01 and its change rewired bits 0 and 1 to read 0x02. Release 1.3's RTL sets 0x02.
 
 Metal-only changes
 ------------------
 
-A change after the base layers are committed is made on the base, the layout that the flow builds from the committed RTL and scripts, which stay as they are. The change's RTL, model and bench changes are patches in ``eco/`` that ``make`` applies to a copy of the sources in ``build/eco/src``. Its layout is a script on the base database (``eco/halt_on_error.tcl``) that finds the registers it needs by name and the logic between them by structure, checking each step, and rewires spare cells. No cell is added, moved or resized.
+A change after the base layers are committed is made on the base, the layout that the flow builds from the committed RTL and scripts, which stay as they are. The change's RTL, model and bench changes are patches that are applied to a copy of the sources. Its layout is a script on the base database, given to ``make`` as ``CHANGE_SCRIPT``, that finds the registers it needs by name and the logic between them by structure, checking each step, and rewires spare cells. No cell is added, moved or resized. Release 1.3 has no change of its own, and these steps stay in the flow for a later change on its base layers.
 
-The router, given the whole database, moves neighbouring wires and the clock trunks, so the changed nets are routed in a scratch session from the patched DEF, in which every other net is held as special wiring, and their wiring is spliced into the patched DEF. They are routed on M2 and M3. Nets whose pins change are routed whole, so M1 to M4 and vias V1 to V3 change wherever their old wiring ran, and M5 to M9 with V4 to V9 keep the base's masks. The change's nets check fails unless the nets whose connections or wiring differ from the base equal the change's own list, with every cell in place. The change's paths are timed on extracted wires at SS and FF (``make change-timing``) before sign-off, and a hold miss would be fixed with spare buffers or inverter pairs, not with repair buffers.
+The router, given the whole database, moves neighbouring wires and the clock trunks, so the changed nets are routed in a scratch session from the patched DEF, in which every other net is held as special wiring, and their wiring is spliced into the patched DEF. They are routed on M2 and M3. Nets whose pins change are routed whole, so M1 to M4 and vias V1 to V3 change wherever their old wiring ran, and M5 to M9 with V4 to V9 keep the base's masks. The change's nets check (``make change-nets-check``) fails unless the nets whose connections or wiring differ from the base equal the change's own list, with every cell in place. The change's paths are timed on extracted wires at SS and FF (``make change-timing``) before sign-off, and a hold miss would be fixed with spare buffers or inverter pairs, not with repair buffers.
 
-The change has its own sign-off configuration, ``signoff/cpc_eco.toml``, with the locked limits. Its ``[frozen]`` table holds the base layers, ports, pins, pin order, outline and clock tree against the base's DEF and the layers M5 to M9 and V4 to V9, with no cell added, removed, moved or resized. Equivalence is against the patched RTL synthesised afresh, and the bench, gate simulation, coverage and mutants run on the patched copy.
+A change has its own sign-off configuration with the locked limits. Its ``[frozen]`` table holds the base layers, ports, pins, pin order, outline and clock tree against the base's DEF and the layers M5 to M9 and V4 to V9, with no cell added, removed, moved or resized. Equivalence is against the patched RTL synthesised afresh, and the bench, gate simulation, coverage and mutants run on the patched copy.
 
 Release 1.2 change
-  CTRL bit 1, HALT_ON_ERROR, holds the next CTU at beat 0 while the core's frame-error flag is set (interface manual, Halt on frame error), and the revision byte reads 0x02. The core's own flag is used, not the ``cfg_clk`` copy that STATUS reads, so the halt takes hold a fixed number of ``clk`` edges after the dropping beat whatever the phase of ``cfg_clk``. One ``cfg_clk`` spare flip-flop holds the bit, an OR5 and an OAI22 load it like ENABLE, an inverter, an OR5 and a NAND2 add it to the read data of bit 1, and two NOR2 and an inverter gate the term of ingest's ready logic that ENABLE ends. That term is gated, not ENABLE's own net, because that net runs to the sequencer on M5 and M6 and ENABLE alone must still decide the window grant. Revision bits 0 and 1 trade tie cells.
+  Release 1.2 added CTRL.HALT_ON_ERROR and revision 0x02 to its base in this way. One ``cfg_clk`` spare flip-flop held the bit, an OR5 and an OAI22 loaded it like ENABLE, an inverter, an OR5 and a NAND2 added it to the read data of bit 1, and two NOR2 and an inverter gated the term of ingest's ready logic that ENABLE ends. That term was gated, not ENABLE's own net, because that net runs to the sequencer on M5 and M6 and ENABLE alone must still decide the window grant. Revision bits 0 and 1 traded tie cells. The change's script (``eco/halt_on_error.tcl``), its patches in ``eco/`` and its configuration ``signoff/cpc_eco.toml`` belong to release 1.2's commit (``408dc9d``), from which they rebuild. Release 1.3 has the same function in its RTL (Halt on frame error), with the same edges at the ports.

@@ -179,12 +179,10 @@ set clock_cluster_diameter 40
 set clock_skew_max 30
 # Late clock arrival at SS at each clock's reference register, from the
 # first cell after the clock pin, as the views read it without a port driver.
-# The top balances to the figures that release 1.1's views publish
-# (integration notes, Clocks), 261.7 ps for clk and 246.5 ps for cfg_clk.
-# This clk tree keeps 0.59 of its SS delay at FF, where release 1.1's kept
-# 0.62, so its FF figure comes out early. Its target lies 2.5 ps above the SS
-# figure, which takes 1.5 ps off that gap and keeps SS within 5 ps, and the
-# root is then trimmed, not padded, because a root buffer overshoots by 11 ps.
+# The roots are padded or trimmed towards these figures. Release 1.2 aimed
+# them at release 1.1's published insertion delays. Release 1.3 was built and
+# signed off with the same figures and publishes its own delays from its
+# record run (integration notes, Clocks), so a change here moves the views.
 set clock_insertion_late {clk 264.2 cfg_clk 246.5}
 set clock_pad_buffer BUFx4_ASAP7_75t_L
 set clock_pad_delay 25

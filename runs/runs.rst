@@ -216,3 +216,33 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 7,942
+   * - 18, first layout at 800 ps, release 1.2's function (``18-first-800ps.rst``)
+     - ``2b20071``
+     - 3
+     - routing, sign-off slack, clocks and power at both grades
+     - +11.6 at 800 ps, +40.6 at 889 ps
+     - 0
+     - +9.9
+     - 1
+     - 0
+     - 8,108
+   * - 19, HALT_ON_ERROR term in the ingest unit (``19-halt-term-in-ingest.rst``)
+     - ``7265b66``
+     - 3
+     - routing
+     - +5.4 in the flow at 800 ps
+     - 0
+     - +10.8 in the flow
+     - 1
+     - 0
+     - 8,108
+   * - 20, release 1.3 record run, both grades (``20-release-1.3.rst``)
+     - ``2e6ccc3``
+     - 3
+     - GDS, views, sign-off at both grades
+     - +11.6 at 800 ps, +40.6 at 889 ps
+     - 0
+     - +9.9
+     - 1
+     - 0
+     - 8,108

@@ -1,17 +1,33 @@
 name,figure,value
 cpc,bench_ctu_cycles,13273
 cpc,bench_mac_columns,3
-cpc,cell_area_um2,7942.15
+cpc,cell_area_um2,8108.38
 cpc,core_area_um2,26868.5
 cpc,ctu_column_cycles,39819
 cpc,die_area_um2,28334.2
 cpc,die_aspect_ratio,1.5002
 cpc,excepted_endpoints,0
 cpc,exceptions,2
-cpc,hold_slack_ns,0.010792
+cpc,hold_slack_ns,0.009949
 cpc,period_ns,0.889
-cpc,power_mw,39.0053
-cpc,setup_slack_ns,0.013104
-cpc,synth_cells,34513
-cpc,timed_endpoints,45788
-cpc,wire_length_um,312108
+cpc,power_mw,38.9243
+cpc,setup_slack_ns,0.04055
+cpc,synth_cells,35333
+cpc,timed_endpoints,45624
+cpc,wire_length_um,308654
+cpc_1g25,bench_ctu_cycles,13273
+cpc_1g25,bench_mac_columns,3
+cpc_1g25,cell_area_um2,8108.38
+cpc_1g25,core_area_um2,26868.5
+cpc_1g25,ctu_column_cycles,39819
+cpc_1g25,die_area_um2,28334.2
+cpc_1g25,die_aspect_ratio,1.5002
+cpc_1g25,excepted_endpoints,0
+cpc_1g25,exceptions,2
+cpc_1g25,hold_slack_ns,0.009949
+cpc_1g25,period_ns,0.8
+cpc_1g25,power_mw,43.1707
+cpc_1g25,setup_slack_ns,0.01155
+cpc_1g25,synth_cells,35333
+cpc_1g25,timed_endpoints,45624
+cpc_1g25,wire_length_um,308654
