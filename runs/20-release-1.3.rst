@@ -201,6 +201,22 @@ The ``drc`` check reads the deck on 59 of the die's 294 windows, and ``--seed`` 
      - 0
      - 47,164
 
+Release run
+-----------
+
+``make release THREADS=8 SIGNOFF_CORES=8`` ran on a fresh clone of commit ``3ffa3e1`` with an empty build folder and took 61 minutes. It built the layout once, and its routed DEF equals this run's byte for byte (SHA-256 beginning ``d5ed7785550275f9``). The views read-back, ``make insertion-check`` against the published figures (every figure within 0.05 ps), every own check and ``make paths`` passed, and sign-off under the release bars passed at both grades:
+
+.. code-block:: text
+
+   PASS  faults       24 of 24 items passed, 226 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cpc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  faults       1 of 1 items passed, 53 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cpc_1g25: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The run ended with exit 0. ``make ci`` on another fresh clone, with an empty ``HOME``, passed in 12 minutes 52 seconds with four threads while the release run went on.
+
 Own checks
 ----------
 

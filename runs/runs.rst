@@ -246,3 +246,13 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 1
      - 0
      - 8,108
+   * - 20, release run on a fresh clone (``20-release-1.3.rst``)
+     - ``3ffa3e1``
+     - 3
+     - GDS, views, sign-off at both grades under the release bars
+     - +11.6 at 800 ps, +40.6 at 889 ps
+     - 0
+     - +9.9
+     - 1
+     - 0
+     - 8,108

@@ -1,6 +1,6 @@
 # Montserrat-CPC
 
-Montserrat-CPC is the CTU partition classifier of a 4K60 VVC encoder. For each 128 x 128 CTU it takes the luma and two lookahead cost maps on a 128-bit stream, runs a fixed four-layer convolutional network on a 4 x 4-downsampled copy, and sends mode decision five split probabilities (quadtree, binary and ternary in both directions) for each of the CTU's 85 quadtree nodes. It is hardened flat in ASAP7 as one layout, 206.172 x 137.430 um, with seven single-port SRAM macros, three MAC columns, 124 spare-cell modules and 50,037 placed cells, and signed off at two speed grades: 1.125 GHz (889 ps) as the level `cpc` and 1.25 GHz (800 ps) as the level `cpc_1g25`. Release 1.3 carries release 1.2's function, CTRL.HALT_ON_ERROR and revision 0x02, in its RTL. Release 1.2 is commit `408dc9d`, release 1.1 commit `d6f613b` and release 1.0 commit `0d7d0a3`.
+Montserrat-CPC is the CTU partition classifier of a 4K60 VVC encoder. For each 128 x 128 CTU it takes the luma and two lookahead cost maps on a 128-bit stream, runs a fixed four-layer convolutional network on a 4 x 4-downsampled copy, and sends mode decision five split probabilities (quadtree, binary and ternary in both directions) for each of the CTU's 85 quadtree nodes. It is hardened flat in ASAP7 as one layout, 206.172 x 137.430 um, with seven single-port SRAM macros, three MAC columns, 124 spare-cell modules and 50,037 placed cells, and signed off at two speed grades: 1.125 GHz (889 ps) as the level `cpc` and 1.25 GHz (800 ps) as the level `cpc_1g25`. Release 1.3 is commit `3ffa3e1`, which carries release 1.2's function, CTRL.HALT_ON_ERROR and revision 0x02, in its RTL. Release 1.2 is commit `408dc9d`, release 1.1 commit `d6f613b` and release 1.0 commit `0d7d0a3`.
 
 <img src="runs/layout.png" alt="Routed layout of cpc" width="480"> <img src="runs/placement.png" alt="Placement of cpc by unit" width="480">
 
@@ -10,7 +10,7 @@ The integrator's reference is `doc/integration.rst`: views of both grades, pins,
 
 ## Targets and results
 
-Release 1.3's figures come from run 20 (`runs/20-release-1.3.rst`): the layout built from an empty layout folder from the sources of commit `2e6ccc3`, its own checks, and `signoff run --record` for `signoff/cpc.toml` and for `signoff/cpc_1g25.toml` on the same routed database. Release 1.2's come from run 17, release 1.1's from run 15 and release 1.0's from run 12. Figures that rest on the SRAMs' typical-only models are marked as estimates.
+Release 1.3's figures come from run 20 (`runs/20-release-1.3.rst`): the layout built from an empty layout folder from the sources of commit `2e6ccc3`, its own checks, and `signoff run --record` for `signoff/cpc.toml` and for `signoff/cpc_1g25.toml` on the same routed database. `make release` on a fresh clone of the release commit `3ffa3e1` rebuilt that routed DEF byte for byte and reproduced the figures. Release 1.2's come from run 17, release 1.1's from run 15 and release 1.0's from run 12. Figures that rest on the SRAMs' typical-only models are marked as estimates.
 
 | Target | Specification | 1.3 at 1.25 GHz (run 20) | 1.3 at 1.125 GHz (run 20) | 1.2 (run 17) | 1.1 (run 15) | 1.0 (run 12) | Source |
 |---|---|---|---|---|---|---|---|
@@ -42,7 +42,7 @@ Release 1.2's targets against release 1.0's and 1.1's clock figures, which it mi
 
 ## Status
 
-Release 1.3 is built and signed off at both grades, each with SIGNOFF PASS on the record run (run 20), and its own checks pass. The release run on a fresh clone has not run yet on this commit.
+Release 1.3 is commit `3ffa3e1`, and it is closed. `make release THREADS=8 SIGNOFF_CORES=8` on a fresh clone of it with an empty build folder (run 20, 61 minutes) built the layout once, byte for byte the record run's, and gave SIGNOFF PASS under the release bars for both grades: `signoff/cpc.toml` with 30 checks passed, all 24 planted faults caught and every figure within 2% of `runs/signoff.csv`, and `signoff/cpc_1g25.toml` with 30 checks passed, its planted fault caught and every figure within 2%. Every own check in the same run passed, with the views read-back, `make insertion-check` and `make paths`, and the run ended with exit 0. Commits after `3ffa3e1` add records only. Nothing stands in `signoff/pending`.
 
 Closed:
 - Release 1.2's function in the RTL, model and bench: CTRL.HALT_ON_ERROR and revision 0x02 (the locked bench, with its `halt` and `halt_resets` runs). The stream-enable term is formed in the ingest unit beside the ready register (run 19, planted fault `halt_ignored` in both configurations).
@@ -105,7 +105,7 @@ Each release was signed off against the locked limits and bench of its time, as 
 
 | Release | Commit | What `make release` builds and signs off |
 |---|---|---|
-| 1.3 | release candidate, this commit | one layout built with the 1.25 GHz constraints, signed off at 1.125 GHz (`signoff/cpc.toml`) and at 1.25 GHz (`signoff/cpc_1g25.toml`), run 20 |
+| 1.3 | `3ffa3e1` | one layout built with the 1.25 GHz constraints, signed off at 1.125 GHz (`signoff/cpc.toml`) and at 1.25 GHz (`signoff/cpc_1g25.toml`), run 20 |
 | 1.2 | `408dc9d` | the base with spare cells (`signoff/cpc.toml`), then the metal-only change on it (`signoff/cpc_eco.toml`), runs 16 and 17 |
 | 1.1 | `d6f613b` | the clock-gated layout, run 15 |
 | 1.0 | `0d7d0a3` | the first release, run 12; its `runs/signoff.csv` was recorded on the layout of commit `11d833d`, which the release rebuilt byte for byte |
