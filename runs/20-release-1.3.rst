@@ -100,7 +100,7 @@ One tree serves both grades, so every clock figure, hold slack and the SLVT shar
      - 126.4 to 145.0
      -
 
-``make publish-clocks`` wrote these figures to ``runs/clock-insertion-1.3.tsv`` from this run's views read-back, and the port registers' offsets to ``runs/port-offsets-1.3.tsv`` from its sign-off at 1.125 GHz. Both files are generated and committed with their generators (``flow/clock_insertion_check.py --write``, ``flow/port_offsets.py --record``). The views read-back and ``make insertion-check`` were first run against release 1.2's figures, and failed at SS, TT and FF (``FAIL clock slow: clk reaches its reference register at 256.10 ps late, more than 5 ps from the published 263.1 ps``), and then passed against the published table.
+``make publish-clocks`` wrote these figures to ``runs/clock-insertion-1.3.tsv`` from this run's views read-back, and the port registers' offsets to ``runs/port-offsets-1.3.tsv`` from its sign-off at 1.125 GHz. Both files are generated and committed with their generators (``flow/clock_insertion_check.py --write``, ``flow/port_offsets.py --record``). Before the table was written, the views read-back and the script of ``make insertion-check`` were each run on this layout against a wrong table: release 1.2's figures for ``clk`` at every corner and for ``cfg_clk`` at SS, with ``cfg_clk`` at TT and FF set to 150.0 to 180.0 and 120.0 to 140.0 ps. Both failed on the same three figures (``FAIL clock slow: clk reaches its reference register at 256.10 ps late, more than 5 ps from the published 263.1 ps``, and ``cfg_clk`` early at TT and FF), and both passed against the published table.
 
 Power by unit
 -------------
