@@ -143,3 +143,5 @@ Not run
 -------
 
 This run was not taken through the views, the DRC draws or a whole sign-off. The equivalence, bench and function checks ran on the same RTL in the record run of release 1.3 (run 20).
+
+The 1.125 GHz constraints of this run set the AXI4-Lite budget to half of ``cfg_clk``, 889 ps, 1 ps under the locked limit of 890 ps. Sign-off's ``sdc`` check, which would have failed it, was not part of this run. Commit ``9eb020d`` writes out 890 ps for that grade, which leaves the layout built at the 1.25 GHz grade unchanged, and the 1.125 GHz sign-off of run 20 read the same slack and power as this run.
