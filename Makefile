@@ -9,11 +9,12 @@ include tools/scan.mk
 include flow/layout.mk
 include flow/latency.mk
 include flow/change.mk
+include formal/formal.mk
 
 PLACED_DEF = $(LAYOUT_DIR)/9_detail_place.def
 SIGNOFF_CORES ?= 8
 
-.PHONY: head-wire full-size-routed-check ci-full ci-compact full-size-check pin-check publish-pins bench-1g25 grade-design-check early-1g25 publish-clocks insertion-check spare-check synth floorplan place route early check model-test bench ci signoff own-checks slvt-check utilization-check views picture clean paths power-report release
+.PHONY: drc-windows drc-map head-wire full-size-routed-check ci-full ci-compact full-size-check pin-check publish-pins bench-1g25 grade-design-check early-1g25 publish-clocks insertion-check spare-check synth floorplan place route early check model-test bench ci signoff own-checks slvt-check utilization-check views picture clean paths power-report release
 
 synth: $(SYNTH_NETLIST)
 
@@ -178,6 +179,19 @@ full-size-routed-check: $(FULL_SIZE_ROUTED_SUM) $(LAYOUT_DIR)/final.def
 	sha256sum --check --strict $(FULL_SIZE_ROUTED_SUM) \
 	  || { echo "full-size-routed-check: FAIL, the full-size routed DEF differs from release 1.3's"; exit 1; }
 	@echo "full-size-routed-check: PASS"
+
+# windows of the drc check's draws on the level's routed layout: a table of
+# every clip's window from the draws' folders (DRC_DRAWS = NAME=FOLDER ...),
+# and a map of the windows and a list of those never read from the table
+DRC_TABLE ?= runs/drc-windows-$(LEVEL).tsv
+DRC_MAP ?= runs/drc-map-$(LEVEL).png
+
+drc-windows: $(LAYOUT_DIR)/final.def flow/drc_windows.py
+	@test -n "$(DRC_DRAWS)" || { echo "drc-windows: FAIL, no DRC_DRAWS given"; exit 1; }
+	python3 flow/drc_windows.py --layout $(LAYOUT_DIR)/final.def $(addprefix --draw ,$(DRC_DRAWS)) --tsv $(DRC_TABLE)
+
+drc-map: $(LAYOUT_DIR)/final.def flow/drc_map.py
+	$(LAYOUT_PYTHON) flow/drc_map.py --def $(LAYOUT_DIR)/final.def --table $(DRC_TABLE) --out $(DRC_MAP)
 
 views: $(VIEWS)
 	@test -n "$(VIEWS)" || { echo "no hand-off views are defined"; exit 1; }
