@@ -73,10 +73,10 @@ grade-design-check: flow/grade_design.py design.json
 ci:
 	$(MAKE) -j2 --output-sync=recurse ci-full ci-compact
 
-ci-full: model-test grade-design-check bench bench-1g25 xcheck place check early early-1g25 equivalence full-size-check
+ci-full: model-test grade-design-check bench bench-1g25 xcheck place check scan-capture-placed early early-1g25 equivalence full-size-check
 
 ci-compact:
-	$(MAKE) LEVEL=cpc_compact place check early equivalence
+	$(MAKE) LEVEL=cpc_compact place check scan-capture-placed early equivalence
 
 # The full-size layout's synthesized netlist and detailed-placement DEF against
 # the checksums of release 1.3's build: a change to a script that both layouts
@@ -101,7 +101,7 @@ spare-check: $(LAYOUT_DIR)/9_detail_place.odb flow/spare_report.py
 	  --tsv $(LAYOUT_DIR)/spares.tsv
 
 # the checks that sign-off leaves to the project
-own-checks: xcheck scan-sim routed-check slvt-check utilization-check unit-check latency-check
+own-checks: xcheck scan-sim scan-capture scan-capture-faults routed-check slvt-check utilization-check unit-check latency-check
 
 SIGNOFF_CONFIGS ?= signoff/cpc.toml signoff/cpc_1g25.toml
 
