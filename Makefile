@@ -67,9 +67,10 @@ grade-design-check: flow/grade_design.py design.json
 	python3 flow/grade_design.py --check
 
 # the test command: model, bench at both grades, and each layout through
-# placement with its checks, its constraints and its equivalence proof; the
-# full-size layout's netlist and placement are compared with release 1.3's.
-# The two layouts run side by side.
+# placement with its checks, its scan capture, its constraints and its
+# equivalence proof; the full-size layout's netlist and placement are compared
+# with release 1.3's, and the proofs run beside the derivative. The two
+# layouts run side by side.
 ci:
 	$(MAKE) -j2 --output-sync=recurse ci-full ci-compact
 
@@ -77,6 +78,7 @@ ci-full: model-test grade-design-check bench bench-1g25 xcheck place check scan-
 
 ci-compact:
 	$(MAKE) LEVEL=cpc_compact place check scan-capture-placed early equivalence
+	$(MAKE) formal
 
 # The full-size layout's synthesized netlist and detailed-placement DEF against
 # the checksums of release 1.3's build: a change to a script that both layouts
@@ -150,10 +152,11 @@ power-report:
 # the whole flow from a clean checkout and an empty build folder: both
 # layouts, each built once, their own checks and the sign-off of the
 # full-size layout at both grades and of the compact derivative, under the
-# release bars. A release compares its figures with runs/signoff.csv, which
-# sign-off runs of their own with --record write beforehand. A failing own
-# check does not stop the run: every check runs, sign-off judges each layout,
-# and the run fails at the end if anything failed.
+# release bars, then the windows of each sign-off's drc draw and the proofs.
+# A release compares its figures with runs/signoff.csv, which sign-off runs
+# of their own with --record write beforehand. A failing own check does not
+# stop the run: every check runs, sign-off judges each layout, and the run
+# fails at the end if anything failed.
 release:
 	@test -z "$$(git status --porcelain)" || { echo "release: the checkout has changes"; git status --short; exit 1; }
 	$(MAKE) clean
@@ -169,6 +172,11 @@ release:
 	done; \
 	$(MAKE) LEVEL=cpc paths || { status=1; echo "release: make paths of the full-size layout failed"; }; \
 	$(MAKE) LEVEL=cpc_compact paths || { status=1; echo "release: make paths of the compact derivative failed"; }; \
+	$(MAKE) LEVEL=cpc drc-windows DRC_DRAWS=default=build/signoff/cpc DRC_TABLE=build/drc-windows-cpc.tsv \
+	  || { status=1; echo "release: the full-size layout's drc windows failed"; }; \
+	$(MAKE) LEVEL=cpc_compact drc-windows DRC_DRAWS=default=build/signoff/cpc_compact DRC_TABLE=build/drc-windows-cpc_compact.tsv \
+	  || { status=1; echo "release: the compact derivative's drc windows failed"; }; \
+	$(MAKE) formal || { status=1; echo "release: make formal failed"; }; \
 	exit $$status
 
 # the full-size routed DEF against release 1.3's, byte for byte
