@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it. A second set of cases was found later by reading the plan and the requirements, and the specification was reviewed again once written. The plan for release 1.1, which gates the clocks of the enable registers, was reviewed in the same way against the requirements and the released design before the work began, and release 1.0 was reviewed after its hand-off. So were the plan for release 1.2, which adds spare cells and then a control bit by a metal-only change, and release 1.1 after its hand-off. The plan for release 1.3, which signs one new layout off at 1.125 GHz and at 1.25 GHz with release 1.2's function in its RTL, was reviewed in the same way against the requirements, the released design and its runs records. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Testbench runs are named by their ``+test`` argument. Where a patch can bring a serious case back, the patch is kept in ``tests/faults/`` as a planted fault, and the sign-off faults check requires the named run to fail on a copy of the design that carries it. No requirement was eased.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it. A second set of cases was found later by reading the plan and the requirements, and the specification was reviewed again once written. The plan for release 1.1, which gates the clocks of the enable registers, was reviewed in the same way against the requirements and the released design before the work began, and release 1.0 was reviewed after its hand-off. So were the plan for release 1.2, which adds spare cells and then a control bit by a metal-only change, and release 1.1 after its hand-off. The plan for release 1.3, which signs one new layout off at 1.125 GHz and at 1.25 GHz with release 1.2's function in its RTL, was reviewed in the same way against the requirements, the released design and its runs records. The plans for release 1.4, a compact derivative of the same RTL, and release 1.5, which closes gaps in the evidence on both released layouts (DRC windows, surviving mutants and scan capture), were reviewed in the same way. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Testbench runs are named by their ``+test`` argument. Where a patch can bring a serious case back, the patch is kept in ``tests/faults/`` as a planted fault, and the sign-off faults check requires the named run to fail on a copy of the design that carries it. No requirement was eased.
 
 Plan review
 -----------
@@ -367,3 +367,41 @@ Plan review of release 1.4
      - The README gives each level's sign-off state. A derivative with a listed miss is released with the README saying that it is not signed off, and the full-size layout's state is its own.
      - the README's status table, and ``make release``, which prints the verdict of each configuration and names a configuration that is not signed off
 
+
+Plan review of release 1.5
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The design file already lists twelve bench runs, the sign-off command's limit. A thirteenth run for a mutant's counterexample would fail the ``design`` check in CI and at the release.
+     - serious
+     - A new case is a sequence inside the existing run of its area, within the 40 s that all runs share.
+     - No counterexample reached a port, so no case was added and the bench is unchanged. ``signoff run --only lock,design,bench,mutants`` with the default draw and seeds 1 and 2 on the release commit (run 25)
+   * - V2
+     - A miter of the whole design with its outputs held equal fails the induction step at every depth: two copies that differ in one FIFO entry or one weight word keep equal outputs while ``split_out_ready`` is low or ENABLE is clear, and each copy holds 163,840 SRAM bits, so the failing trace starts in an unreachable state.
+     - serious
+     - Each survivor gets the invariant that makes its mutated term redundant, proved on its unit, with the unit's input assumptions proved on the units that drive them. Only a bounded trace from reset counts as a counterexample.
+     - ``make formal``: the proofs of mutants 8, 91, 92 and 98, each seen to fail on a broken copy (run 25)
+   * - V3
+     - The DRC draws favour windows with signal wires, and the seeds already used repeat their windows, so a loop run until no new window appears would need about 130 more draws a layout, and ``cpc_1g25`` draws the same windows as ``cpc``.
+     - serious
+     - At least twelve new seeds for each layout, on ``cpc`` and ``cpc_compact``, then the windows never read listed by what lies in them. A level rebuilt for a marker starts its count again.
+     - Seeds 7 to 18 on both layouts, the window maps and the lists of windows never read (run 24)
+   * - V4
+     - In shift, ``scan_en`` enables the macros and the chains drive their pins, so the netlist reads and writes every macro while an RTL loaded directly keeps its own contents, and its 640 read-data flip-flops would differ or be unknown. The chain map has no RTL names, and the spare flip-flops are in no register table.
+     - serious
+     - The macro models' contents and outputs are copied from the netlist simulation into the RTL's at the end of the shift, with behavioural models in both and an unknown at a read-data register failing. The chain map is joined with synthesis's register table, and spare flip-flops are expected to capture 0. The planted faults are ones that only capture can catch.
+     - ``make scan-capture`` on both layouts and ``make scan-capture-faults`` with a tied data input and a clock gate's enable held on (run 26)
+   * - V5
+     - The window script placed each clip by the extent of its front-end layer. A window over a macro has almost none, so it was reported in a neighbouring column, two windows of one draw could land in one cell, and windows over macros would be listed as never read.
+     - moderate
+     - Each clip is assigned to the command's 21 x 14 grid by the cell that holds most of its via shapes, and a draw that does not give 59 different windows fails the script.
+     - ``flow/drc_windows.py``, seen to fail on a draw with one clip moved onto another's window, and the tables of runs 20 and 23 redone with it (run 24)

@@ -431,7 +431,7 @@ Every flip-flop is a scan flip-flop (``SDFHx``). Run 20 stitched 10,732 of them,
      - functional clocks
      - the same 200 MHz test clock
 
-The compact derivative has the same 21 chains over its own 10,724 flip-flops, 116 of them spare, with its own chain map. The project's scan simulation shifts through every chain of each final netlist at zero delay (runs 20 and 23). Capture mode was neither simulated nor timed, and no patterns were generated.
+The compact derivative has the same 21 chains over its own 10,724 flip-flops, 116 of them spare, with its own chain map. The project's scan simulation shifts through every chain of each final netlist at zero delay (runs 20 and 23). From release 1.5 a capture simulation loads every chain of each final netlist, captures once with ``scan_en`` low with ``clk`` alone, ``cfg_clk`` alone and both clocks at their 2:1 ratio, unloads, and compares every flip-flop with the RTL's next state from the same state (run 26). It runs at zero delay on 24 patterns. No test patterns were generated.
 
 Hold margin for flat timing
 ---------------------------
@@ -449,6 +449,6 @@ Not covered at block level
 --------------------------
 
 * Flat timing of the block in the SoC, at either grade. The views were checked against the block's own netlist only.
-* Capture-mode scan, in simulation and in timing, and test pattern generation.
+* Scan capture at speed, and test pattern generation. Capture was simulated at zero delay only.
 * Paths through the SRAMs, power and IR drop at other than the fakeram views' typical characterization.
 * ``check_setup`` in ``shift``. OpenSTA passes no edge through a clock gate whose test enable is held at 1, so it reads the gated registers as unconstrained there (5,567 endpoints in run 12, and more behind release 1.1's gates, which were not counted). The block's sign-off times them.
