@@ -201,6 +201,8 @@ The ``drc`` check reads the deck on 59 of the die's 294 windows, and ``--seed`` 
      - 0
      - 47,164
 
+Run 24 redoes this table with each clip assigned to the check's window grid by its via shapes. Ten of the 295 clips lie in other windows than the centres above show.
+
 Release run
 -----------
 

@@ -205,6 +205,8 @@ The ``drc`` check reads the deck on 59 of the die's 294 windows, and ``--seed`` 
      - 0
      - 42,877
 
+Run 24 redoes this table with each clip assigned to the check's window grid by its via shapes. Three of the 295 clips lie in other windows than the centres above show.
+
 CI
 --
 
