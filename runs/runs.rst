@@ -296,3 +296,43 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 1; 0
      - 0
      - 8,108; 8,070
+   * - 24, seeds 7 to 18 of the drc check on both released layouts (``24-drc-windows.rst``)
+     - ``c0e6eb7``
+     - 3
+     - DRC draws on release 1.4's GDS of both layouts
+     -
+     -
+     -
+     -
+     - 0 judged in 24 draws
+     -
+   * - 25, proofs for mutants 92, 98, 8 and 91 (``25-mutant-proofs.rst``)
+     - ``b17f5fa``
+     - 3
+     - RTL proofs
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 26, scan capture on both routed netlists (``26-scan-capture.rst``)
+     - ``9bb13a8``
+     - 3
+     - simulation of release 1.4's routed netlists
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 27, release 1.5 release run on a fresh clone, both layouts (``27-release-1.5.rst``)
+     - ``a17120e``
+     - 3
+     - GDS, views, sign-off of three configurations under the release bars, DRC windows, proofs
+     - +11.6 at 800 ps and +40.6 at 889 ps (full-size); +25.7 at 889 ps (derivative)
+     - 0
+     - +9.9; +10.4
+     - 1; 0
+     - 0
+     - 8,108; 8,070

@@ -5,7 +5,7 @@ Montserrat-CPC is the CTU partition classifier of a 4K60 VVC encoder. For each 1
 - the full-size layout, 206.172 x 137.430 um with 124 spare-cell modules and 50,037 placed cells, signed off at two speed grades: 1.125 GHz (889 ps) as the level `cpc` and 1.25 GHz (800 ps) as the level `cpc_1g25`;
 - the compact derivative, 200.880 x 133.920 um with 116 spare-cell modules and 49,653 placed cells, a 1.125 GHz part signed off as the level `cpc_compact` (release 1.4, specification, Compact derivative).
 
-Release 1.4 is commit `d6ec666`: it adds the compact derivative beside release 1.3's full-size layout, which it rebuilds byte for byte. Release 1.3 is commit `3ffa3e1`, which carries release 1.2's function, CTRL.HALT_ON_ERROR and revision 0x02, in its RTL. Release 1.2 is commit `408dc9d`, release 1.1 commit `d6f613b` and release 1.0 commit `0d7d0a3`.
+Release 1.5 is commit `a17120e`: it changes neither layout, and adds DRC draws on both, proofs that answer the four surviving mutants and a scan capture simulation. Release 1.4 is commit `d6ec666`: it adds the compact derivative beside release 1.3's full-size layout, which it rebuilds byte for byte. Release 1.3 is commit `3ffa3e1`, which carries release 1.2's function, CTRL.HALT_ON_ERROR and revision 0x02, in its RTL. Release 1.2 is commit `408dc9d`, release 1.1 commit `d6f613b` and release 1.0 commit `0d7d0a3`.
 
 <img src="runs/layout.png" alt="Routed layout of cpc" width="480"> <img src="runs/placement.png" alt="Placement of cpc by unit" width="480">
 
@@ -17,7 +17,7 @@ The integrator's reference is `doc/integration.rst`: views of both layouts and g
 
 ## Targets and results
 
-The compact derivative's figures come from run 23 (`runs/23-release-1.4.rst`): the derivative built from empty folders from the sources of commit `f149214`, its own checks, and `signoff run --record` for `signoff/cpc_compact.toml`. Release 1.3's figures come from run 20 (`runs/20-release-1.3.rst`): the layout built from an empty layout folder from the sources of commit `2e6ccc3`, its own checks, and `signoff run --record` for `signoff/cpc.toml` and for `signoff/cpc_1g25.toml` on the same routed database. `make release` on a fresh clone of the release commit `3ffa3e1` rebuilt that routed DEF byte for byte and reproduced the figures. Release 1.2's come from run 17, release 1.1's from run 15 and release 1.0's from run 12. Figures that rest on the SRAMs' typical-only models are marked as estimates.
+The compact derivative's figures come from run 23 (`runs/23-release-1.4.rst`): the derivative built from empty folders from the sources of commit `f149214`, its own checks, and `signoff run --record` for `signoff/cpc_compact.toml`. Release 1.3's figures come from run 20 (`runs/20-release-1.3.rst`): the layout built from an empty layout folder from the sources of commit `2e6ccc3`, its own checks, and `signoff run --record` for `signoff/cpc.toml` and for `signoff/cpc_1g25.toml` on the same routed database. `make release` on a fresh clone of the release commit `3ffa3e1` rebuilt that routed DEF byte for byte and reproduced the figures. Release 1.5's release run (run 27, commit `a17120e`) rebuilt both layouts byte for byte and reproduced the figures of runs 20 and 23. Release 1.2's come from run 17, release 1.1's from run 15 and release 1.0's from run 12. Figures that rest on the SRAMs' typical-only models are marked as estimates.
 
 | Target | Specification | 1.4 compact at 1.125 GHz (run 23) | 1.3 at 1.25 GHz (run 20) | 1.3 at 1.125 GHz (run 20) | 1.2 (run 17) | 1.1 (run 15) | 1.0 (run 12) | Source |
 |---|---|---|---|---|---|---|---|---|
@@ -40,23 +40,31 @@ The compact derivative's figures come from run 23 (`runs/23-release-1.4.rst`): t
 | Slice placement | each slotted register within one row and 1 um | 1,440 registers, 0.000 um | 1,440 registers, 0.000 um | the same | the same | the same | the same | `make slice-check routed-check` |
 | Fixed latencies | accumulator in one cycle, SRAM address register to operand register in at most 4 | 1 cycle, 4 register stages | 1 cycle, 4 register stages | the same | the same | the same | the same | `make latency-check` |
 | Routing layers | signals M1 to M7, grid M8 and M9 | signals on M2 to M7 | signals on M2 to M7 | the same | the same | the same | the same | sign-off `routing` |
-| Scan | every flip-flop on a chain, every clock gate's test enable on `scan_en` | 21 chains, 10,724 flip-flops shifted through in simulation; 688 gates on `scan_en` | 21 chains, 10,732 flip-flops shifted through in simulation; 634 gates on `scan_en` | the same | 10,731; 718 gates | 10,607; 615 gates | 10,607; 17 gates | `make scan-sim`, `make layout-check` |
+| Scan | every flip-flop on a chain, every clock gate's test enable on `scan_en` | 21 chains, 10,724 flip-flops shifted through in simulation, and captured against the RTL in three clock modes with no difference (run 26); 688 gates on `scan_en` | 21 chains, 10,732 flip-flops shifted through in simulation, and captured with no difference (run 26); 634 gates on `scan_en` | the same | 10,731; 718 gates | 10,607; 615 gates | 10,607; 17 gates | `make scan-sim`, `make scan-capture`, `make layout-check` |
 | Head unit's own nets | reported against release 1.3 | 29,442 um routed, 27,965 um half-perimeter (8,154 nets) | 29,145 um, 27,508 um (8,500 nets) | the same | | | | `make head-wire` |
 | Coverage | 90% of lines and branches | 99.9% and 99.8% (the same RTL) | 99.9% and 99.8% | the same | the same | the same | the same | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the same RTL) | 30 of 30, 19 of 20 | the same | the same | the same | the same | sign-off `mutants` |
-| DRC, LVS | no class of error beyond a stock block's | 0 judged markers in the default draw and four seeded draws (161 of 294 windows); LVS passes | 0 judged markers in the default draw and four seeded draws; LVS passes | the same | 0 in five draws | 0 in four draws | 0 in the default draw | sign-off `drc`, `lvs` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the same RTL) | 30 of 30, 19 of 20; the survivors 92, 98, 8 and 91 answered by proofs on their units (run 25) | the same | the same | the same | the same | sign-off `mutants`, `make formal` |
+| DRC, LVS | no class of error beyond a stock block's | 0 judged markers in the default draw and 16 seeded draws (209 of 294 windows, run 24); LVS passes | 0 judged markers in the default draw and 16 seeded draws (204 of 294 windows, run 24); LVS passes | the same | 0 in five draws | 0 in four draws | 0 in the default draw | sign-off `drc`, `lvs` |
 
 Release 1.2's targets against release 1.0's and 1.1's clock figures, which it missed, belong to its layout: against release 1.0, `clk`'s insertion delay (19 to 24 ps late at SS) and `cfg_clk`'s (6.4 ps late at SS); against release 1.1, `clk` 6.6 and 7.0 ps early at FF, a clock skew of 30.2 ps against 29.9 ps and the east, west, scan and reset registers 0.9 to 3.5 ps further from their reference register (runs 16 and 17). Release 1.3 is a new full-layer layout with its own clock targets, so these rows retire for it, and the integration notes tell the top of either grade to re-time with release 1.3's figures.
 
 ## Status
 
-Release 1.4 is commit `d6ec666`, and it is closed. `make release THREADS=8 SIGNOFF_CORES=8` on a fresh clone of it with an empty build folder (run 23, 104 minutes) built both layouts once: the full-size routed DEF equals release 1.3's byte for byte (SHA-256 beginning `d5ed7785550275f9`), and the derivative's equals its record run's. It gave SIGNOFF PASS under the release bars for all three configurations: `signoff/cpc.toml` with 30 checks passed, all 24 planted faults caught and the record 18 of 18; `signoff/cpc_1g25.toml` with 30 checks passed, its planted fault caught and the record 18 of 18; `signoff/cpc_compact.toml` with 30 checks passed, all 13 planted faults caught and the record 18 of 18. Every own check of both layouts passed in the same run, with the views read-backs, `make insertion-check`, `make full-size-routed-check` and `make paths`, and the run ended with exit 0. Commits after `d6ec666` add records only. Nothing stands in `signoff/pending`. Each level has its own sign-off state:
+Release 1.5 is commit `a17120e`, and it is closed. It changes neither layout. `make release THREADS=8 SIGNOFF_CORES=8` on a fresh clone of it with an empty build folder (run 27, 108 minutes) built both layouts once, each routed DEF equal to release 1.4's byte for byte (SHA-256 beginning `d5ed7785550275f9` and `b30f8a42a4388457`), and gave SIGNOFF PASS under the release bars for `signoff/cpc.toml` (30 checks, 24 of 24 planted faults, record 18 of 18), `signoff/cpc_1g25.toml` (30, 1 of 1, 18 of 18) and `signoff/cpc_compact.toml` (30, 13 of 13, 18 of 18). In the same run every own check of both layouts passed, with the scan capture and its planted faults, the views read-backs, `make insertion-check`, `make full-size-routed-check`, `make paths`, the window check of each sign-off's drc draw and `make formal`, and the run ended with exit 0. CI on a fresh clone of it with an empty HOME passed in 700 s. The figures in the tables above are those of runs 20 and 23, which the release run reproduced. Commits after `a17120e` add records only. Nothing stands in `signoff/pending`. Each level has its own sign-off state:
 
 | Level | Layout | Configuration | State |
 |---|---|---|---|
-| `cpc` | full-size, 1.125 GHz | `signoff/cpc.toml` | signed off: SIGNOFF PASS under the release bars in release 1.4's release run (run 23), on release 1.3's routed DEF rebuilt byte for byte |
+| `cpc` | full-size, 1.125 GHz | `signoff/cpc.toml` | signed off: SIGNOFF PASS under the release bars in release 1.5's release run (run 27), on release 1.3's routed DEF rebuilt byte for byte |
 | `cpc_1g25` | full-size, 1.25 GHz | `signoff/cpc_1g25.toml` | signed off, in the same run |
-| `cpc_compact` | compact derivative, 1.125 GHz | `signoff/cpc_compact.toml` | signed off: SIGNOFF PASS under the release bars in the same run |
+| `cpc_compact` | compact derivative, 1.125 GHz | `signoff/cpc_compact.toml` | signed off: SIGNOFF PASS under the release bars in the same run, on release 1.4's routed DEF rebuilt byte for byte |
+
+Closed in release 1.5:
+- DRC windows (run 24): seeds 7 to 18 on each released layout, with no judged marker; 17 draws read 204 of the full-size layout's 294 windows and 209 of the derivative's. Each clip is now placed in the check's 21 x 14 grid by its via shapes (`flow/drc_windows.py`, seen to fail on a draw with a clip moved), runs 20 and 23's tables are redone with it, and `runs/drc-map-cpc.png` and `runs/drc-map-cpc_compact.png` map every window.
+- The four surviving mutants (run 25): 91 and 98 proved redundant on the head unit, 8 on the MAC array's pass index and 92 within the two bounds of the read schedule on the sequencer and window unit, each by k-induction on the RTL and on the exact mutant, with every assumption on a unit's inputs proved on the unit that drives it, and each proof seen to fail on a broken copy. No counterexample reached a port, so the bench is unchanged. `make formal` runs them, in CI too.
+- Scan capture (run 26): every chain of each routed netlist loaded, captured once with `clk`, with `cfg_clk` and with both, and unloaded, for 24 patterns, with every flip-flop equal to the RTL's next state and no unknown; two planted netlist faults that only capture can catch fail it. It is one of the own checks, and CI runs it on each placed netlist.
+- The plan's review findings of release 1.5 (V1 to V5) in `doc/design_review.rst`.
+
+Release 1.4 is commit `d6ec666`, and it is closed. `make release THREADS=8 SIGNOFF_CORES=8` on a fresh clone of it with an empty build folder (run 23, 104 minutes) built both layouts once: the full-size routed DEF equals release 1.3's byte for byte (SHA-256 beginning `d5ed7785550275f9`), and the derivative's equals its record run's. It gave SIGNOFF PASS under the release bars for all three configurations: `signoff/cpc.toml` with 30 checks passed, all 24 planted faults caught and the record 18 of 18; `signoff/cpc_1g25.toml` with 30 checks passed, its planted fault caught and the record 18 of 18; `signoff/cpc_compact.toml` with 30 checks passed, all 13 planted faults caught and the record 18 of 18. Every own check of both layouts passed in the same run, with the views read-backs, `make insertion-check`, `make full-size-routed-check` and `make paths`, and the run ended with exit 0.
 
 Release 1.3 is commit `3ffa3e1`, and it is closed. `make release THREADS=8 SIGNOFF_CORES=8` on a fresh clone of it with an empty build folder (run 20, 61 minutes) built the layout once, byte for byte the record run's, and gave SIGNOFF PASS under the release bars for both grades: `signoff/cpc.toml` with 30 checks passed, all 24 planted faults caught and every figure within 2% of `runs/signoff.csv`, and `signoff/cpc_1g25.toml` with 30 checks passed, its planted fault caught and every figure within 2%. Every own check in the same run passed, with the views read-back, `make insertion-check` and `make paths`, and the run ended with exit 0. Nothing stands in `signoff/pending`.
 
@@ -73,21 +81,21 @@ Closed in release 1.3:
 - The plan's review findings of release 1.3 (T1 to T7) in `doc/design_review.rst`.
 
 Open:
-- Four mutants survive across three draws (92, 98, 8 and 91). None changes an output port or an SRAM access order that the specification fixes; 92 moves a read that the specification leaves free, and the other three are redundant by a reading of the RTL that was not proved (`runs/08-further-draws.rst`).
+- Mutants 92, 98, 8 and 91 still survive the bench. The proofs of run 25 show why: 91 and 98 are redundant, 8 loads its register with a value equal to the RTL's wherever it is used, and 92 keeps the read schedule within the specification's bounds. Mutant 8's proof shows its pass index equal to the RTL's wherever a column word is pending; that the register is read nowhere else rests on a reading of the MAC array. The proofs run at the released three columns, start from a reset, and no cover reaches a whole readout of the head unit.
 - The head unit's own nets take about 13,000 um more half-perimeter wire in its region than when it spread over the north half (run 07). In the derivative's region they take 29,442 um of routed wire, against 29,145 um in release 1.3 (run 23).
 - Release 1.3's pins stand elsewhere along their edges than release 1.2's: 329 of the 354 signal pins moved, up to 41.2 um, although release 1.3's specification kept release 1.2's places. No check compared them; it was found in release 1.4's work by rebuilding release 1.2's pin stage (run 21). Release 1.3 is frozen, so the miss stays, and the integration notes give release 1.3's places.
-- The scan simulation checks shift only, at zero delay; capture is not simulated.
+- Scan capture is simulated at zero delay only, with `cfg_clk` rising on the first of its two `clk` edges; at-speed capture and test patterns are not covered (run 26).
 - Flat timing across a hierarchy does not apply: the block is one level. Flat timing in the SoC was not run at either grade.
 - Sign-off's own notes: 1,008 of 32,742 compare points of its RTL check rest on 20,000 random cycles rather than a proof (1,003 of 32,741 for the derivative), and power, IR drop and paths through the SRAMs rest on the macros' typical-only views.
 - The derivative's power, 39.69 mW, is an estimate 0.31 mW under its goal; its tighter clock tree costs 0.70 mW over the full-size layout's at 1.125 GHz (run 23).
-- The DRC draws cover part of the die's windows: 149 of 294 for the full-size layout (run 20), 161 of 294 for the derivative (run 23).
+- The DRC draws cover part of the die's windows: 90 of the full-size layout's 294 windows and 85 of the derivative's were never read in 17 draws (run 24), 44 and 45 of them over the macros, 24 and 18 at the die edge and 22 each in the bands. The last draws added one or two windows each.
 - Release 1.2's clock misses stay listed for release 1.2 above.
 
 RTL freeze: the RTL was frozen at commit `542fd37` and changed in `693aa70`, in `2999817` for release 1.2's base (the revision byte behind `cpc_revision`), and for release 1.3 in `f223768` (release 1.2's function folded in) and `7265b66` (the halt term in the ingest unit). The full-size outline is fixed at 206.172 x 137.430 um (core 201.852 x 133.110 um) and the derivative's at 200.880 x 133.920 um (core 196.560 x 129.600 um). Release 1.4 leaves the RTL as release 1.3 has it.
 
 ## Use
 
-`make ci` is the test command, and `.ci/run` calls it after installing what it needs. It runs two parts side by side. The full-size part runs the model tests, the check of `design_1g25.json` against its generator, the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at 1.125 GHz and its `lock`, `design` and `bench` checks at 1.25 GHz, the four-state reset check, the flow through detailed placement with its floorplan, pin, scan, slice, utilization, unit and spare checks, early sign-off on the placed design at both grades, the equivalence proof of the placed netlist against the RTL, and the full-size netlist and placement against release 1.3's checksums. The derivative's part runs its synthesis and flow through detailed placement, the same checks, its early sign-off and its equivalence proof.
+`make ci` is the test command, and `.ci/run` calls it after installing what it needs. It runs two parts side by side. The full-size part runs the model tests, the check of `design_1g25.json` against its generator, the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at 1.125 GHz and its `lock`, `design` and `bench` checks at 1.25 GHz, the four-state reset check, the flow through detailed placement with its floorplan, pin, scan, slice, utilization, unit and spare checks, the scan capture of the placed netlist, early sign-off on the placed design at both grades, the equivalence proof of the placed netlist against the RTL, and the full-size netlist and placement against release 1.3's checksums. The derivative's part runs its synthesis and flow through detailed placement, the same checks and scan capture, its early sign-off and its equivalence proof, and then `make formal`.
 
 Every build command takes `LEVEL=cpc` (the full-size layout, the default) or `LEVEL=cpc_compact` (the compact derivative, in `build/synth_compact` and `build/cpc_compact`).
 
@@ -102,6 +110,9 @@ Every build command takes `LEVEL=cpc` (the full-size layout, the default) or `LE
 | `make views-check` | every view read back in OpenROAD and KLayout against the specification, with each grade's port budgets and the level's published insertion delays |
 | `make slices` | the floorplan through slice placement again, on the synthesized netlist or `LAYOUT_NETLIST=FILE` |
 | `make own-checks` | the checks that the sign-off command leaves to the project |
+| `make scan-capture`, `make scan-capture-faults` | every chain of the final netlist loaded, captured once in each clock mode and unloaded, against the RTL's next state from the same state; the same on two copies with a planted fault each, which must fail |
+| `make formal` | the proofs that answer the surviving mutants, on the RTL and on each mutant, and each proof on a broken copy, where it must fail |
+| `make drc-windows DRC_DRAWS="NAME=FOLDER ..."`, `make drc-map` | the window of every clip of the given drc draws, from its via shapes, in `runs/drc-windows-LEVEL.tsv`; a map of the level's windows and the list of those never read, from that table |
 | `make spare-check` | the spare modules' contents, ties, chains, share and reach, and the revision tie cells |
 | `make insertion-check` | the insertion delays from the views read-back against the level's published figures |
 | `make publish-clocks` | the insertion delays and port-register offsets of the current layout written as its level's published tables (run only on a record run) |
@@ -109,7 +120,7 @@ Every build command takes `LEVEL=cpc` (the full-size layout, the default) or `LE
 | `make signoff` | the flow, the project's own checks and the sign-off command at both grades, or for the derivative with `LEVEL=cpc_compact` |
 | `make paths` | the last sign-offs' worst setup and hold path of each kind at both grades (the derivative's with `LEVEL=cpc_compact`), with the clock gate enables as a kind of their own, the port registers' clock offsets against release 1.3's published baseline, and the clock skew and port registers' skew against release 1.2's figures |
 | `make power-report` | the last sign-off's power by group, by unit and by clock gate, with the share of flip-flops gated |
-| `make release` | from a clean checkout: both layouts, each built once, their views and read-backs, the own checks, the full-size routed DEF against release 1.3's, sign-off under the release bars of `cpc`, `cpc_1g25` and `cpc_compact`, and `make paths` of both layouts; every check runs even when one fails |
+| `make release` | from a clean checkout: both layouts, each built once, their views and read-backs, the own checks, the full-size routed DEF against release 1.3's, sign-off under the release bars of `cpc`, `cpc_1g25` and `cpc_compact`, `make paths` of both layouts, the windows of each sign-off's drc draw, and `make formal`; every check runs even when one fails |
 | `python3 tb/run_bench.py` | every bench run at 3, 4 and 5 columns in Verilator |
 | `python3 tb/compare_ports.py` | every output port of a mutant netlist against the clean one, cycle by cycle |
 | `python3 model/gen_cases.py` | the test cases again |
@@ -125,14 +136,15 @@ git checkout COMMIT
 make release THREADS=N SIGNOFF_CORES=8
 ```
 
-with N = 8 for releases 1.4 and 1.3, N = 4 for release 1.2 and N = 8 for releases 1.1 and 1.0, the thread count of each release's record builds.
+with N = 8 for releases 1.5, 1.4 and 1.3, N = 4 for release 1.2 and N = 8 for releases 1.1 and 1.0, the thread count of each release's record builds.
 
 `make release` stops on a checkout with any change or untracked file, and empties `build/` itself. Sign-off then compares the release's figures with `runs/signoff.csv` as committed in that commit, which sign-off runs with `--record` wrote on the same layouts beforehand.
 
-Each release was signed off against the locked limits and bench of its time, as its run record shows. The lock now holds release 1.2's bench, the 1.25 GHz limits and the derivative's limits, which the commits of releases 1.3 to 1.0 do not all carry, so their sign-off `lock` check fails against it (by the check's rule; it was not rerun on those commits). A rebuild of an earlier release is compared with its own record.
+Each release was signed off against the locked limits and bench of its time, as its run record shows. The lock now holds the three limits files alone, and the commits of releases 1.3 to 1.0 do not carry all of them, so their sign-off `lock` check fails against it (by the check's rule; it was not rerun on those commits). A rebuild of an earlier release is compared with its own record.
 
 | Release | Commit | What `make release` builds and signs off |
 |---|---|---|
+| 1.5 | `a17120e` | release 1.4's two layouts, rebuilt byte for byte and signed off at their grades, with the DRC windows of each sign-off's draw and the proofs, run 27 |
 | 1.4 | `d6ec666` | release 1.3's full-size layout, rebuilt byte for byte and signed off at both grades, and the compact derivative, signed off with `signoff/cpc_compact.toml`, run 23 |
 | 1.3 | `3ffa3e1` | one layout built with the 1.25 GHz constraints, signed off at 1.125 GHz (`signoff/cpc.toml`) and at 1.25 GHz (`signoff/cpc_1g25.toml`), run 20 |
 | 1.2 | `408dc9d` | the base with spare cells (`signoff/cpc.toml`), then the metal-only change on it (`signoff/cpc_eco.toml`), runs 16 and 17 |
