@@ -3,7 +3,7 @@ Run 25: proofs for the four surviving mutants
 
 Mutants 92, 98, 8 and 91 survived the bench in every recorded draw since run 08 (98 is numbered 99 on the present RTL). Three were argued redundant by a reading of the RTL, and 92 moves a read that the specification leaves free. A miter of the whole design cannot settle them by induction: two copies that differ in one FIFO entry or one SRAM word keep equal outputs while the stream is stalled, for any number of cycles (design review, V2). Each survivor is instead answered on its own unit by the invariant that makes its mutated term redundant, and every assumption on the unit's inputs is proved as an assertion on the unit that drives it. ``make formal`` runs every proof on the RTL and on the exact mutant, and every proof on a copy with a patch that breaks its invariant, where it must fail. No counterexample was found, so no bench case was added.
 
-Each mutant is a patch (``formal/*/mutant*.patch``) written from the mutant check's description. Mutant 92's patch was compared with the logic cone of ``footprint_valid`` in the mutant check's own netlist, from any state: the patched RTL matched it and the clean RTL did not. Every proof runs at the design's three columns, and every proof but mutant 91's array proof starts from a core reset in the first cycle with all later inputs free, reset and ``scan_en`` included. A status file that does not give exactly PASS (or FAIL for a broken copy), a time-out or a missing file fails the make target.
+Each mutant is a patch (``formal/*/mutant*.patch``) written from the mutant check's description. Mutant 92's patch was compared with the logic cone of ``footprint_valid`` in the mutant check's own netlist, from any state: the patched RTL matched it and the clean RTL did not. Every proof runs at the design's three columns. The two proofs of mutant 91 hold from any state, and every other proof starts from a core reset in the first cycle with all later inputs free, reset and ``scan_en`` included. A status file that does not give exactly PASS (or FAIL for a broken copy), a time-out or a missing file fails the make target.
 
 Mutant 91: the head unit's layer test
 -------------------------------------

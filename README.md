@@ -125,7 +125,7 @@ Every build command takes `LEVEL=cpc` (the full-size layout, the default) or `LE
 | `python3 tb/compare_ports.py` | every output port of a mutant netlist against the clean one, cycle by cycle |
 | `python3 model/gen_cases.py` | the test cases again |
 
-The project needs the sign-off command `signoff` as installed on the machine; only its SIGNOFF PASS counts as signed off. The team's synthesis, layout, simulation and equivalence tools, their versions and the step that each runs are listed in `tools/README.rst`. Verilator, OpenROAD, KLayout and Python with NumPy and pytest do the rest.
+The project needs the sign-off command `signoff` as installed on the machine; only its SIGNOFF PASS counts as signed off. The team's synthesis, layout, simulation and equivalence tools, their versions and the step that each runs are listed in `tools/README.rst`. Verilator, OpenROAD, KLayout, SymbiYosys with Yosys, z3 and yices (the proofs), and Python with NumPy and pytest do the rest.
 
 ## Releases
 
