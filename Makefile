@@ -69,16 +69,14 @@ grade-design-check: flow/grade_design.py design.json
 # the test command: model, bench at both grades, and each layout through
 # placement with its checks, its scan capture, its constraints and its
 # equivalence proof; the full-size layout's netlist and placement are compared
-# with release 1.3's, and the proofs run beside the derivative. The two
-# layouts run side by side.
+# with release 1.3's. The two layouts and the proofs run side by side.
 ci:
-	$(MAKE) -j2 --output-sync=recurse ci-full ci-compact
+	$(MAKE) -j3 --output-sync=recurse ci-full ci-compact formal
 
 ci-full: model-test grade-design-check bench bench-1g25 xcheck place check scan-capture-placed early early-1g25 equivalence full-size-check
 
 ci-compact:
 	$(MAKE) LEVEL=cpc_compact place check scan-capture-placed early equivalence
-	$(MAKE) formal
 
 # The full-size layout's synthesized netlist and detailed-placement DEF against
 # the checksums of release 1.3's build: a change to a script that both layouts

@@ -95,7 +95,7 @@ RTL freeze: the RTL was frozen at commit `542fd37` and changed in `693aa70`, in 
 
 ## Use
 
-`make ci` is the test command, and `.ci/run` calls it after installing what it needs. It runs two parts side by side. The full-size part runs the model tests, the check of `design_1g25.json` against its generator, the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at 1.125 GHz and its `lock`, `design` and `bench` checks at 1.25 GHz, the four-state reset check, the flow through detailed placement with its floorplan, pin, scan, slice, utilization, unit and spare checks, the scan capture of the placed netlist, early sign-off on the placed design at both grades, the equivalence proof of the placed netlist against the RTL, and the full-size netlist and placement against release 1.3's checksums. The derivative's part runs its synthesis and flow through detailed placement, the same checks and scan capture, its early sign-off and its equivalence proof, and then `make formal`.
+`make ci` is the test command, and `.ci/run` calls it after installing what it needs. It runs two parts and `make formal` side by side. The full-size part runs the model tests, the check of `design_1g25.json` against its generator, the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at 1.125 GHz and its `lock`, `design` and `bench` checks at 1.25 GHz, the four-state reset check, the flow through detailed placement with its floorplan, pin, scan, slice, utilization, unit and spare checks, the scan capture of the placed netlist, early sign-off on the placed design at both grades, the equivalence proof of the placed netlist against the RTL, and the full-size netlist and placement against release 1.3's checksums. The derivative's part runs its synthesis and flow through detailed placement, the same checks and scan capture, its early sign-off and its equivalence proof.
 
 Every build command takes `LEVEL=cpc` (the full-size layout, the default) or `LEVEL=cpc_compact` (the compact derivative, in `build/synth_compact` and `build/cpc_compact`).
 
