@@ -6,7 +6,7 @@ Release 1.5 changes neither layout. It adds the DRC draws of run 24, the proofs 
 CI
 --
 
-``.ci/run`` on a fresh clone of ``a17120e`` with an empty HOME passed in 700 s (11.7 minutes), while the release run below and the last six DRC draws of run 24 ran beside it. Both scan captures of the placed netlists passed, and ``make formal`` ran all its targets in the derivative's part.
+``.ci/run`` on a fresh clone of ``a17120e`` with an empty HOME passed in 700 s (11.7 minutes), while the release run below and the last six DRC draws of run 24 ran beside it. Both scan captures of the placed netlists passed, and ``make formal`` ran all its targets in the derivative's part. After the release commit, CI was changed twice, in files that ``make release`` does not read. ``.ci/run`` now installs z3, which the proofs need, and CI on ``82d026d`` passed in 971 s on an otherwise idle machine, with ``make formal`` still run after the derivative's flow. ``make ci`` then ran ``make formal`` beside the two layouts' parts, and CI on ``c7092d7`` passed in 740 s.
 
 Release run
 -----------

@@ -50,7 +50,7 @@ Release 1.2's targets against release 1.0's and 1.1's clock figures, which it mi
 
 ## Status
 
-Release 1.5 is commit `a17120e`, and it is closed. It changes neither layout. `make release THREADS=8 SIGNOFF_CORES=8` on a fresh clone of it with an empty build folder (run 27, 108 minutes) built both layouts once, each routed DEF equal to release 1.4's byte for byte (SHA-256 beginning `d5ed7785550275f9` and `b30f8a42a4388457`), and gave SIGNOFF PASS under the release bars for `signoff/cpc.toml` (30 checks, 24 of 24 planted faults, record 18 of 18), `signoff/cpc_1g25.toml` (30, 1 of 1, 18 of 18) and `signoff/cpc_compact.toml` (30, 13 of 13, 18 of 18). In the same run every own check of both layouts passed, with the scan capture and its planted faults, the views read-backs, `make insertion-check`, `make full-size-routed-check`, `make paths`, the window check of each sign-off's drc draw and `make formal`, and the run ended with exit 0. CI on a fresh clone of it with an empty HOME passed in 700 s. The figures in the tables above are those of runs 20 and 23, which the release run reproduced. Commits after `a17120e` add records only. Nothing stands in `signoff/pending`. Each level has its own sign-off state:
+Release 1.5 is commit `a17120e`, and it is closed. It changes neither layout. `make release THREADS=8 SIGNOFF_CORES=8` on a fresh clone of it with an empty build folder (run 27, 108 minutes) built both layouts once, each routed DEF equal to release 1.4's byte for byte (SHA-256 beginning `d5ed7785550275f9` and `b30f8a42a4388457`), and gave SIGNOFF PASS under the release bars for `signoff/cpc.toml` (30 checks, 24 of 24 planted faults, record 18 of 18), `signoff/cpc_1g25.toml` (30, 1 of 1, 18 of 18) and `signoff/cpc_compact.toml` (30, 13 of 13, 18 of 18). In the same run every own check of both layouts passed, with the scan capture and its planted faults, the views read-backs, `make insertion-check`, `make full-size-routed-check`, `make paths`, the window check of each sign-off's drc draw and `make formal`, and the run ended with exit 0. CI on a fresh clone of it with an empty HOME passed in 700 s, and on `c7092d7`, which runs the proofs beside the two layouts' parts and installs z3, in 740 s. The figures in the tables above are those of runs 20 and 23, which the release run reproduced. Commits after `a17120e` add records and change CI only. Nothing stands in `signoff/pending`. Each level has its own sign-off state:
 
 | Level | Layout | Configuration | State |
 |---|---|---|---|
