@@ -14,7 +14,7 @@ include formal/formal.mk
 PLACED_DEF = $(LAYOUT_DIR)/9_detail_place.def
 SIGNOFF_CORES ?= 8
 
-.PHONY: drc-windows drc-map head-wire full-size-routed-check ci-full ci-compact full-size-check pin-check publish-pins bench-1g25 grade-design-check early-1g25 publish-clocks insertion-check spare-check synth floorplan place route early check model-test bench ci signoff own-checks slvt-check utilization-check views picture clean paths power-report release
+.PHONY: compact-check compact-routed-check drc-windows drc-map head-wire full-size-routed-check ci-full ci-compact full-size-check pin-check publish-pins bench-1g25 grade-design-check early-1g25 publish-clocks insertion-check spare-check synth floorplan place route early check model-test bench ci signoff own-checks slvt-check utilization-check views picture clean paths power-report release
 
 synth: $(SYNTH_NETLIST)
 
@@ -69,19 +69,31 @@ grade-design-check: flow/grade_design.py design.json
 # the test command: model, bench at both grades, and each layout through
 # placement with its checks, its scan capture, its constraints and its
 # equivalence proof; the full-size layout's netlist and placement are compared
-# with release 1.3's. The two layouts and the proofs run side by side.
+# with release 1.3's and the compact derivative's with release 1.5's. The two
+# layouts and the proofs run side by side.
 ci:
 	$(MAKE) -j3 --output-sync=recurse ci-full ci-compact formal
 
 ci-full: model-test grade-design-check bench bench-1g25 xcheck place check scan-capture-placed early early-1g25 equivalence full-size-check
 
 ci-compact:
-	$(MAKE) LEVEL=cpc_compact place check scan-capture-placed early equivalence
+	$(MAKE) LEVEL=cpc_compact place check scan-capture-placed early equivalence compact-check
 
 # The full-size layout's synthesized netlist and detailed-placement DEF against
 # the checksums of release 1.3's build: a change to a script that both layouts
 # run must leave the full-size layout as it was.
 FULL_SIZE_SUMS = flow/full_size_1.3.sha256
+
+# The compact derivative's synthesized netlist and detailed-placement DEF
+# against the checksums of release 1.5's build, for the same reason: the
+# derivative with one weight memory changes scripts that it also runs.
+COMPACT_SUMS = flow/compact_1.5.sha256
+
+compact-check: $(COMPACT_SUMS) $(SYNTH_NETLIST) $(LAYOUT_DIR)/9_detail_place.odb
+	@test "$(LEVEL)" = cpc_compact || { echo "compact-check: FAIL, it judges the compact derivative (LEVEL=cpc_compact)"; exit 1; }
+	sha256sum --check --strict $(COMPACT_SUMS) \
+	  || { echo "compact-check: FAIL, the compact build differs from release 1.5's"; exit 1; }
+	@echo "compact-check: PASS"
 
 full-size-check: $(FULL_SIZE_SUMS) $(SYNTH_NETLIST) $(LAYOUT_DIR)/9_detail_place.odb
 	@test "$(LEVEL)" = cpc || { echo "full-size-check: FAIL, it judges the full-size layout (LEVEL=cpc)"; exit 1; }
@@ -163,7 +175,7 @@ release:
 	status=0; \
 	$(MAKE) -k LEVEL=cpc views-check insertion-check check own-checks full-size-routed-check \
 	  || { status=1; echo "release: own checks of the full-size layout failed"; }; \
-	$(MAKE) -k LEVEL=cpc_compact views-check insertion-check check own-checks \
+	$(MAKE) -k LEVEL=cpc_compact views-check insertion-check check own-checks compact-check compact-routed-check \
 	  || { status=1; echo "release: own checks of the compact derivative failed"; }; \
 	for config in cpc cpc_1g25 cpc_compact; do \
 	  signoff run signoff/$$config.toml --release -j $(SIGNOFF_CORES) || { status=1; echo "release: $$config is not signed off"; }; \
@@ -185,6 +197,15 @@ full-size-routed-check: $(FULL_SIZE_ROUTED_SUM) $(LAYOUT_DIR)/final.def
 	sha256sum --check --strict $(FULL_SIZE_ROUTED_SUM) \
 	  || { echo "full-size-routed-check: FAIL, the full-size routed DEF differs from release 1.3's"; exit 1; }
 	@echo "full-size-routed-check: PASS"
+
+# the compact derivative's routed DEF against release 1.5's, byte for byte
+COMPACT_ROUTED_SUM = flow/compact_routed_1.5.sha256
+
+compact-routed-check: $(COMPACT_ROUTED_SUM) $(LAYOUT_DIR)/final.def
+	@test "$(LEVEL)" = cpc_compact || { echo "compact-routed-check: FAIL, it judges the compact derivative (LEVEL=cpc_compact)"; exit 1; }
+	sha256sum --check --strict $(COMPACT_ROUTED_SUM) \
+	  || { echo "compact-routed-check: FAIL, the compact routed DEF differs from release 1.5's"; exit 1; }
+	@echo "compact-routed-check: PASS"
 
 # windows of the drc check's draws on the level's routed layout: a table of
 # every clip's window from the draws' folders (DRC_DRAWS = NAME=FOLDER ...),
