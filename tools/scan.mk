@@ -7,7 +7,8 @@ SCAN_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_SEED ?= 1
 SCAN_THREADS ?= 2
 SCAN_TIMEOUT ?= 900
-SCAN_FILES = $(SCAN_DIR)/cells.v tb/scan/fakeram_256x128.sv tb/scan/fakeram_256x64.sv $(SCAN_NETLIST) tb/scan/scan_tb.sv
+SCAN_MODELS = tb/scan/fakeram_256x128.sv tb/scan/fakeram_256x64.sv $(if $(CPC_WEIGHT_MEMORY),tb/scan/fakeram7_256x256.sv)
+SCAN_FILES = $(SCAN_DIR)/cells.v $(SCAN_MODELS) $(SCAN_NETLIST) tb/scan/scan_tb.sv
 
 .PHONY: scan-sim
 
@@ -42,7 +43,7 @@ define capture_sims
 	python3 tb/scan/capture_join.py --map $(SCAN_MAP) --registers $(CAPTURE_REGISTERS) --rtl $(SIM_RTL) \
 	  --table $(2)/flops.tsv --include $(2)/capture_registers.svh
 	python3 tb/scan/capture_patterns.py --table $(2)/flops.tsv --random $(CAPTURE_RANDOM) --seed $(CAPTURE_SEED) --out $(2)
-	printf '%s\n' $(2)/cells.v tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv $(1) tb/scan/capture_tb.sv > $(2)/netlist.f
+	printf '%s\n' $(2)/cells.v tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv $(if $(CPC_WEIGHT_MEMORY),tb/models/fakeram7_256x256.sv) $(1) tb/scan/capture_tb.sv > $(2)/netlist.f
 	printf '%s\n' $(wildcard tb/models/*.sv) $(SIM_RTL) tb/scan/capture_rtl_tb.sv > $(2)/rtl.f
 	timeout $(SCAN_TIMEOUT) $(SIM) sim -f $(2)/netlist.f --top capture_tb --timescale 1ns/1ps -nospecify -I $(2) -I tb/scan \
 	  --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) --seed $(CAPTURE_SEED) +folder=$(2) > $(2)/netlist.log 2>&1 \

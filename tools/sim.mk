@@ -4,8 +4,8 @@ SIM_THREADS ?= 2
 SIM_TESTS ?= workload stalls axi framing enable enable_race core_reset last_pass cfg_reset both_resets
 SIM_X_TESTS ?= both_resets workload
 SIM_PERIOD_NS ?= 0.889
-SIM_DIR = build/tb/poppy
-SIM_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_DIR ?= build/tb/poppy
+SIM_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 SIM_FILES = $(wildcard tb/models/*.sv) $(SIM_RTL) tb/cpc_tb.sv
 
 # $(call sim_runs,TESTS,OPTIONS,SUFFIX): one run a test, passed when it exits 0 and ends on BENCH PASS

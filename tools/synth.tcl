@@ -15,6 +15,9 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $libs/fakeram_256x128.lib
 read_liberty $libs/fakeram_256x64.lib
+if {[info exists env(CPC_WEIGHT_MEMORY)] && $env(CPC_WEIGHT_MEMORY) eq "256x256"} {
+    read_liberty $libs/fakeram7_256x256.lib
+}
 
 # barred cells
 # The platform bars the smallest drive strengths. DFFHQx4 has no scan twin,

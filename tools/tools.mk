@@ -8,12 +8,14 @@ THREADS ?= 4
 # MAC_COLUMNS overrides the RTL's default for a trial synthesis only
 MAC_COLUMNS ?=
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+DESIGN_FILE ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null)
 
 KIT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_LIBS = $(KIT_LIBS)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
           $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(KIT_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
-          $(KIT_LIBS)/fakeram_256x128.lib $(KIT_LIBS)/fakeram_256x64.lib
+          $(KIT_LIBS)/fakeram_256x128.lib $(KIT_LIBS)/fakeram_256x64.lib \
+          $(if $(CPC_WEIGHT_MEMORY),$(KIT_LIBS)/fakeram7_256x256.lib)
 
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/synth.v
@@ -26,8 +28,8 @@ export LAYOUT_TOOL_OPTIONS = tools/layout_options.tcl
 # speed grade that the layout is built at (LAYOUT_GRADE, set by the flow)
 run_layout = CPC_GRADE=$(LAYOUT_GRADE) $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES)
-	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(DESIGN_FILE) $(RTL_FILES)
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_FILE) lists no RTL files"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_OUT=$(SYNTH_DIR) MAC_COLUMNS=$(MAC_COLUMNS) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" TMPDIR=/tmp \
 	  CPC_GRADE=$(LAYOUT_GRADE) \
@@ -35,7 +37,7 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES)
 	cat $(SYNTH_DIR)/summary.txt
 
 # reference for the equivalence check, without the scan outputs
-$(EQ_DIR)/ref.v: design.json $(RTL_FILES)
+$(EQ_DIR)/ref.v: $(DESIGN_FILE) $(RTL_FILES)
 	mkdir -p $(EQ_DIR)
 	TMPDIR=/tmp $(SYNTH) ref --top cpc $(addprefix --lib ,$(EQ_LIBS)) \
 	  $(if $(MAC_COLUMNS),-G MAC_COLUMNS=$(MAC_COLUMNS)) --remove-port scan_out \
