@@ -59,6 +59,14 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 
+# The derivative with one weight memory sets CPC_WEIGHT_MEMORY. Its 256x256
+# macro has a typical view only too, and the released levels lack it, where
+# its name would match nothing.
+if {[info exists ::env(CPC_WEIGHT_MEMORY)] && $::env(CPC_WEIGHT_MEMORY) eq "256x256"} {
+    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x256]
+    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
+}
+
 # functional mode
 # scan_en is held low outside test, which selects the functional data of every
 # scan flip-flop and leaves each clock gate to its own enable.

@@ -3,11 +3,20 @@
 # setting below leaves it as release 1.3 has it. LEVEL=cpc_compact is the
 # compact derivative of release 1.4: the same RTL, synthesized at 1.125 GHz,
 # in an outline sized again from its own netlist (specification, Compact
-# derivative), with its build in folders of its own.
+# derivative), with its build in folders of its own. LEVEL=cpc_w256 is the
+# derivative of release 1.6 with one 256x256 weight memory: its own RTL, from
+# design_w256.json, in the compact derivative's outline (specification,
+# Derivative with one weight memory).
 LEVEL ?= cpc
 
+# the design file whose RTL the level builds
+DESIGN_FILE = design.json
+
 ifeq ($(LEVEL),cpc)
+# the weight-memory setting belongs to the derivative alone
+unexport CPC_WEIGHT_MEMORY
 else ifeq ($(LEVEL),cpc_compact)
+unexport CPC_WEIGHT_MEMORY
 LAYOUT_DIR = build/cpc_compact
 SYNTH_DIR = build/synth_compact
 EQ_DIR = build/eqcheck_compact
@@ -30,8 +39,34 @@ EARLY_OUT = build/signoff/early_compact
 POWER_TABLE = build/signoff/cpc_compact/power/instances.tsv
 POWER_TSV = build/power_compact.tsv
 SIGNOFF_CONFIGS = signoff/cpc_compact.toml
+else ifeq ($(LEVEL),cpc_w256)
+DESIGN_FILE = design_w256.json
+LAYOUT_DIR = build/cpc_w256
+SYNTH_DIR = build/synth_w256
+EQ_DIR = build/eqcheck_w256
+SCAN_DIR = build/owncheck/scan_w256
+XCHECK_DIR = build/xcheck_w256
+SIM_DIR = build/tb/poppy_w256
+LAYOUT_GRADE = cpc
+LAYOUT_NETLIST = $(SYNTH_NETLIST)
+# the new macro's views, derate and grid, in constraints, synthesis and layout
+export CPC_WEIGHT_MEMORY = 256x256
+export LAYOUT_VARIANT = w256
+# the compact derivative's pin places: the full-size layout's order spread
+# over the same outline
+PIN_STAGE_TABLE = runs/pins-1.3.tsv
+PIN_TABLE = runs/pins-1.4-compact.tsv
+VIEW_SDCS = cpc_func.sdc cpc_shift.sdc
+CLOCK_INSERTION = runs/clock-insertion-1.6-w256.tsv
+PORT_OFFSETS = runs/port-offsets-1.6-w256.tsv
+PUBLISHED_PINS = runs/pins-1.6-w256.tsv
+PATHS_LEVELS = cpc_w256
+EARLY_OUT = build/signoff/early_w256
+POWER_TABLE = build/signoff/cpc_w256/power/instances.tsv
+POWER_TSV = build/power_w256.tsv
+SIGNOFF_CONFIGS = signoff/cpc_w256.toml
 else
-$(error LEVEL is cpc or cpc_compact, not $(LEVEL))
+$(error LEVEL is cpc, cpc_compact or cpc_w256, not $(LEVEL))
 endif
 
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
