@@ -38,7 +38,7 @@ check: layout-check pin-check slice-check utilization-check unit-check spare-che
 
 # each edge's pins in the full-size layout's order (runs/pins-1.3.tsv, which
 # make publish-pins wrote from release 1.3's pin stage)
-PIN_TABLE = runs/pins-1.3.tsv
+PIN_TABLE ?= runs/pins-1.3.tsv
 
 pin-check: $(LAYOUT_DIR)/9_detail_place.odb flow/pin_table.py $(PIN_TABLE)
 	$(LAYOUT_PYTHON) flow/pin_table.py --def $(LAYOUT_DIR)/9_detail_place.def --check $(PIN_TABLE)

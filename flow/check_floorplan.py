@@ -84,7 +84,9 @@ def check_macros(block, settings):
               and inst.getBBox().yMin() >= core.yMin() and inst.getBBox().yMax() <= core.yMax(),
               f"macros: {name} is not inside the core")
 
-    if len(macros) != 7:
+    single = settings.get("single_weight_macro")
+    if not check(len(macros) == len(words(settings["macro_plan"])) // 4 == (6 if single else 7),
+                 f"macros: {len(macros)} placed, the level plans {6 if single else 7}"):
         return
 
     def box(name):
@@ -92,16 +94,27 @@ def check_macros(block, settings):
 
     # bands west to east
     ctu, side_x, side_y = box("u_ctu_ram"), box("u_act_ram1"), box("u_act_ram3")
-    west, east = box("u_weight_ram0"), box("u_weight_ram1")
     site_um = site
+    if single:
+        # the array channel runs to the head unit's strip
+        west = box(single)
+        strip = [b for region in block.getRegions() if region.getName() == "head" for b in region.getBoundaries()]
+        if not check(len(strip) == 1, f"bands: the head unit's region has {len(strip)} boxes, planned one strip"):
+            return
+        east_edge = strip[0].xMin()
+    else:
+        west, east = box("u_weight_ram0"), box("u_weight_ram1")
+        east_edge = east.xMax()
     widths = {
         "ingest strip": (ctu.xMin() - core.xMin()) / dbu,
         "window channel": (side_y.xMin() - side_x.xMax()) / dbu,
-        "array channel": (east.xMin() - west.xMax()) / dbu,
-        "head strip": (core.xMax() - east.xMax()) / dbu,
+        "array channel": ((east_edge if single else east.xMin()) - west.xMax()) / dbu,
+        "head strip": (core.xMax() - east_edge) / dbu,
     }
     print("bands: " + ", ".join(f"{band} {width:.2f} um" for band, width in widths.items()))
     for band, planned in (("ingest strip", "ingest_strip"), ("head strip", "head_strip")):
+        if single and band == "head strip":
+            continue
         check(abs(widths[band] - float(settings[planned])) < site_um,
               f"bands: {band} {widths[band]:.2f} um, planned {settings[planned]}")
     check(widths["window channel"] >= float(settings["window_channel_min"]),
@@ -111,7 +124,8 @@ def check_macros(block, settings):
     gap = round(float(settings["macro_gap"]) * dbu)
     check(all(gap <= space < gap + site * dbu for space in (side_x.xMin() - ctu.xMax(), west.xMin() - side_y.xMax())),
           f"bands: back-to-back macros are not {settings['macro_gap']} um to one site apart")
-    check(west.yMin() == east.yMin(), "bands: W0 and W1 are not level")
+    if not single:
+        check(west.yMin() == east.yMin(), "bands: W0 and W1 are not level")
     check(box("u_act_ram0").yMin() - side_x.yMax() == gap and box("u_act_ram2").yMin() - side_y.yMax() == gap,
           f"bands: A0 is not {settings['macro_gap']} um over A1, or A2 not over A3")
 
@@ -138,6 +152,19 @@ def check_region(block, settings):
     regions = {region.getName(): region for region in block.getRegions()}
     if not check("head" in regions, "region: the floorplan has no head unit region"):
         return
+    found = {(b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in regions["head"].getBoundaries()}
+    if settings.get("single_weight_macro"):
+        # a strip of the core's whole height at the east edge
+        check(len(found) == 1 and all(b[1] == core.yMin() and b[2] == core.xMax() and b[3] == core.yMax()
+                                      for b in found),
+              "region: the head unit region is not a strip of the core's whole height at its east edge")
+    else:
+        check_head_arms(block, settings, regions, found, halo, core)
+    check_sequencer(block, settings, regions, found, halo, core)
+
+
+def check_head_arms(block, settings, regions, found, halo, core):
+    dbu = block.getDbUnitsPerMicron()
     macro = [inst for inst in block.getInsts()
              if inst.getMaster().isBlock() and inst.getName().startswith(settings["head_region_macro"] + ".")]
     if not check(len(macro) == 1, f"region: {settings['head_region_macro']} not found"):
@@ -149,9 +176,10 @@ def check_region(block, settings):
          box.xMax() + halo, core.yMax()),
         (box.xMin() - halo, core.yMin(), box.xMax() + halo, box.yMin() - halo),
     }
-    found = {(b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in regions["head"].getBoundaries()}
     check(found == planned, "region: the head unit region is not its strip and the rows north and south of W1")
 
+
+def check_sequencer(block, settings, regions, found, halo, core):
     # sequencer: the rows north of W0
     macro = [inst for inst in block.getInsts()
              if inst.getMaster().isBlock() and inst.getName().startswith(settings["sequencer_region_macro"] + ".")]

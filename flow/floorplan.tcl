@@ -78,14 +78,46 @@ set x(ctu) [site_ceil [expr {$core_x + $ingest_strip}]]
 set x(side_x) [site_ceil [expr {$x(ctu) + $macro_width + $macro_gap}]]
 set x(side_y) [site_ceil [expr {$x(side_x) + $macro_width + $window_channel}]]
 set x(weight_west) [site_ceil [expr {$x(side_y) + $macro_width + $macro_gap}]]
-set x(weight_east) [site_floor [expr {$core_x + $core_width - $head_strip - $macro_width}]]
 set window [expr {$x(side_y) - $x(side_x) - $macro_width}]
-set array [expr {$x(weight_east) - $x(weight_west) - $macro_width}]
+if {[info exists single_weight_macro]} {
+  # One weight memory, and no macro east of the array. The head strip is
+  # sized from the head unit's scan-inserted cell area at the placement
+  # density over the core's height, on the site grid.
+  set head_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match u_head.* [$inst getName]]} {
+      continue
+    }
+    set twin [scan_twin_of [$master getName]]
+    if {$twin ne ""} {
+      set master [$db findMaster $twin]
+    }
+    set head_area [expr {$head_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  if {$head_area == 0.0} {
+    error "no head unit cells in the netlist"
+  }
+  set head_strip [expr {ceil($head_area / $place_density / $core_height / $site_width) * $site_width}]
+  set head_x [site_floor [expr {$core_x + $core_width - $head_strip}]]
+  set weight_width {}
+  foreach inst $macros {
+    if {[regexp "^${single_weight_macro}\[./\]" [$inst getName]]} {
+      set weight_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    }
+  }
+  set array [expr {$head_x - $x(weight_west) - $weight_width}]
+  puts [format "head unit %.1f um2 scan-inserted, head strip %.2f um at density %.2f" $head_area $head_strip $place_density]
+} else {
+  set x(weight_east) [site_floor [expr {$core_x + $core_width - $head_strip - $macro_width}]]
+  set array [expr {$x(weight_east) - $x(weight_west) - $macro_width}]
+  set head_x [expr {$x(weight_east) + $macro_width}]
+}
 if {$window < $window_channel_min || $array < $array_channel_min} {
   error [format "core width %.2f um cannot hold the bands" $core_width]
 }
 puts [format "window channel %.2f um, array channel %.2f um, head strip %.2f um" \
-  $window $array [expr {$core_x + $core_width - $x(weight_east) - $macro_width}]]
+  $window $array [expr {$core_x + $core_width - $head_x}]]
 
 # Stacks start on a multiple of 4.32 um from the core edge, which keeps them
 # on the row grid and the macro pins on M4 tracks.
@@ -111,23 +143,28 @@ foreach {name band y_offset orient} $macro_plan {
 # head unit region
 # The head unit holds over a third of the cell area, more than its strip
 # takes at the placement density, so its region adds the rows north and south
-# of W1, which lie next to the strip and the array channel.
-set head_macro {}
-foreach inst $macros {
-  if {[regexp "^${head_region_macro}\[./\]" [$inst getName]]} {
-    set head_macro $inst
-  }
-}
-set macro_box [$head_macro getBBox]
+# of W1, which lie next to the strip and the array channel. With one weight
+# memory the region is the strip alone, the core's whole height.
 set halo [expr {round($macro_halo * $dbu)}]
 set core_box [$block getCoreArea]
 set region [odb::dbRegion_create $block head]
-odb::dbBox_create $region [expr {[$macro_box xMax] + $halo}] [$core_box yMin] [$core_box xMax] [$core_box yMax]
-set arm [expr {round($head_north_arm * $dbu)}]
-odb::dbBox_create $region [expr {[$macro_box xMin] - $halo - $arm}] [expr {[$macro_box yMax] + $halo}] \
-  [expr {[$macro_box xMax] + $halo}] [$core_box yMax]
-odb::dbBox_create $region [expr {[$macro_box xMin] - $halo}] [$core_box yMin] \
-  [expr {[$macro_box xMax] + $halo}] [expr {[$macro_box yMin] - $halo}]
+if {$head_region_macro eq ""} {
+  odb::dbBox_create $region [expr {round($head_x * $dbu)}] [$core_box yMin] [$core_box xMax] [$core_box yMax]
+} else {
+  set head_macro {}
+  foreach inst $macros {
+    if {[regexp "^${head_region_macro}\[./\]" [$inst getName]]} {
+      set head_macro $inst
+    }
+  }
+  set macro_box [$head_macro getBBox]
+  odb::dbBox_create $region [expr {[$macro_box xMax] + $halo}] [$core_box yMin] [$core_box xMax] [$core_box yMax]
+  set arm [expr {round($head_north_arm * $dbu)}]
+  odb::dbBox_create $region [expr {[$macro_box xMin] - $halo - $arm}] [expr {[$macro_box yMax] + $halo}] \
+    [expr {[$macro_box xMax] + $halo}] [$core_box yMax]
+  odb::dbBox_create $region [expr {[$macro_box xMin] - $halo}] [$core_box yMin] \
+    [expr {[$macro_box xMax] + $halo}] [expr {[$macro_box yMin] - $halo}]
+}
 odb::dbGroup_create $region head
 set region_area 0.0
 foreach box [$region getBoundaries] {

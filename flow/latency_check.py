@@ -7,7 +7,7 @@ from collections import defaultdict
 from layout_db import flow_settings, read_layout
 
 OPERAND = re.compile(r"\.operand_q\[\d+\]\[\d+\]")
-ADDRESS = re.compile(r"^u_(weight_ram\d|ctu_ram|act_ram\d)\.address_q\[\d+\]")
+ADDRESS = re.compile(r"^u_(weight_ram\d?|ctu_ram|act_ram\d)\.address_q\[\d+\]")
 ACCUMULATOR = re.compile(r"^(.*\.accumulator_q\[\d+\])\[(\d+)\]")
 
 

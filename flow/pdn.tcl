@@ -33,8 +33,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # The core's M5 straps run over the macros, which obstruct only M1 to M4, and
-# drop onto the macros' M4 supply pins.
-define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram_256x64} \
+# drop onto the macros' M4 supply pins. A level with other macros names them
+# in its settings.
+if {![info exists macro_grid_cells]} {
+  set macro_grid_cells {fakeram_256x128 fakeram_256x64}
+}
+define_pdn_grid -name macros -macro -cells $macro_grid_cells \
   -voltage_domains Core -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 

@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import math
 import re
 import sys
@@ -18,6 +19,41 @@ def column_lanes(columns):
     return starts, widths
 
 
+def derived_offset(block, settings, pins):
+    """The keep-out and the rows that the registers between the read-data pins
+    and the slices need: their flip-flops and the cells that drive their data
+    inputs, at the placement density over the pins' span, rounded up to the
+    site grid."""
+    dbu = block.getDbUnitsPerMicron()
+    patterns = settings["slice_offset_registers"].split()
+    flops = [inst for inst in block.getInsts()
+             if any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in patterns)]
+    if not flops:
+        sys.exit(f"slice plan: no registers match {patterns}")
+    cells = {inst.getName(): inst for inst in flops}
+    for inst in flops:
+        for iterm in inst.getITerms():
+            if iterm.getSigType() != "SIGNAL" or not iterm.isInputSignal() or iterm.getNet() is None:
+                continue
+            if iterm.getMTerm().getName() not in ("D", "SI"):
+                continue
+            for driver in iterm.getNet().getITerms():
+                if driver.isOutputSignal() and not driver.getInst().getMaster().isBlock():
+                    master = driver.getInst().getMaster()
+                    if not master.isSequential():
+                        cells[driver.getInst().getName()] = driver.getInst()
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells.values()) / dbu / dbu
+    span = (max(y for _, y in pins) - min(y for _, y in pins)) / dbu
+    halo = float(settings["macro_halo"])
+    site = float(settings["site_width"])
+    rows_um = area / float(settings["place_density"]) / span
+    offset_um = math.ceil((halo + rows_um) / site) * site
+    print(f"slice plan: {len(flops)} registers and {len(cells) - len(flops)} data-input cells, {area:.1f} um2, "
+          f"need {rows_um:.2f} um of rows over {span:.2f} um at density {settings['place_density']}, "
+          f"slice offset {offset_um:.3f} um")
+    return round(offset_um * dbu)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
@@ -28,7 +64,6 @@ def main():
     block = read_layout(args.def_path, settings)
     dbu = block.getDbUnitsPerMicron()
     site = round(float(settings["site_width"]) * dbu)
-    offset = round(float(settings["slice_offset"]) * dbu)
     gap = round(float(settings["slice_group_gap"]) * dbu)
 
     # slotted registers from the netlist's names
@@ -43,16 +78,22 @@ def main():
         sys.exit(f"slice plan: column registers not found or not numbered from 0: {columns}")
     starts, widths = column_lanes(len(columns))
 
-    # W0 read-data pins
+    # read-data pins of W0, or of the level's one weight memory
+    macro_name = settings.get("slice_macro", "u_weight_ram0")
+    lane_pins = int(settings.get("slice_lane_pins", "8"))
+    stride = int(settings.get("slice_pin_stride", "1"))
     weight_ram = [inst for inst in block.getInsts()
-                  if inst.getMaster().isBlock() and inst.getName().startswith("u_weight_ram0")]
+                  if inst.getMaster().isBlock() and re.match(re.escape(macro_name) + r"[./]", inst.getName())]
     if len(weight_ram) != 1:
-        sys.exit("slice plan: W0 not found")
+        sys.exit(f"slice plan: {macro_name} not found")
     weight_ram = weight_ram[0]
-    pins = [center(weight_ram.findITerm(f"rd_out[{b}]").getBBox()) for b in range(8 * LANES)]
+    pins = [center(weight_ram.findITerm(f"rd_out[{b}]").getBBox()) for b in range(lane_pins * LANES)]
     macro_x, _ = center(weight_ram.getBBox())
     direction = 1 if pins[0][0] > macro_x else -1
     edge = weight_ram.getBBox().xMax() if direction > 0 else weight_ram.getBBox().xMin()
+    offset = round(float(settings["slice_offset"]) * dbu)
+    if settings.get("slice_offset_registers"):
+        offset = derived_offset(block, settings, pins)
 
     # Each slot is as wide as the largest scan flip-flop, so that timing repair
     # can size a slotted register up without moving it.
@@ -91,7 +132,7 @@ def main():
                 inst = bits.get((word, 8 * byte + b))
                 if inst is None:
                     continue
-                pin = 8 * lane + b
+                pin = lane_pins * lane + stride * b
                 x = edge + direction * step
                 row = row_at(x + direction * pitch // 2, round(pins[pin][1]))
                 wanted.setdefault((row.getBBox().xMin(), row.getBBox().yMin()), (row, []))[1].append(

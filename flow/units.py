@@ -63,11 +63,22 @@ def bands(block, settings):
         "ctu_rows": rows("u_ctu_ram"),
         "window": [(macro["u_act_ram1"][2], y0, macro["u_act_ram3"][0], y1)],
         "act_rows": rows("u_act_ram1", "u_act_ram3"),
-        "array": [(macro["u_weight_ram0"][2], y0, macro["u_weight_ram1"][0], y1)],
-        "w0_rows": rows("u_weight_ram0"),
-        "head": [(macro["u_weight_ram1"][2], y0, x1, y1)],
         "north": [(x0, top, x1, y1)],
     }
+    single = settings.get("single_weight_macro")
+    if single:
+        # the array runs from the weight memory to the head unit's region
+        head_x = min((box.xMin() / dbu for region in block.getRegions() if region.getName() == "head"
+                      for box in region.getBoundaries()), default=None)
+        if head_x is None:
+            raise SystemExit("units: the layout has no head unit region")
+        found["array"] = [(macro[single][2], y0, head_x, y1)]
+        found["w0_rows"] = rows(single)
+        found["head"] = [(head_x, y0, x1, y1)]
+    else:
+        found["array"] = [(macro["u_weight_ram0"][2], y0, macro["u_weight_ram1"][0], y1)]
+        found["w0_rows"] = rows("u_weight_ram0")
+        found["head"] = [(macro["u_weight_ram1"][2], y0, x1, y1)]
     for region in block.getRegions():
         boxes = [(box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
                  for box in region.getBoundaries()]

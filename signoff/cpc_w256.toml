@@ -145,7 +145,7 @@ release = true
 name = "macro_mirrored"
 build = "python3 tests/faults/flip_macro.py --def build/cpc_w256/9_detail_place.def --macro u_weight_ram"
 command = "make LEVEL=cpc_w256 -o build/cpc_w256/9_detail_place.odb layout-check"
-says = "u_weight_ram is MY, planned R0"
+says = "u_weight_ram is R0, planned MY"
 needs = ["build/cpc_w256/1_floorplan.def", "build/cpc_w256/9_detail_place.def"]
 release = true
 

@@ -1,0 +1,48 @@
+# Settings of the derivative with one weight memory (LAYOUT_VARIANT=w256),
+# over the compact derivative's, whose outline and pin places it takes
+# (specification, Derivative with one weight memory).
+source [file join [file dirname [info script]] variant_compact.tcl]
+
+# weight memory
+# Both weight memories in one 256x256 macro. Scripts that know the two
+# 256x128 weight memories read this setting, which the released levels leave
+# unset.
+set single_weight_macro u_weight_ram
+lappend macro_lefs $platform/lef/fakeram7_256x256.lef
+foreach corner [dict keys $corner_libs] {
+  dict lappend corner_libs $corner $platform/lib/NLDM/fakeram7_256x256.lib
+}
+set slow_libs [dict get $corner_libs slow]
+set macro_grid_cells {fakeram_256x128 fakeram_256x64 fakeram7_256x256}
+
+# The weight memory stands back to back with A2 and A3, pins east, and the
+# array channel runs on into the head strip.
+set macro_plan {
+  u_ctu_ram     ctu           0 R0
+  u_act_ram1    side_x        0 MY
+  u_act_ram0    side_x   42.096 MY
+  u_act_ram3    side_y        0 R0
+  u_act_ram2    side_y   42.096 R0
+  u_weight_ram  weight_west   0 MY
+}
+
+# bands
+# The head unit's region is a strip of the whole core height, sized from its
+# cell area at the placement density.
+set head_region_macro {}
+set head_strip_from_area 1
+set sequencer_region_macro u_weight_ram
+
+# slices
+# Lane L of both words of a row leaves the macro on 16 pins, bit b of the
+# first word on pin 16L + b and of the second on pin 16L + 8 + b. A slot takes
+# the height of every second pin, the pitch of the 256x128's read data.
+set slice_macro u_weight_ram
+set slice_lane_pins 16
+set slice_pin_stride 2
+# R2, the write-data register, which the window merge feeds from R2, and the
+# next-weight register stand between the memory's pins and the slices. The
+# slice offset is derived from their flip-flops and the cells that drive the
+# flip-flops' data, at the placement density over the read-data pins' span,
+# beyond the keep-out (flow/slice_plan.py).
+set slice_offset_registers {u_window.weight_data_q* u_window.next_weight_q* u_weight_ram.write_data_q*}
