@@ -32,6 +32,9 @@ CAPTURE_DIR ?= $(subst /scan,/capture,$(SCAN_DIR))
 CAPTURE_REGISTERS ?= $(SYNTH_DIR)/registers.tsv
 CAPTURE_RANDOM ?= 20
 CAPTURE_SEED ?= 1
+# The 256x256 model is left out unless the level sets its weight memory, so
+# that the released levels' file list stays as it was.
+CAPTURE_RTL_MODELS = $(filter-out $(if $(CPC_WEIGHT_MEMORY),,tb/models/fakeram7_256x256.sv),$(wildcard tb/models/*.sv))
 
 # $(call capture_sims,NETLIST,FOLDER): load, capture and unload every chain of
 # the netlist, then the same capture on the RTL from the same state
@@ -42,9 +45,9 @@ define capture_sims
 	python3 tb/scan/cell_models.py --kit $(SCAN_CELLS) --out $(2)/cells.v
 	python3 tb/scan/capture_join.py --map $(SCAN_MAP) --registers $(CAPTURE_REGISTERS) --rtl $(SIM_RTL) \
 	  --table $(2)/flops.tsv --include $(2)/capture_registers.svh
-	python3 tb/scan/capture_patterns.py --table $(2)/flops.tsv --random $(CAPTURE_RANDOM) --seed $(CAPTURE_SEED) --out $(2)
+	python3 tb/scan/capture_patterns.py --table $(2)/flops.tsv --random $(CAPTURE_RANDOM) --seed $(CAPTURE_SEED) --out $(2)$(if $(CPC_WEIGHT_MEMORY), --weight-memory $(CPC_WEIGHT_MEMORY))
 	printf '%s\n' $(2)/cells.v tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv $(if $(CPC_WEIGHT_MEMORY),tb/models/fakeram7_256x256.sv) $(1) tb/scan/capture_tb.sv > $(2)/netlist.f
-	printf '%s\n' $(wildcard tb/models/*.sv) $(SIM_RTL) tb/scan/capture_rtl_tb.sv > $(2)/rtl.f
+	printf '%s\n' $(CAPTURE_RTL_MODELS) $(SIM_RTL) tb/scan/capture_rtl_tb.sv > $(2)/rtl.f
 	timeout $(SCAN_TIMEOUT) $(SIM) sim -f $(2)/netlist.f --top capture_tb --timescale 1ns/1ps -nospecify -I $(2) -I tb/scan \
 	  --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) --seed $(CAPTURE_SEED) +folder=$(2) > $(2)/netlist.log 2>&1 \
 	  && [ "$$(grep -v '^[[:space:]]*$$' $(2)/netlist.log | grep -v 'warning' | tail -n 1)" = "BENCH PASS" ] \

@@ -6,7 +6,9 @@ SIM_X_TESTS ?= both_resets workload
 SIM_PERIOD_NS ?= 0.889
 SIM_DIR ?= build/tb/poppy
 SIM_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
-SIM_FILES = $(wildcard tb/models/*.sv) $(SIM_RTL) tb/cpc_tb.sv
+# the 256x256 weight memory's model only for the level that has it
+SIM_MODELS = $(filter-out $(if $(CPC_WEIGHT_MEMORY),,tb/models/fakeram7_256x256.sv),$(wildcard tb/models/*.sv))
+SIM_FILES = $(SIM_MODELS) $(SIM_RTL) tb/cpc_tb.sv
 
 # $(call sim_runs,TESTS,OPTIONS,SUFFIX): one run a test, passed when it exits 0 and ends on BENCH PASS
 define sim_runs
@@ -38,7 +40,7 @@ sim-poppy-x:
 
 XCHECK_DIR ?= build/xcheck
 XCHECK_SECONDS ?= 900
-XCHECK_FILES = $(wildcard tb/models/*.sv) $(SIM_RTL) tb/cpc_xcheck_tb.sv
+XCHECK_FILES = $(SIM_MODELS) $(SIM_RTL) tb/cpc_xcheck_tb.sv
 
 # one CTU in four states from unknown flops and memories after both resets at
 # their minimum length, judged on the bench's own verdict line
@@ -55,3 +57,20 @@ xcheck:
 	if [ -z "$$verdict" ]; then echo "xcheck: FAIL, no verdict in $$log"; exit 1; fi; \
 	grep -E '^(fault|XCHECK|records)' $$log; \
 	if grep -q '^XCHECK FAIL' $$log || [ "$$verdict" != "XCHECK PASS" ]; then exit 1; fi
+
+WEIGHT_MAP ?= rtl/w256/cpc_weight_map.sv
+
+.PHONY: weight-map-check
+
+# all 512 image words through the map of the 256x256 weight memory, passed
+# only when the run ends on the bench's pass line
+weight-map-check:
+	@command -v $(SIM) > /dev/null || { echo "weight-map-check: FAIL, $(SIM) is not installed"; exit 1; }
+	mkdir -p $(SIM_DIR)
+	@log=$(SIM_DIR)/weight_map.log; status=0; \
+	$(SIM) sim $(WEIGHT_MAP) tb/weight_map_tb.sv --top weight_map_tb --timescale 1ns/1ps \
+	  --threads 1 --build-threads $(SIM_THREADS) --seed $(SIM_SEED) > $$log 2>&1 || status=$$?; \
+	grep -E 'share row|maps to row|WEIGHT MAP' $$log; \
+	last=$$(grep -v '^[[:space:]]*$$' $$log | tail -n 1); \
+	if [ $$status -ne 0 ]; then echo "weight-map-check: FAIL, $(SIM) exited with $$status, see $$log"; exit 1; fi; \
+	case "$$last" in "WEIGHT MAP PASS: "*) ;; *) echo "weight-map-check: FAIL, the last line of $$log is not the pass line"; exit 1;; esac
