@@ -23,8 +23,13 @@ INPUTS = [
     ("s_axi_rready", 1, 1),
 ]
 
-MACROS = [("u_ctu_ram", 128), ("u_weight_ram0", 128), ("u_weight_ram1", 128),
-          ("u_act_ram0", 64), ("u_act_ram1", 64), ("u_act_ram2", 64), ("u_act_ram3", 64)]
+# macro instances and word widths, by the level's weight memory
+MACROS = {
+    None: [("u_ctu_ram", 128), ("u_weight_ram0", 128), ("u_weight_ram1", 128),
+           ("u_act_ram0", 64), ("u_act_ram1", 64), ("u_act_ram2", 64), ("u_act_ram3", 64)],
+    "256x256": [("u_ctu_ram", 128), ("u_weight_ram", 256),
+                ("u_act_ram0", 64), ("u_act_ram1", 64), ("u_act_ram2", 64), ("u_act_ram3", 64)],
+}
 
 
 def fail(message):
@@ -39,13 +44,59 @@ def read_table(path):
     return rows
 
 
+def netlist_macro_tasks(macros):
+    """Tasks of the netlist testbench that fill the macros and save their state."""
+    paths = [(name, f"dut.\\{name}.u_macro ") for name, _ in macros]
+    lines = ["task automatic fill_macros();"]
+    lines += [f"  $readmemh({{folder, \"/fill_{name}.hex\"}}, {path}.memory);" for name, path in paths]
+    lines += ["endtask", "",
+              "// macro contents and read data as shift leaves them, for the RTL simulation",
+              "task automatic dump_macros(input int mode, input int pattern);",
+              "  string stem;",
+              "",
+              "  stem = $sformatf(\"%s/macros/m%0d_p%0d\", folder, mode, pattern);"]
+    lines += [f"  $writememh({{stem, \"_{name}.hex\"}}, {path}.memory);" for name, path in paths]
+    lines.append(f"  $fwrite(read_data_file, \"%0d %0d{' %h' * len(macros)}\\n\", mode, pattern,")
+    lines += [f"          {path}.rd_out{',' if number + 1 < len(paths) else ');'}"
+              for number, (_, path) in enumerate(paths)]
+    lines.append("endtask")
+    return lines
+
+
+def rtl_macro_tasks(macros):
+    """Task of the RTL testbench that loads the macro state saved by the netlist's."""
+    widest = max(width for _, width in macros)
+    scans = ", ".join(f"read_data[{number}]" for number in range(len(macros)))
+    lines = [f"logic [{widest - 1}:0] read_data [{len(macros)}];", "",
+             "// macro contents and read data from the netlist simulation at the end of shift",
+             "task automatic load_macros(input int read_data_file, input int mode, input int pattern);",
+             "  string stem;",
+             "  int file_mode;",
+             "  int file_pattern;",
+             "",
+             f"  if ($fscanf(read_data_file, \"%d %d{' %h' * len(macros)}\\n\", file_mode, file_pattern,",
+             f"              {scans}) != {len(macros) + 2} || file_mode != mode || file_pattern != pattern) begin",
+             "    fail($sformatf(\"read data of mode %0d pattern %0d missing\", mode, pattern));",
+             "  end"]
+    lines += [f"  force dut.{name}.u_macro.rd_out = read_data[{number}][{width - 1}:0];"
+              for number, (name, width) in enumerate(macros)]
+    lines += [f"  release dut.{name}.u_macro.rd_out;" for name, _ in macros]
+    lines += ["", "  stem = $sformatf(\"%s/macros/m%0d_p%0d\", folder, mode, pattern);"]
+    lines += [f"  $readmemh({{stem, \"_{name}.hex\"}}, dut.{name}.u_macro.memory);" for name, _ in macros]
+    lines.append("endtask")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--table", required=True, help="joined flip-flop table")
     parser.add_argument("--random", type=int, default=20, help="random patterns after the four fixed ones")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True, help="folder for the pattern files")
+    parser.add_argument("--weight-memory", choices=[name for name in MACROS if name],
+                        help="the level's one weight memory, in place of the two 256x128")
     args = parser.parse_args()
+    macros = MACROS[args.weight_memory]
 
     if args.random < 12:
         fail("at least twelve random patterns are needed")
@@ -68,7 +119,7 @@ def main():
     # unknown in capture. Each request register before that edge holds what
     # its successor on the chain holds at the end, so that bit is set.
     enables = {}
-    for name, _ in MACROS:
+    for name, _ in macros:
         found = [index for index, row in enumerate(rows) if row["register"] == f"{name}/request_q"]
         if len(found) != 1:
             fail(f"{name}/request_q is on {len(found)} chain places")
@@ -127,7 +178,7 @@ def main():
         listing.append(f"{number}\t{name}\t{forced}")
 
     # macro contents before the first shift
-    for name, width in MACROS:
+    for name, width in macros:
         words = [format(generator.getrandbits(width), f"0{width // 4}x") for _ in range(256)]
         (out / f"fill_{name}.hex").write_text("\n".join(words) + "\n")
 
@@ -149,6 +200,8 @@ def main():
         "} held_inputs;",
     ]
     (out / "capture_setup.svh").write_text("\n".join(setup) + "\n")
+    (out / "capture_macros.svh").write_text("\n".join(netlist_macro_tasks(macros)) + "\n")
+    (out / "capture_macros_rtl.svh").write_text("\n".join(rtl_macro_tasks(macros)) + "\n")
 
     print(f"capture patterns: {len(patterns)} patterns ({len(fixed)} fixed, {args.random} random, seed {args.seed}), "
           f"{cycles} shift cycles for chains of up to {longest} flip-flops")

@@ -21,7 +21,6 @@ module capture_rtl_tb;
   logic [FLOPS-1:0] values [PATTERNS];
   held_inputs inputs [PATTERNS];
   string folder;
-  logic [127:0] read_data [7];
 
   function automatic void fail(string message);
     $display("BENCH FAIL %s", message);
@@ -32,41 +31,7 @@ module capture_rtl_tb;
   `include "capture_clocks.svh"
   `include "capture_registers.svh"
 
-  // macro contents and read data from the netlist simulation at the end of shift
-  task automatic load_macros(input int read_data_file, input int mode, input int pattern);
-    string stem;
-    int file_mode;
-    int file_pattern;
-
-    if ($fscanf(read_data_file, "%d %d %h %h %h %h %h %h %h\n", file_mode, file_pattern,
-                read_data[0], read_data[1], read_data[2], read_data[3], read_data[4], read_data[5],
-                read_data[6]) != 9 || file_mode != mode || file_pattern != pattern) begin
-      fail($sformatf("read data of mode %0d pattern %0d missing", mode, pattern));
-    end
-    force dut.u_ctu_ram.u_macro.rd_out = read_data[0];
-    force dut.u_weight_ram0.u_macro.rd_out = read_data[1];
-    force dut.u_weight_ram1.u_macro.rd_out = read_data[2];
-    force dut.u_act_ram0.u_macro.rd_out = read_data[3][63:0];
-    force dut.u_act_ram1.u_macro.rd_out = read_data[4][63:0];
-    force dut.u_act_ram2.u_macro.rd_out = read_data[5][63:0];
-    force dut.u_act_ram3.u_macro.rd_out = read_data[6][63:0];
-    release dut.u_ctu_ram.u_macro.rd_out;
-    release dut.u_weight_ram0.u_macro.rd_out;
-    release dut.u_weight_ram1.u_macro.rd_out;
-    release dut.u_act_ram0.u_macro.rd_out;
-    release dut.u_act_ram1.u_macro.rd_out;
-    release dut.u_act_ram2.u_macro.rd_out;
-    release dut.u_act_ram3.u_macro.rd_out;
-
-    stem = $sformatf("%s/macros/m%0d_p%0d", folder, mode, pattern);
-    $readmemh({stem, "_u_ctu_ram.hex"}, dut.u_ctu_ram.u_macro.memory);
-    $readmemh({stem, "_u_weight_ram0.hex"}, dut.u_weight_ram0.u_macro.memory);
-    $readmemh({stem, "_u_weight_ram1.hex"}, dut.u_weight_ram1.u_macro.memory);
-    $readmemh({stem, "_u_act_ram0.hex"}, dut.u_act_ram0.u_macro.memory);
-    $readmemh({stem, "_u_act_ram1.hex"}, dut.u_act_ram1.u_macro.memory);
-    $readmemh({stem, "_u_act_ram2.hex"}, dut.u_act_ram2.u_macro.memory);
-    $readmemh({stem, "_u_act_ram3.hex"}, dut.u_act_ram3.u_macro.memory);
-  endtask
+  `include "capture_macros_rtl.svh"
 
   initial begin
     logic [FLOPS-1:0] state;

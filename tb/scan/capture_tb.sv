@@ -46,24 +46,7 @@ module capture_tb;
     end
   endtask
 
-  // macro contents and read data as shift leaves them, for the RTL simulation
-  task automatic dump_macros(input int mode, input int pattern);
-    string stem;
-
-    stem = $sformatf("%s/macros/m%0d_p%0d", folder, mode, pattern);
-    $writememh({stem, "_u_ctu_ram.hex"}, dut.\u_ctu_ram.u_macro .memory);
-    $writememh({stem, "_u_weight_ram0.hex"}, dut.\u_weight_ram0.u_macro .memory);
-    $writememh({stem, "_u_weight_ram1.hex"}, dut.\u_weight_ram1.u_macro .memory);
-    $writememh({stem, "_u_act_ram0.hex"}, dut.\u_act_ram0.u_macro .memory);
-    $writememh({stem, "_u_act_ram1.hex"}, dut.\u_act_ram1.u_macro .memory);
-    $writememh({stem, "_u_act_ram2.hex"}, dut.\u_act_ram2.u_macro .memory);
-    $writememh({stem, "_u_act_ram3.hex"}, dut.\u_act_ram3.u_macro .memory);
-    $fwrite(read_data_file, "%0d %0d %h %h %h %h %h %h %h\n", mode, pattern,
-            dut.\u_ctu_ram.u_macro .rd_out, dut.\u_weight_ram0.u_macro .rd_out,
-            dut.\u_weight_ram1.u_macro .rd_out, dut.\u_act_ram0.u_macro .rd_out,
-            dut.\u_act_ram1.u_macro .rd_out, dut.\u_act_ram2.u_macro .rd_out,
-            dut.\u_act_ram3.u_macro .rd_out);
-  endtask
+  `include "capture_macros.svh"
 
   initial begin
     string last;
@@ -80,13 +63,7 @@ module capture_tb;
     // known contents, because a read of a word that shift never wrote would
     // be unknown in the model.
     shift(-1, "");
-    $readmemh({folder, "/fill_u_ctu_ram.hex"}, dut.\u_ctu_ram.u_macro .memory);
-    $readmemh({folder, "/fill_u_weight_ram0.hex"}, dut.\u_weight_ram0.u_macro .memory);
-    $readmemh({folder, "/fill_u_weight_ram1.hex"}, dut.\u_weight_ram1.u_macro .memory);
-    $readmemh({folder, "/fill_u_act_ram0.hex"}, dut.\u_act_ram0.u_macro .memory);
-    $readmemh({folder, "/fill_u_act_ram1.hex"}, dut.\u_act_ram1.u_macro .memory);
-    $readmemh({folder, "/fill_u_act_ram2.hex"}, dut.\u_act_ram2.u_macro .memory);
-    $readmemh({folder, "/fill_u_act_ram3.hex"}, dut.\u_act_ram3.u_macro .memory);
+    fill_macros();
 
     unload_file = $fopen({folder, "/unload.txt"}, "w");
     read_data_file = $fopen({folder, "/read_data.txt"}, "w");
