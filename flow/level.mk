@@ -13,9 +13,12 @@ LEVEL ?= cpc
 DESIGN_FILE = design.json
 
 ifeq ($(LEVEL),cpc)
-# the weight-memory setting belongs to the derivative alone
+# the weight-memory setting belongs to the derivative alone, even where the
+# caller's environment holds it
+override CPC_WEIGHT_MEMORY :=
 unexport CPC_WEIGHT_MEMORY
 else ifeq ($(LEVEL),cpc_compact)
+override CPC_WEIGHT_MEMORY :=
 unexport CPC_WEIGHT_MEMORY
 LAYOUT_DIR = build/cpc_compact
 SYNTH_DIR = build/synth_compact

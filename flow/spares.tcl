@@ -89,14 +89,21 @@ set scan_en_net [port_net_of scan_en]
 set core [$block getCoreArea]
 set pitch_x [expr {round($spare_pitch_x * $dbu)}]
 set pitch_y [expr {round($spare_pitch_y * $dbu)}]
+# The first column stands half a pitch in from the core's edge, unless the
+# level's settings place it.
+if {[info exists spare_origin_x]} {
+  set origin_x [expr {round($spare_origin_x * $dbu)}]
+} else {
+  set origin_x [expr {$pitch_x / 2}]
+}
 set modules 0
 set cells 0
 set area 0.0
 set cfg_modules 0
 for {set j 0} {[$core yMin] + $pitch_y / 2 + $j * $pitch_y < [$core yMax]} {incr j} {
   set y [expr {[$core yMin] + (($pitch_y / 2 + $j * $pitch_y) / $row_step) * $row_step}]
-  for {set i 0} {[$core xMin] + $pitch_x / 2 + $i * $pitch_x < [$core xMax]} {incr i} {
-    set x [expr {[$core xMin] + (($pitch_x / 2 + $i * $pitch_x) / $site_step) * $site_step}]
+  for {set i 0} {[$core xMin] + $origin_x + $i * $pitch_x < [$core xMax]} {incr i} {
+    set x [expr {[$core xMin] + (($origin_x + $i * $pitch_x) / $site_step) * $site_step}]
     set fits 1
     for {set r 0} {$r < $spare_rows} {incr r} {
       if {[segment_at $x [expr {$y + $r * $row_step}] $row_width] eq ""} {

@@ -46,3 +46,9 @@ set slice_pin_stride 2
 # flip-flops' data, at the placement density over the read-data pins' span,
 # beyond the keep-out (flow/slice_plan.py).
 set slice_offset_registers {u_window.weight_data_q* u_window.next_weight_q* u_weight_ram.write_data_q*}
+
+# spare cells
+# The weight memory covers the grid column that stood beside W0's pins, so
+# the columns move 1.35 um east, which puts one beside the memory's keep-out
+# next to R2. The pitch and the modules stay the compact derivative's.
+set spare_origin_x 7.83
