@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it. A second set of cases was found later by reading the plan and the requirements, and the specification was reviewed again once written. The plan for release 1.1, which gates the clocks of the enable registers, was reviewed in the same way against the requirements and the released design before the work began, and release 1.0 was reviewed after its hand-off. So were the plan for release 1.2, which adds spare cells and then a control bit by a metal-only change, and release 1.1 after its hand-off. The plan for release 1.3, which signs one new layout off at 1.125 GHz and at 1.25 GHz with release 1.2's function in its RTL, was reviewed in the same way against the requirements, the released design and its runs records. The plans for release 1.4, a compact derivative of the same RTL, and release 1.5, which closes gaps in the evidence on both released layouts (DRC windows, surviving mutants and scan capture), were reviewed in the same way. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Testbench runs are named by their ``+test`` argument. Where a patch can bring a serious case back, the patch is kept in ``tests/faults/`` as a planted fault, and the sign-off faults check requires the named run to fail on a copy of the design that carries it. No requirement was eased.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it. A second set of cases was found later by reading the plan and the requirements, and the specification was reviewed again once written. The plan for release 1.1, which gates the clocks of the enable registers, was reviewed in the same way against the requirements and the released design before the work began, and release 1.0 was reviewed after its hand-off. So were the plan for release 1.2, which adds spare cells and then a control bit by a metal-only change, and release 1.1 after its hand-off. The plan for release 1.3, which signs one new layout off at 1.125 GHz and at 1.25 GHz with release 1.2's function in its RTL, was reviewed in the same way against the requirements, the released design and its runs records. The plans for release 1.4, a compact derivative of the same RTL, release 1.5, which closes gaps in the evidence on both released layouts (DRC windows, surviving mutants and scan capture), and release 1.6, a third layout with one weight memory in place of the two, were reviewed in the same way. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Testbench runs are named by their ``+test`` argument. Where a patch can bring a serious case back, the patch is kept in ``tests/faults/`` as a planted fault, and the sign-off faults check requires the named run to fail on a copy of the design that carries it. No requirement was eased.
 
 Plan review
 -----------
@@ -405,3 +405,34 @@ Plan review of release 1.5
      - moderate
      - Each clip is assigned to the command's 21 x 14 grid by the cell that holds most of its via shapes, and a draw that does not give 59 different windows fails the script.
      - ``flow/drc_windows.py``, seen to fail on a draw with one clip moved onto another's window, and the tables of runs 20 and 23 redone with it (run 24)
+
+
+Plan review of release 1.6
+--------------------------
+
+The plan for release 1.6, the level ``cpc_w256`` with both weight memories in one 256 x 256 macro in the compact derivative's outline, was reviewed against the requirements, the released specification, RTL, constraints and flow settings, and the kit's views of the new macro. The row map, the read schedule, the window merge under resets, the starting utilization, the stated macro power and the longer window broadcast were worked through and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The constraints of both modes give the 10% macro derate to ``fakeram_256x128`` and ``fakeram_256x64`` alone. The new macro has only a typical view, so the ``sdc`` check of ``cpc_w256`` would fail on ``u_weight_ram``, and every stage would time its 218 ps clock-to-output 10.9 ps short for setup and long for hold. Naming the macro in the shared constraints instead would leave a constraint that matches nothing at the released levels.
+     - moderate
+     - The new macro takes the same derate in both modes and at every stage of the flow, under ``CPC_WEIGHT_MEMORY``, which only this level sets, so the released levels' constraints act as before.
+     - sign-off ``sdc`` and ``timing`` on ``cpc_w256``, and the released levels' checksums (``make full-size-check``, ``make compact-check`` and their routed checks)
+   * - W2
+     - Checksums held only the full-size layout. The grid, settings, synthesis and slice scripts that release 1.6 changes are also run by the compact derivative, so a compact cell moved by them would pass CI and ``make release`` unseen.
+     - moderate
+     - Each new behaviour depends on a setting that the released levels leave unset. The compact derivative's synthesized netlist, detailed-placement DEF and routed DEF are compared with checksums of release 1.5's build.
+     - ``make compact-check`` in CI and in the release run, and ``make compact-routed-check`` in the release run, each seen to fail once on a changed input
+   * - W3
+     - The released slice offset of 6.0 um leaves 4.92 um of rows between the keep-out and the slots, 180.8 um2 along the 36.7 um of read-data pins. R2 (256 bits) and R3 (216 bits at three columns) alone take 172 um2 of scan flip-flops, 95% of those rows before any multiplexer, against the placer's 0.62, so they would spill into the slice columns.
+     - moderate
+     - The level's slice offset is derived from the area of R2, R3 and the write-data register at the placer's density (specification, Derivative with one weight memory), and the array channel is checked for room after it.
+     - the slice check after detailed placement and in the routed database, and the array band's density in the derivative's first placed record

@@ -636,6 +636,98 @@ Two layouts of one RTL
 Release state
   Each level has its own sign-off state, and the README gives each. A target of the derivative that three different, well-founded attempts miss stays listed with its best figure and cause; the derivative is then released with the miss listed and is not signed off, while the full-size layout's state is its own.
 
+Derivative with one weight memory
+---------------------------------
+
+Release 1.6 adds a third layout, the level ``cpc_w256``, which has release 1.5's function with both weight memories in one 256 x 256 macro. It is a 1.125 GHz part in the compact derivative's outline. The ports, the register map, the ID (0x4350_0203 at three columns), the weight image and the weight window's behaviour are release 1.5's, so the model, the interface manual and the bench hold unchanged, and a CTU takes the same 13,273 cycles at three columns in the bench's workload. The full-size layout and the compact derivative are rebuilt unchanged.
+
+RTL
+  The level's design file, ``design_w256.json``, takes the shared RTL with five files of its own from ``rtl/w256/``: the top, the sequencer, the window unit, the wrapper ``cpc_sram_256x256`` and the row map ``cpc_weight_map``. Instances and registers whose meaning is unchanged keep their names, so the layout scripts find them as before. ``make LEVEL=cpc_w256`` builds the level, and ``signoff/cpc_w256.toml`` judges it against the locked ``cpc_w256.limits.toml``.
+
+Weight memory
+  The weights sit in one fakeram7_256x256, ``u_weight_ram``, 33.25 x 84 um, with every pin on one long edge at 0.144 um pitch on M4 and no write mask. The CTU memory and the four activation memories are unchanged, so the level has six macros.
+
+Row map
+  Each row holds two words of the weight image (Weight image), half 0 and half 1, and taps ``t`` and ``t + 5`` of a kernel (``t`` = 0 to 3) share a row.
+
+.. list-table:: Rows of the weight memory
+   :header-rows: 1
+
+   * - Rows
+     - Half 0
+     - Half 1
+     - Contents
+   * - ``4k + t``, ``k`` = 0 to 50, ``t`` = 0 to 3
+     - W0 ``5k + t``
+     - W1 ``4k + t``
+     - taps ``t`` and ``t + 5`` of kernel ``k``
+   * - ``204 + j``, ``j`` = 0 to 24
+     - W0 ``10j + 4``
+     - W0 ``10j + 9``
+     - tap 4 of kernels ``2j`` and ``2j + 1``
+   * - 229
+     - W0 254
+     - W0 255
+     - tap 4 of kernel 50, unused
+   * - ``230 + j``, ``j`` = 0 to 25
+     - W1 ``204 + 2j``
+     - W1 ``205 + 2j``
+     - head weights and parameters, W1 252 to 255 unused
+
+Every image word has its own half row, and the 512 words fill the 256 rows exactly. Window accesses take their row and half from ``cpc_weight_map``, and ``make weight-map-check`` drives it with all 512 words and fails on two words in one half row.
+
+Byte lanes
+  The two words of a row are interleaved by byte lane. Lane ``L`` of half ``h`` (word bits ``8L + 7`` to ``8L``) is macro bits ``16L + 8h + 7`` to ``16L + 8h``, so lane ``L`` of both words leaves the macro within 16 read-data pins (2.3 um). Lane ``L`` of W0 spans the same height in the released layouts, and the slices keep their geometry.
+
+Read schedule
+  A kernel takes five row reads in its eight-cycle slot, against nine word reads from two memories before. Each tap pair loads into the next-weight register in the cycle in which W0's tap ``t`` and W1's tap ``t + 5`` loaded in release 1.5, and the two bounds of Schedule and throughput hold for every word. Both bias words, or both scale words, of a layer load from one row.
+
+.. list-table:: Reads in the slot of kernel ``k`` in layer ``l``
+   :header-rows: 1
+
+   * - Cycle
+     - Row
+     - Loaded
+   * - 0 to 3
+     - ``4k + t`` in cycle ``t``
+     - taps ``t`` and ``t + 5``
+   * - 4
+     - ``204 + k / 2``
+     - tap 4 from half ``k mod 2``
+   * - 5
+     - ``240 + l`` on a pass's first input channel, ``244 + l`` on its last
+     - both bias words, or both scale words
+   * - 6
+     - ``248 + l / 2`` on a pass's last input channel
+     - shifts from half ``l mod 2``
+   * - 7
+     - none
+     -
+
+The head loads between layers read one row a cycle, and the head unit takes the half that the word's parity selects, 128 bits as before.
+
+Window access
+  A window read returns its lane of its half. A window write reads its row, merges its lane into its half under the strobes, and writes the whole 256-bit row in one cycle with the other half as read. Window accesses are serialized and granted only while the engine is idle, so no kernel read and no other write meets the merge. The write is requested at the edge that raises the acknowledge (Window-access path), so a reset at any point leaves the row wholly old or wholly new.
+
+Wrapper and read pipeline
+  ``cpc_sram_256x256`` keeps the access timing of the other wrappers (Access timing), with its address and 256-bit write-data registers behind a gate enabled by the request and a registered request outside any gate on ``ce_in``, ``we_in`` and the macro's own gate. R2 is one 256-bit register beside the pins, ``weight_data_q``, in place of the two 128-bit ones, and each column takes its lanes from it into R3. R0 to R4 stays four register stages.
+
+Floorplan
+  The level takes the compact derivative's outline (200.880 x 133.920 um) and pin places, so that it drops into the compact part's footprint, provided that its own scan-inserted netlist with spares and macros starts at 53 to 55% there. The macros take 7,006.4 um2 against 7,022.4 um2. Otherwise the outline is sized again by the rule, at most 27,000 um2 and 3:2.
+
+  The bands run west to east as follows: the ingest strip, the CTU memory (pins west), A0 over A1 (pins east), the window channel, A2 over A3 (pins west), ``u_weight_ram`` (pins east, back to back with A2 and A3), the array channel, and the head strip with the east pins. With no macro east of the array, the array channel runs into the head strip, and the head unit's region is a strip of the whole core height, sized from the head unit's measured area at the placer's density of 0.62. The power grid, spare modules, scan chains, clock structure and clock targets follow the compact derivative's, and the insertion delays are published from the level's own record run.
+
+  The broadcast from the window register (R3) to the operand registers (R4) crosses A2, A3 and the weight memory, about 50 um of macro against 34 um. It stays on M6 in one register stage, because the operand register paths had +132.6 ps at 889 ps in the compact derivative (runs record, run 23).
+
+Slice offset
+  The read-data and write-data pins take 77 um of the weight memory's east edge. R2 and the write-data register stand beside them and R3 between them and the columns, 728 flip-flops in all (256, 216 at three columns and 256). The write-data register is counted with the others because the window merge feeds it from R2. The released offset of 6.0 um leaves 4.9 um of rows after the 1.08 um keep-out, and the flip-flops alone, as scan flip-flops of 0.3645 um2, cover 265.4 um2, which at the placer's density of 0.62 needs 11.7 um of rows across the 36.7 um that the read-data pins span. The slice plan therefore derives this level's offset from the netlist: the keep-out, plus the area of the three registers' flip-flops and of the cells that drive their data inputs, at the placement density over the read-data pins' span, rounded up to the site. Each slotted register must lie within one row and 1 um of its slot, after detailed placement and in the routed database.
+
+Power and derate
+  The hand-off sheet gives no power for a 256 x 256 macro. Its figures of 2.5 mW for 256 x 64 and 4.0 mW for 256 x 128 are 1.0 mW plus 1.5 mW for each 64 bits of word, so the specification counts 7.0 mW for the new macro in IR analysis and power, and figures that rest on it are estimates. The macro has a typical timing view only and carries the 10% derate of the other macros in both modes and at every stage. The constraints apply it only where ``CPC_WEIGHT_MEMORY`` is ``256x256``, which this level alone sets, because at the released levels a constraint naming the macro would match nothing.
+
+Checksums
+  Every new behaviour of a shared script or constraint file depends on a setting that the released levels leave unset. CI and the release run hold the compact derivative's synthesized netlist and detailed-placement DEF to checksums of release 1.5's build (``make compact-check``), and the release run holds its routed DEF (``make compact-routed-check``), as the full-size layout is held to release 1.3's.
+
 Power
 -----
 
