@@ -167,6 +167,22 @@ $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 
 EQ_NETLIST = $(LAYOUT_DIR)/9_detail_place.v
 
+# routing congestion of a placed stage by area: make congestion CONGESTION_STAGE=10_clock_tree
+CONGESTION_STAGE ?= 9_detail_place
+.PHONY: congestion
+congestion: flow/congestion_map.tcl flow/edge_congestion.py
+	rm -f $(LAYOUT_DIR)/$(CONGESTION_STAGE)_congestion.csv
+	CONGESTION_DEF=$(LAYOUT_DIR)/$(CONGESTION_STAGE).def CONGESTION_MAP=$(LAYOUT_DIR)/$(CONGESTION_STAGE)_congestion.csv \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash flow/congestion_map.tcl > $(LAYOUT_DIR)/logs/$(CONGESTION_STAGE)_congestion.log 2>&1
+	$(LAYOUT_PYTHON) flow/edge_congestion.py --def $(LAYOUT_DIR)/$(CONGESTION_STAGE).def \
+	  --map $(LAYOUT_DIR)/$(CONGESTION_STAGE)_congestion.csv --slices $(LAYOUT_DIR)/slices.tsv
+
+# the window broadcast's worst paths of a saved stage: make broadcast-paths PATHS_STAGE=final
+.PHONY: broadcast-paths
+broadcast-paths: flow/broadcast_paths.tcl
+	PATHS_STAGE=$(PATHS_STAGE) $(call run_layout,$<,$(LAYOUT_DIR)/logs/$(PATHS_STAGE)_broadcast.log) \
+	  | grep -E '^broadcast|^Startpoint|^Endpoint|slack'
+
 # worst paths of a saved stage by kind: make stage-paths PATHS_STAGE=9_detail_place
 PATHS_STAGE ?= 9_detail_place
 PATHS_CORNER ?= slow

@@ -78,8 +78,24 @@ def main():
         rows.append(row)
     print(f"{'other':9} {'':20} {other['cells']:7d} {'':6} {other['area']:9.1f} "
           f"{100.0 * other['area'] / total:5.1f}%  (buffers and logic between units)")
+    # each band's density: standard-cell area centred in it over the row area in it
+    centres = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        centres.append(((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu,
+                        master.getWidth() * master.getHeight() / dbu / dbu))
+    row_boxes = [(row.getBBox().xMin() / dbu, row.getBBox().yMin() / dbu, row.getBBox().xMax() / dbu,
+                  row.getBBox().yMax() / dbu) for row in block.getRows()]
     for band, boxes in band_boxes.items():
-        print(f"band {band}: " + ", ".join(f"({b[0]:.1f}, {b[1]:.1f}) to ({b[2]:.1f}, {b[3]:.1f})" for b in boxes))
+        rows_area = sum(max(0.0, min(r[2], b[2]) - max(r[0], b[0])) * max(0.0, min(r[3], b[3]) - max(r[1], b[1]))
+                        for r in row_boxes for b in boxes)
+        cells_area = sum(area for x, y, area in centres if inside(x, y, boxes))
+        density = f", density {100.0 * cells_area / rows_area:.1f}% of {rows_area:.0f} um2 of rows" if rows_area else ""
+        print(f"band {band}: " + ", ".join(f"({b[0]:.1f}, {b[1]:.1f}) to ({b[2]:.1f}, {b[3]:.1f})" for b in boxes)
+              + density)
 
     if args.modules:
         modules = {}
