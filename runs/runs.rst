@@ -336,3 +336,13 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 1; 0
      - 0
      - 8,108; 8,070
+   * - 28, first placed and routed derivative with one weight memory, ``cpc_w256`` (``28-first-w256.rst``)
+     - ``883f97b``
+     - 3
+     - routed, own checks
+     - +15.2 at 889 ps (ECO on extracted wires)
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 8,107
