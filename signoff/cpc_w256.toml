@@ -82,9 +82,7 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "AXI4-Lite byte address bits 1:0 are ignored: every register and window lane is a 32-bit word (interface manual, AXI4-Lite slave)"
 
-# own checks of the derivative's layout, each on its damaged design data. The
-# function's faults (the reset check and the bench) judge the RTL, which both
-# layouts share, and stay in signoff/cpc.toml.
+# own checks of the derivative's layout, each on its damaged design data
 [[fault]]
 name = "scan_chain_cut"
 build = "python3 tests/faults/cut_scan_chain.py --netlist build/cpc_w256/final.v --map build/cpc_w256/scan_chains.tsv"
@@ -188,3 +186,67 @@ command = "make LEVEL=cpc_w256 -o build/cpc_w256/9_detail_place.odb pin-check"
 says = "the table has ctu_in_data[0] there"
 needs = ["build/cpc_w256/9_detail_place.def"]
 release = true
+
+# function faults of the derivative's RTL: the released ones where it shares
+# the file, and their counterparts in the sequencer and the weight memory's
+# wrapper
+[[fault]]
+name = "reset_leaves_x"
+patch = "tests/faults/xcheck_skid_unreset.patch"
+command = "make LEVEL=cpc_w256 xcheck"
+says = "split_out_valid unknown"
+
+[[fault]]
+name = "weight_map_collision"
+patch = "tests/faults/weight_map_collision.patch"
+command = "make LEVEL=cpc_w256 weight-map-check"
+says = "share row"
+
+# design review cases
+[[fault]]
+patch = "tests/faults/sram_gate_same_edge.patch"
+fails = "bench:run/test=axi,seed=2"
+
+[[fault]]
+patch = "tests/faults/w256_sram_gate_same_edge.patch"
+fails = "bench:run/test=axi,seed=2"
+
+[[fault]]
+patch = "tests/faults/column_gate_no_drain.patch"
+fails = "bench:run/test=last_pass,seed=9"
+
+[[fault]]
+patch = "tests/faults/w256_weight_merge_strobes.patch"
+fails = "bench:run/test=axi,seed=2"
+
+[[fault]]
+patch = "tests/faults/w256_weight_merge_no_read.patch"
+fails = "bench:run/test=axi,seed=2"
+
+[[fault]]
+patch = "tests/faults/w256_window_grant_with_enable.patch"
+fails = "bench:run/test=enable_race,seed=8"
+
+[[fault]]
+patch = "tests/faults/w256_window_start_during_access.patch"
+fails = "bench:run/test=axi,seed=2"
+
+[[fault]]
+patch = "tests/faults/window_core_reset_hang.patch"
+fails = "bench:run/test=core_reset,seed=5"
+
+[[fault]]
+patch = "tests/faults/w256_window_wait_for_grant.patch"
+fails = "bench:run/test=axi,seed=2"
+
+[[fault]]
+patch = "tests/faults/w256_window_grant_with_ctu.patch"
+fails = "bench:run/test=axi,seed=2"
+
+[[fault]]
+patch = "tests/faults/halt_ignored.patch"
+fails = "bench:run/test=halt,seed=10"
+
+[[fault]]
+patch = "tests/faults/five_logit_sums.patch"
+fails = "bench:run/test=workload"
