@@ -14,7 +14,7 @@ include formal/formal.mk
 PLACED_DEF = $(LAYOUT_DIR)/9_detail_place.def
 SIGNOFF_CORES ?= 8
 
-.PHONY: compact-check compact-routed-check drc-windows drc-map head-wire full-size-routed-check ci-full ci-compact full-size-check pin-check publish-pins bench-1g25 grade-design-check early-1g25 publish-clocks insertion-check spare-check synth floorplan place route early check model-test bench ci signoff own-checks slvt-check utilization-check views picture clean paths power-report release
+.PHONY: bench-w256 ci-w256 compact-check compact-routed-check drc-windows drc-map head-wire full-size-routed-check ci-full ci-compact full-size-check pin-check publish-pins bench-1g25 grade-design-check early-1g25 publish-clocks insertion-check spare-check synth floorplan place route early check model-test bench ci signoff own-checks slvt-check utilization-check views picture clean paths power-report release
 
 synth: $(SYNTH_NETLIST)
 
@@ -57,6 +57,12 @@ bench:
 	rm -rf build/signoff/function
 	signoff run signoff/cpc.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function
 
+# the bench, mutants and coverage on the RTL of the derivative with one
+# weight memory
+bench-w256:
+	rm -rf build/signoff/function_w256
+	signoff run signoff/cpc_w256.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function_w256
+
 # the bench at the 1.25 GHz grade's clock
 bench-1g25:
 	rm -rf build/signoff/function_1g25
@@ -69,15 +75,19 @@ grade-design-check: flow/grade_design.py design.json
 # the test command: model, bench at both grades, and each layout through
 # placement with its checks, its scan capture, its constraints and its
 # equivalence proof; the full-size layout's netlist and placement are compared
-# with release 1.3's and the compact derivative's with release 1.5's. The two
-# layouts and the proofs run side by side.
+# with release 1.3's and the compact derivative's with release 1.5's. The
+# derivative with one weight memory adds its bench, mutants, coverage and row
+# map check. The three layouts and the proofs run side by side.
 ci:
-	$(MAKE) -j3 --output-sync=recurse ci-full ci-compact formal
+	$(MAKE) -j4 --output-sync=recurse ci-full ci-compact ci-w256 formal
 
 ci-full: model-test grade-design-check bench bench-1g25 xcheck place check scan-capture-placed early early-1g25 equivalence full-size-check
 
 ci-compact:
 	$(MAKE) LEVEL=cpc_compact place check scan-capture-placed early equivalence compact-check
+
+ci-w256:
+	$(MAKE) LEVEL=cpc_w256 bench-w256 weight-map-check place check scan-capture-placed early equivalence
 
 # The full-size layout's synthesized netlist and detailed-placement DEF against
 # the checksums of release 1.3's build: a change to a script that both layouts
@@ -159,10 +169,11 @@ power-report:
 	rm -f $(POWER_TSV)
 	python3 flow/power_report.py --table $(POWER_TABLE) --netlist $(POWER_NETLIST) --tsv $(POWER_TSV)
 
-# the whole flow from a clean checkout and an empty build folder: both
+# the whole flow from a clean checkout and an empty build folder: the three
 # layouts, each built once, their own checks and the sign-off of the
-# full-size layout at both grades and of the compact derivative, under the
-# release bars, then the windows of each sign-off's drc draw and the proofs.
+# full-size layout at both grades, of the compact derivative and of the
+# derivative with one weight memory, under the release bars, then the windows
+# of each sign-off's drc draw and the proofs.
 # A release compares its figures with runs/signoff.csv, which sign-off runs
 # of their own with --record write beforehand. A failing own check does not
 # stop the run: every check runs, sign-off judges each layout, and the run
@@ -172,20 +183,26 @@ release:
 	$(MAKE) clean
 	$(MAKE) LEVEL=cpc route views picture
 	$(MAKE) LEVEL=cpc_compact route views picture
+	$(MAKE) LEVEL=cpc_w256 route views picture
 	status=0; \
 	$(MAKE) -k LEVEL=cpc views-check insertion-check check own-checks full-size-routed-check \
 	  || { status=1; echo "release: own checks of the full-size layout failed"; }; \
 	$(MAKE) -k LEVEL=cpc_compact views-check insertion-check check own-checks compact-check compact-routed-check \
 	  || { status=1; echo "release: own checks of the compact derivative failed"; }; \
-	for config in cpc cpc_1g25 cpc_compact; do \
+	$(MAKE) -k LEVEL=cpc_w256 views-check insertion-check check own-checks weight-map-check \
+	  || { status=1; echo "release: own checks of the derivative with one weight memory failed"; }; \
+	for config in cpc cpc_1g25 cpc_compact cpc_w256; do \
 	  signoff run signoff/$$config.toml --release -j $(SIGNOFF_CORES) || { status=1; echo "release: $$config is not signed off"; }; \
 	done; \
 	$(MAKE) LEVEL=cpc paths || { status=1; echo "release: make paths of the full-size layout failed"; }; \
 	$(MAKE) LEVEL=cpc_compact paths || { status=1; echo "release: make paths of the compact derivative failed"; }; \
+	$(MAKE) LEVEL=cpc_w256 paths || { status=1; echo "release: make paths of the derivative with one weight memory failed"; }; \
 	$(MAKE) LEVEL=cpc drc-windows DRC_DRAWS=default=build/signoff/cpc DRC_TABLE=build/drc-windows-cpc.tsv \
 	  || { status=1; echo "release: the full-size layout's drc windows failed"; }; \
 	$(MAKE) LEVEL=cpc_compact drc-windows DRC_DRAWS=default=build/signoff/cpc_compact DRC_TABLE=build/drc-windows-cpc_compact.tsv \
 	  || { status=1; echo "release: the compact derivative's drc windows failed"; }; \
+	$(MAKE) LEVEL=cpc_w256 drc-windows DRC_DRAWS=default=build/signoff/cpc_w256 DRC_TABLE=build/drc-windows-cpc_w256.tsv \
+	  || { status=1; echo "release: the drc windows of the derivative with one weight memory failed"; }; \
 	$(MAKE) formal || { status=1; echo "release: make formal failed"; }; \
 	exit $$status
 

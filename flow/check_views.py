@@ -28,6 +28,10 @@ LEVEL_VIEWS = {
         "func": ("func", "design.json", "signoff/cpc_compact.toml"),
         "shift": ("shift", "design.json", "signoff/cpc_compact.toml"),
     },
+    "cpc_w256": {
+        "func": ("func", "design_w256.json", "signoff/cpc_w256.toml"),
+        "shift": ("shift", "design_w256.json", "signoff/cpc_w256.toml"),
+    },
 }
 VIEWS = LEVEL_VIEWS["cpc"]
 MODES = ("func", "shift")
