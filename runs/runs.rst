@@ -346,3 +346,13 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 8,107
+   * - 29, record run of ``cpc_w256`` and three attempts at its clock skew (``29-w256-record.rst``)
+     - ``883f97b``
+     - 3
+     - GDS, views, sign-off
+     - +16.6 at 889 ps
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,107
