@@ -3,7 +3,7 @@ Montserrat-CPC specification
 
 Montserrat-CPC is the CTU partition classifier of the 4K60 VVC encoder. For each 128 x 128 CTU it takes the luma and two lookahead cost maps, runs a fixed four-layer convolutional network on a 4 x 4-downsampled copy, and sends mode decision five split probabilities for each of the 85 quadtree nodes of the CTU: quadtree, horizontal and vertical binary, and horizontal and vertical ternary. Mode decision uses them to skip unlikely splits.
 
-The block is hardened flat in ASAP7, with top module ``cpc``, seven single-port SRAM macros and about 50,000 placed cells. One full-size layout is signed off at two speed grades: the level ``cpc`` at 1.125 GHz (889 ps) and the level ``cpc_1g25`` at 1.25 GHz (800 ps) (Speed grades). A compact derivative of the same RTL, the level ``cpc_compact``, is a 1.125 GHz part in a smaller outline (Compact derivative). Ports, registers and stream formats are given in the interface manual. The Python model in ``model/`` is bit-exact to the RTL and is the reference for every figure below.
+The block is hardened flat in ASAP7, with top module ``cpc``, seven single-port SRAM macros and about 50,000 placed cells. One full-size layout is signed off at two speed grades: the level ``cpc`` at 1.125 GHz (889 ps) and the level ``cpc_1g25`` at 1.25 GHz (800 ps) (Speed grades). A compact derivative of the same RTL, the level ``cpc_compact``, is a 1.125 GHz part in a smaller outline (Compact derivative). A third layout, the level ``cpc_w256``, holds both weight memories in one 256 x 256 macro in the compact derivative's outline, with six macros (Derivative with one weight memory). Ports, registers and stream formats are given in the interface manual. The Python model in ``model/`` is bit-exact to the RTL and is the reference for every figure below.
 
 Network
 -------
