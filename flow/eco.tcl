@@ -38,6 +38,172 @@ report_stage eco_before
 
 set block [ord::get_db_block]
 
+# late clock arrival at SS of every register clocked by the clock, by pin
+proc clock_sink_arrivals {clock} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/CLK"]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_full_name [lindex $clocks 0]] eq $clock} {
+      dict set arrivals [$inst getName] [get_property $pin arrival_max_rise]
+    }
+  }
+  if {[dict size $arrivals] == 0} {
+    error "no register is clocked by $clock"
+  }
+  return $arrivals
+}
+
+proc clock_spread {arrivals} {
+  set values [dict values $arrivals]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+proc balance_clock_leaves {clock window} {
+  set block [ord::get_db_block]
+  set arrivals [clock_sink_arrivals $clock]
+  lassign [clock_spread $arrivals] earliest latest
+  puts [format "%s: %d registers reach their clock at %.1f to %.1f ps, %.1f ps apart" \
+    $clock [dict size $arrivals] $earliest $latest [expr {$latest - $earliest}]]
+
+  # leaf nets whose every load is a register clock pin, and whose latest
+  # register lies more than the window ahead of the latest of all
+  set leaves {}
+  dict for {name arrival} $arrivals {
+    if {$arrival >= $latest - $window} {
+      continue
+    }
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    if {[dict exists $leaves [$net getName]]} {
+      continue
+    }
+    set last 0.0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [[$iterm getInst] getName]
+      if {![dict exists $arrivals $load]} {
+        set leaf 0
+        break
+      }
+      set last [expr {max($last, [dict get $arrivals $load])}]
+    }
+    if {$leaf && $last < $latest - $window} {
+      dict set leaves [$net getName] $last
+    }
+  }
+
+  set added 0
+  set undone 0
+  dict for {name last} $leaves {
+    set loads {}
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $::clock_pad_buffer -net [get_nets $name] \
+      -buffer_name ${clock}_leaf_delay -net_name ${clock}_leaf_delay]]]
+    set feed [[$buffer findITerm A] getNet]
+    set delayed [[$buffer findITerm Y] getNet]
+    $feed setSigType CLOCK
+    $delayed setSigType CLOCK
+    set now 0.0
+    foreach load $loads {
+      set now [expr {max($now, [get_property [get_pins "[$load getName]/CLK"] arrival_max_rise])}]
+    }
+    if {$now < $latest - 1.0} {
+      incr added
+      continue
+    }
+    # too late: the leaf's driver takes the loads back, and the buffer goes
+    foreach load $loads {
+      set iterm [$load findITerm CLK]
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    odb::dbInst_destroy $buffer
+    if {[llength [$delayed getITerms]] == 0} {
+      odb::dbNet_destroy $delayed
+    }
+    incr undone
+  }
+  set arrivals [clock_sink_arrivals $clock]
+  lassign [clock_spread $arrivals] earliest
+  puts [format "%s: %d leaf nets delayed by one buffer, %d left as they were; registers at %.1f to %.1f ps, %.1f ps apart" \
+    $clock $added $undone $earliest $latest [expr {$latest - $earliest}]]
+
+  # A buffer is a step of 25 to 37 ps. A leaf that is still early takes the
+  # size of its driver, a buffer or a clock gate, that brings its registers
+  # nearest to the latest without passing it.
+  set resized 0
+  set seen {}
+  dict for {name arrival} $arrivals {
+    if {$arrival >= $latest - $window} {
+      continue
+    }
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[dict exists $arrivals [[$iterm getInst] getName]]} {
+        lappend loads [$iterm getInst]
+      } else {
+        set loads {}
+        break
+      }
+    }
+    if {$driver eq "" || $loads eq {}} {
+      continue
+    }
+    set original [[$driver getMaster] getName]
+    if {[string match ICG* $original]} {
+      set sizes $::clock_gate_sizes
+    } elseif {[string match BUF* $original]} {
+      set sizes $::clock_leaf_sizes
+    } else {
+      continue
+    }
+    set best $original
+    set best_last 0.0
+    foreach size [concat [list $original] $sizes] {
+      $driver swapMaster [[ord::get_db] findMaster $size]
+      set last 0.0
+      foreach load $loads {
+        set last [expr {max($last, [get_property [get_pins "[$load getName]/CLK"] arrival_max_rise])}]
+      }
+      if {$last < $latest - 1.0 && $last > $best_last} {
+        set best $size
+        set best_last $last
+      }
+    }
+    $driver swapMaster [[ord::get_db] findMaster $best]
+    if {$best ne $original} {
+      incr resized
+    }
+  }
+  set arrivals [clock_sink_arrivals $clock]
+  lassign [clock_spread $arrivals] earliest
+  puts [format "%s: %d leaf drivers resized; registers at %.1f to %.1f ps, %.1f ps apart" \
+    $clock $resized $earliest $latest [expr {$latest - $earliest}]]
+}
+
 # connections and places before the repair
 proc net_pins {net} {
   set pins {}
@@ -67,6 +233,17 @@ foreach inst [$block getInsts] {
 # as a new cell, a new size or a new net.
 remove_fillers
 global_route -start_incremental
+
+# early leaves
+# A level whose settings give clock_balance_window delays the leaf nets of
+# the tree whose registers all reach their clock more than that window ahead
+# of the latest register, by one buffer after the leaf's driver, and takes the
+# buffer out again where it would make its leaf the latest. Early leaves that
+# are left then get the size of driver that brings them nearest the latest.
+if {[info exists clock_balance_window]} {
+  balance_clock_leaves clk $clock_balance_window
+}
+
 # insertion delay on extracted wires
 foreach {clock target} $clock_insertion_late {
   pad_clock_root $clock $target 1

@@ -52,3 +52,15 @@ set slice_offset_registers {u_window.weight_data_q* u_window.next_weight_q* u_we
 # the columns move 1.35 um east, which puts one beside the memory's keep-out
 # next to R2. The pitch and the modules stay the compact derivative's.
 set spare_origin_x 7.83
+
+# clock tree
+# The tree builder leaves 33 ps between the earliest and the latest register,
+# with the latest beside the weight memory's pins and the earliest behind the
+# head unit's small gated banks (runs record, run 29). The ECO delays the
+# early leaves on extracted wires towards a window of 24 ps below the latest,
+# on its own estimate, by buffers and by the size of their drivers.
+set clock_balance_window 24
+set clock_leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L}
+set clock_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
