@@ -145,7 +145,8 @@ proc balance_clock_leaves {clock window} {
 
   # A buffer is a step of 25 to 37 ps. A leaf that is still early takes the
   # size of its driver, a buffer or a clock gate, that brings its registers
-  # nearest to the latest without passing it.
+  # nearest to the latest without passing it, within a slew limit at their
+  # clock pins.
   set resized 0
   set seen {}
   dict for {name arrival} $arrivals {
@@ -185,10 +186,13 @@ proc balance_clock_leaves {clock window} {
     foreach size [concat [list $original] $sizes] {
       $driver swapMaster [[ord::get_db] findMaster $size]
       set last 0.0
+      set slew 0.0
       foreach load $loads {
-        set last [expr {max($last, [get_property [get_pins "[$load getName]/CLK"] arrival_max_rise])}]
+        set pin [get_pins "[$load getName]/CLK"]
+        set last [expr {max($last, [get_property $pin arrival_max_rise])}]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
       }
-      if {$last < $latest - 1.0 && $last > $best_last} {
+      if {$last < $latest - 1.0 && $last > $best_last && ($size eq $original || $slew <= $::clock_leaf_slew_max)} {
         set best $size
         set best_last $last
       }

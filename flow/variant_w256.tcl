@@ -64,3 +64,7 @@ set clock_leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
   BUFx16f_ASAP7_75t_L}
 set clock_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+# Slew at SS, on the ECO's estimate, that a smaller driver may leave at its
+# registers' clock pins. Sign-off allows 60 ps at TT, and a first trial
+# without this limit left 16 pins at 61.8 ps there.
+set clock_leaf_slew_max 60
