@@ -356,3 +356,13 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 8,107
+   * - 31, balancing the early leaves of ``cpc_w256``'s clock tree (``31-w256-clock-balance.rst``)
+     - ``f8e9ce1``
+     - 3
+     - GDS, views, sign-off
+     - +10.8 at 889 ps
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,114
