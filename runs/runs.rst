@@ -356,6 +356,16 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 8,107
+   * - 30, release 1.6 release run on a fresh clone, three layouts (``30-release-1.6.rst``)
+     - ``1e8a932``
+     - 3
+     - GDS, views, sign-off of four configurations under the release bars, DRC windows, proofs
+     - +40.6 at 889 ps, +11.6 at 800 ps (full-size); +25.7 (compact); +16.6 (``cpc_w256``)
+     - 0
+     - +9.9; +10.4; +9.9
+     - 0
+     - 0
+     - 8,108; 8,070; 8,107
    * - 31, balancing the early leaves of ``cpc_w256``'s clock tree (``31-w256-clock-balance.rst``)
      - ``f8e9ce1``
      - 3
