@@ -62,7 +62,7 @@ Figures of ``cpc_w256`` beside the compact derivative's are in run 29 (sign-off,
 CI
 --
 
-``.ci/run`` on a fresh clone of ``1e8a932`` with an empty HOME passed in 966 s (16.1 minutes), with the release run beside it. Its third part ran ``cpc_w256``'s bench, mutants and coverage, the row map check, the flow through detailed placement with its checks, scan capture of the placed netlist, early sign-off and the equivalence proof, and the compact part held the compact derivative to release 1.5's checksums.
+``.ci/run`` on a fresh clone of ``1e8a932`` with an empty HOME passed in 966 s (16.1 minutes), with the release run beside it. Its third part ran ``cpc_w256``'s bench, mutants and coverage, the row map check, the flow through detailed placement with its checks, scan capture of the placed netlist, early sign-off and the equivalence proof, and the compact part held the compact derivative to release 1.5's checksums. CI on a fresh clone of ``20ba7c8`` (the records and README of this run), with nothing else running, passed in 643 s (10.7 minutes).
 
 DRC windows
 -----------

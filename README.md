@@ -53,7 +53,7 @@ Release 1.2's targets against release 1.0's and 1.1's clock figures, which it mi
 
 ## Status
 
-Release 1.6 is commit `1e8a932`. It adds the derivative with one weight memory, `cpc_w256`, beside the two released layouts, which it rebuilds byte for byte. `make release THREADS=8 SIGNOFF_CORES=8` on a fresh clone of it with an empty build folder (run 30, 185 minutes) built the three layouts once: the full-size and compact routed DEFs equal release 1.5's (SHA-256 beginning `d5ed7785550275f9` and `b30f8a42a4388457`), and `cpc_w256`'s equals its record run's (`f2f087ad8176ffef`, run 29). It gave SIGNOFF PASS under the release bars for `signoff/cpc.toml`, `signoff/cpc_1g25.toml`, `signoff/cpc_compact.toml` and `signoff/cpc_w256.toml` (30 checks, 27 of 27 planted faults, record 18 of 18). Every own check of the three layouts passed in the same run, with the scan capture and its planted faults, the views read-backs, `make insertion-check`, `make full-size-routed-check`, `make compact-check` and `make compact-routed-check`, the row map check, the window check of each sign-off's drc draw and `make formal` (48 targets), and `make paths` passed for the two released layouts. `make paths` of `cpc_w256` failed on its clock skew (33.0 ps against 30.2 ps) and port registers' skew (14.4 ps against 12.6 ps), the two misses listed for it in that commit, and the run ended with exit 2 on it. CI on a fresh clone of it with an empty HOME passed in 966 s, with the release run going on beside it. The figures in the targets table are those of runs 20, 23 and 29, which the release run reproduced.
+Release 1.6 is commit `1e8a932`. It adds the derivative with one weight memory, `cpc_w256`, beside the two released layouts, which it rebuilds byte for byte. `make release THREADS=8 SIGNOFF_CORES=8` on a fresh clone of it with an empty build folder (run 30, 185 minutes) built the three layouts once: the full-size and compact routed DEFs equal release 1.5's (SHA-256 beginning `d5ed7785550275f9` and `b30f8a42a4388457`), and `cpc_w256`'s equals its record run's (`f2f087ad8176ffef`, run 29). It gave SIGNOFF PASS under the release bars for `signoff/cpc.toml`, `signoff/cpc_1g25.toml`, `signoff/cpc_compact.toml` and `signoff/cpc_w256.toml` (30 checks, 27 of 27 planted faults, record 18 of 18). Every own check of the three layouts passed in the same run, with the scan capture and its planted faults, the views read-backs, `make insertion-check`, `make full-size-routed-check`, `make compact-check` and `make compact-routed-check`, the row map check, the window check of each sign-off's drc draw and `make formal` (48 targets), and `make paths` passed for the two released layouts. `make paths` of `cpc_w256` failed on its clock skew (33.0 ps against 30.2 ps) and port registers' skew (14.4 ps against 12.6 ps), the two misses listed for it in that commit, and the run ended with exit 2 on it. CI on a fresh clone of it with an empty HOME passed in 966 s, with the release run going on beside it, and on `20ba7c8`, alone, in 643 s. The figures in the targets table are those of runs 20, 23 and 29, which the release run reproduced.
 
 After the release, commit `f8e9ce1` balances the early leaves of `cpc_w256`'s clock tree in its ECO (run 31). Its record run gives SIGNOFF PASS with the port registers' skew at 11.4 ps, under the bar, and the clock skew at 30.4 ps, 0.2 ps over it, which stays in `signoff/pending`. The checkout builds that layout, and its published clock tables and integration notes are its own; it has had no release run and no seeded DRC draws yet. Later commits add records only. Each level has its own sign-off state:
 
