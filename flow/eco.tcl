@@ -208,6 +208,127 @@ proc balance_clock_leaves {clock window} {
     $clock $resized $earliest $latest [expr {$latest - $earliest}]]
 }
 
+# The registers of an early leaf join a sibling leaf: a later leaf whose
+# buffer hangs on the same node of the tree, such as the other leaf behind the
+# same clock gate. The early leaf's buffer goes, and the sibling's buffer takes
+# the size that brings the joined registers nearest the latest without passing
+# it, within the slew limit at their clock pins.
+proc leaf_registers {net arrivals} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![dict exists $arrivals [[$iterm getInst] getName]]} {
+      return {}
+    }
+    lappend loads [$iterm getInst]
+  }
+  return $loads
+}
+
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+proc latest_arrival {loads} {
+  set last 0.0
+  foreach load $loads {
+    set last [expr {max($last, [get_property [get_pins "[$load getName]/CLK"] arrival_max_rise])}]
+  }
+  return $last
+}
+
+proc join_early_leaves {clock window} {
+  set block [ord::get_db_block]
+  set arrivals [clock_sink_arrivals $clock]
+  lassign [clock_spread $arrivals] earliest latest
+  set early {}
+  dict for {name arrival} $arrivals {
+    if {$arrival < $latest - $window} {
+      dict set early [[[$block findInst $name] findITerm CLK] getNet] 1
+    }
+  }
+  set joined 0
+  foreach net [dict keys $early] {
+    if {[$net getITerms] eq {}} {
+      continue
+    }
+    set loads [leaf_registers $net $arrivals]
+    set buffer [leaf_driver $net]
+    if {$loads eq {} || $buffer eq {} || ![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set node [[$buffer findITerm A] getNet]
+    set last [latest_arrival $loads]
+    # the sibling leaf whose registers reach their clock latest, if later
+    set sibling {}
+    set sibling_first $last
+    foreach iterm [$node getITerms] {
+      set other [$iterm getInst]
+      if {[$iterm isOutputSignal] || $other eq $buffer || ![string match BUF* [[$other getMaster] getName]]} {
+        continue
+      }
+      set other_net [[$other findITerm Y] getNet]
+      set other_loads [leaf_registers $other_net $arrivals]
+      if {$other_loads eq {}} {
+        continue
+      }
+      set first 1e9
+      foreach load $other_loads {
+        set first [expr {min($first, [get_property [get_pins "[$load getName]/CLK"] arrival_max_rise])}]
+      }
+      if {$first > $sibling_first} {
+        set sibling $other
+        set sibling_first $first
+      }
+    }
+    if {$sibling eq {}} {
+      continue
+    }
+    set target [[$sibling findITerm Y] getNet]
+    set leaf_name [$net getName]
+    foreach load $loads {
+      set iterm [$load findITerm CLK]
+      $iterm disconnect
+      $iterm connect $target
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set joined_loads [leaf_registers $target $arrivals]
+    set original [[$sibling getMaster] getName]
+    set best $original
+    set best_last 0.0
+    foreach size [concat [list $original] $::clock_leaf_sizes] {
+      $sibling swapMaster [[ord::get_db] findMaster $size]
+      set last 0.0
+      set slew 0.0
+      foreach load $joined_loads {
+        set pin [get_pins "[$load getName]/CLK"]
+        set last [expr {max($last, [get_property $pin arrival_max_rise])}]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+      if {$last < $latest - 1.0 && $last > $best_last && $slew <= $::clock_leaf_slew_max} {
+        set best $size
+        set best_last $last
+      }
+    }
+    $sibling swapMaster [[ord::get_db] findMaster $best]
+    puts [format "%s: %d registers of %s join %s, now %s with %d registers" \
+      $clock [llength $loads] $leaf_name [$sibling getName] $best [llength $joined_loads]]
+    incr joined
+  }
+  set arrivals [clock_sink_arrivals $clock]
+  lassign [clock_spread $arrivals] earliest latest
+  puts [format "%s: %d early leaves joined to a sibling; registers at %.1f to %.1f ps, %.1f ps apart" \
+    $clock $joined $earliest $latest [expr {$latest - $earliest}]]
+}
+
 # connections and places before the repair
 proc net_pins {net} {
   set pins {}
@@ -246,6 +367,15 @@ global_route -start_incremental
 # are left then get the size of driver that brings them nearest the latest.
 if {[info exists clock_balance_window]} {
   balance_clock_leaves clk $clock_balance_window
+}
+
+# early leaves beside a later sibling
+# A level whose settings give clock_join_window moves the registers of each
+# leaf that is still more than that window ahead of the latest register onto
+# the latest sibling leaf on the same node of the tree, where that sibling is
+# later, and sizes the sibling's buffer for the joined registers.
+if {[info exists clock_join_window]} {
+  join_early_leaves clk $clock_join_window
 }
 
 # insertion delay on extracted wires
