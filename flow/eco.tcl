@@ -208,11 +208,13 @@ proc balance_clock_leaves {clock window} {
     $clock $resized $earliest $latest [expr {$latest - $earliest}]]
 }
 
-# The registers of an early leaf join a sibling leaf: a later leaf whose
-# buffer hangs on the same node of the tree, such as the other leaf behind the
-# same clock gate. The early leaf's buffer goes, and the sibling's buffer takes
-# the size that brings the joined registers nearest the latest without passing
-# it, within the slew limit at their clock pins.
+# The leaves behind one clock gate take one size. A clock gate's output is
+# weak, so the input of each leaf buffer that it drives delays every leaf
+# behind it: sizing one leaf alone moves its siblings the other way. Where a
+# gate's earliest register lies more than the window ahead of the latest
+# register, its leaf buffers all take the size that brings that register
+# nearest the latest without any of them passing it, within the slew limit at
+# their clock pins.
 proc leaf_registers {net arrivals} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -227,106 +229,83 @@ proc leaf_registers {net arrivals} {
   return $loads
 }
 
-proc leaf_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return {}
-}
-
-proc latest_arrival {loads} {
+# earliest and latest arrival and largest slew at the registers' clock pins
+proc register_clock_pins {loads} {
+  set first 1e9
   set last 0.0
+  set slew 0.0
   foreach load $loads {
-    set last [expr {max($last, [get_property [get_pins "[$load getName]/CLK"] arrival_max_rise])}]
+    set pin [get_pins "[$load getName]/CLK"]
+    set arrival [get_property $pin arrival_max_rise]
+    set first [expr {min($first, $arrival)}]
+    set last [expr {max($last, $arrival)}]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
   }
-  return $last
+  return [list $first $last $slew]
 }
 
-proc join_early_leaves {clock window} {
+proc match_gate_leaves {clock window} {
   set block [ord::get_db_block]
   set arrivals [clock_sink_arrivals $clock]
   lassign [clock_spread $arrivals] earliest latest
-  set early {}
-  dict for {name arrival} $arrivals {
-    if {$arrival < $latest - $window} {
-      dict set early [[[$block findInst $name] findITerm CLK] getNet] 1
-    }
-  }
-  set joined 0
-  foreach net [dict keys $early] {
-    if {[$net getITerms] eq {}} {
+  set matched 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
       continue
     }
-    set loads [leaf_registers $net $arrivals]
-    set buffer [leaf_driver $net]
-    if {$loads eq {} || $buffer eq {} || ![string match BUF* [[$buffer getMaster] getName]]} {
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
       continue
     }
-    set node [[$buffer findITerm A] getNet]
-    set last [latest_arrival $loads]
-    # the sibling leaf whose registers reach their clock latest, if later
-    set sibling {}
-    set sibling_first $last
-    foreach iterm [$node getITerms] {
-      set other [$iterm getInst]
-      if {[$iterm isOutputSignal] || $other eq $buffer || ![string match BUF* [[$other getMaster] getName]]} {
+    set leaves {}
+    set loads {}
+    foreach iterm [$output getITerms] {
+      set leaf [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match BUF* [[$leaf getMaster] getName]]} {
         continue
       }
-      set other_net [[$other findITerm Y] getNet]
-      set other_loads [leaf_registers $other_net $arrivals]
-      if {$other_loads eq {}} {
-        continue
-      }
-      set first 1e9
-      foreach load $other_loads {
-        set first [expr {min($first, [get_property [get_pins "[$load getName]/CLK"] arrival_max_rise])}]
-      }
-      if {$first > $sibling_first} {
-        set sibling $other
-        set sibling_first $first
+      set registers [leaf_registers [[$leaf findITerm Y] getNet] $arrivals]
+      if {$registers ne {}} {
+        lappend leaves $leaf
+        set loads [concat $loads $registers]
       }
     }
-    if {$sibling eq {}} {
+    if {[llength $leaves] < 2} {
       continue
     }
-    set target [[$sibling findITerm Y] getNet]
-    set leaf_name [$net getName]
-    foreach load $loads {
-      set iterm [$load findITerm CLK]
-      $iterm disconnect
-      $iterm connect $target
+    lassign [register_clock_pins $loads] first
+    if {$first >= $latest - $window} {
+      continue
     }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    set joined_loads [leaf_registers $target $arrivals]
-    set original [[$sibling getMaster] getName]
-    set best $original
-    set best_last 0.0
-    foreach size [concat [list $original] $::clock_leaf_sizes] {
-      $sibling swapMaster [[ord::get_db] findMaster $size]
-      set last 0.0
-      set slew 0.0
-      foreach load $joined_loads {
-        set pin [get_pins "[$load getName]/CLK"]
-        set last [expr {max($last, [get_property $pin arrival_max_rise])}]
-        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    set originals {}
+    foreach leaf $leaves {
+      lappend originals [[$leaf getMaster] getName]
+    }
+    set best {}
+    set best_first $first
+    foreach size $::clock_leaf_sizes {
+      foreach leaf $leaves {
+        $leaf swapMaster [[ord::get_db] findMaster $size]
       }
-      if {$last < $latest - 1.0 && $last > $best_last && $slew <= $::clock_leaf_slew_max} {
+      lassign [register_clock_pins $loads] trial_first trial_last trial_slew
+      if {$trial_last < $latest - 1.0 && $trial_slew <= $::clock_leaf_slew_max && $trial_first > $best_first} {
         set best $size
-        set best_last $last
+        set best_first $trial_first
       }
     }
-    $sibling swapMaster [[ord::get_db] findMaster $best]
-    puts [format "%s: %d registers of %s join %s, now %s with %d registers" \
-      $clock [llength $loads] $leaf_name [$sibling getName] $best [llength $joined_loads]]
-    incr joined
+    foreach leaf $leaves original $originals {
+      $leaf swapMaster [[ord::get_db] findMaster [expr {$best eq {} ? $original : $best}]]
+    }
+    if {$best ne {}} {
+      puts [format "%s: the %d leaves of %s, %s, take %s; its registers from %.1f to %.1f ps" \
+        $clock [llength $leaves] [$gate getName] [join [lsort -unique $originals] /] $best $first $best_first]
+      incr matched
+    }
   }
   set arrivals [clock_sink_arrivals $clock]
   lassign [clock_spread $arrivals] earliest latest
-  puts [format "%s: %d early leaves joined to a sibling; registers at %.1f to %.1f ps, %.1f ps apart" \
-    $clock $joined $earliest $latest [expr {$latest - $earliest}]]
+  puts [format "%s: leaves of %d clock gates matched; registers at %.1f to %.1f ps, %.1f ps apart" \
+    $clock $matched $earliest $latest [expr {$latest - $earliest}]]
 }
 
 # connections and places before the repair
@@ -369,13 +348,12 @@ if {[info exists clock_balance_window]} {
   balance_clock_leaves clk $clock_balance_window
 }
 
-# early leaves beside a later sibling
-# A level whose settings give clock_join_window moves the registers of each
-# leaf that is still more than that window ahead of the latest register onto
-# the latest sibling leaf on the same node of the tree, where that sibling is
-# later, and sizes the sibling's buffer for the joined registers.
-if {[info exists clock_join_window]} {
-  join_early_leaves clk $clock_join_window
+# leaves behind one clock gate
+# A level whose settings give clock_gate_leaf_window gives the leaf buffers
+# behind each clock gate one size, where the gate's earliest register is
+# still more than that window ahead of the latest.
+if {[info exists clock_gate_leaf_window]} {
+  match_gate_leaves clk $clock_gate_leaf_window
 }
 
 # insertion delay on extracted wires

@@ -68,8 +68,8 @@ set clock_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx
 # registers' clock pins. Sign-off allows 60 ps at TT, and a first trial
 # without this limit left 16 pins at 61.8 ps there.
 set clock_leaf_slew_max 60
-# Each port gate of the CTU memory and of A1 and A3 drives two leaves, and
-# the leaf that its buffer keeps large stays 10 to 12 ps ahead of its sibling
-# after that balancing, the earliest registers of the tree (runs record, run
-# 32). The ECO moves the registers of such a leaf onto its later sibling.
-set clock_join_window 24
+# Each port gate of the CTU memory and of A1 and A3 drives two leaves. Sized
+# one by one above, one leaf took a small buffer and its sibling, with less
+# load on the weak gate, became the earliest of the tree, 10 to 12 ps ahead of
+# it (runs record, run 32). The leaves behind such a gate take one size.
+set clock_gate_leaf_window 24
