@@ -259,7 +259,7 @@ Plan review of release 1.2
      - The plan called the base signed off while release 1.1's clock items stay listed and its views read-back fails on them, which the requirements do not allow together.
      - moderate
      - The base gives SIGNOFF PASS with release 1.1's rows still listed against release 1.0. It is also held to release 1.1's published insertion delays within 5 ps, its skew of 29.9 ps and its port-register offsets, and the README says what is not closed.
-     - the base's sign-off run, ``make views-check insertion-check`` and ``make paths``, the README's status
+     - the base's sign-off run, ``make views-check insertion-check`` and ``make paths``, the README's status, and the release history (Release 1.2)
    * - S5
      - The new path from the ``cfg_clk`` spare flip-flop to the ``clk`` ready register needs about 45 ps of delay at FF (17 ps earlier ``cfg_clk`` arrival, 20 ps added uncertainty between the clocks, 8 ps hold uncertainty), and a metal-only change gets no repair buffers.
      - moderate
@@ -325,7 +325,7 @@ Plan review of release 1.3
      - The new lock (release 1.2's bench and the 1.25 GHz limits) fails the lock check of the commits of earlier releases, so release 1.2 would no longer pass its own sign-off when rebuilt.
      - moderate
      - Each release was signed off against the lock of its time, which its runs record shows, and a rebuild of it compares its figures with its own record.
-     - the README's release table
+     - the release history, which gives each release's commit and rebuild
    * - T7
      - The planted faults patch ``cpc_head.sv``, ``cpc_mac_column.sv`` and the change copy's ``cpc_regs.sv``, the files that the speed work and the folding of the change touch. A patch that no longer applies is a crash, not a catch, so the faults check would fail under ``--release``.
      - moderate
