@@ -1,4 +1,7 @@
 SHELL := /bin/bash
+# make signoff builds and judges every level unless a LEVEL narrows it; the
+# level file gives LEVEL its default, so whether one was given is read first
+LEVEL_GIVEN := $(filter-out undefined,$(origin LEVEL))
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
@@ -14,7 +17,7 @@ include formal/formal.mk
 PLACED_DEF = $(LAYOUT_DIR)/9_detail_place.def
 SIGNOFF_CORES ?= 8
 
-.PHONY: bench-w256 ci-w256 compact-check compact-routed-check drc-windows drc-map head-wire full-size-routed-check ci-full ci-compact full-size-check pin-check publish-pins bench-1g25 grade-design-check early-1g25 publish-clocks insertion-check spare-check synth floorplan place route early check model-test bench ci signoff own-checks slvt-check utilization-check views picture clean paths power-report release
+.PHONY: w256-check w256-routed-check bench-w256 ci-w256 compact-check compact-routed-check drc-windows drc-map head-wire full-size-routed-check ci-full ci-compact full-size-check pin-check publish-pins bench-1g25 grade-design-check early-1g25 publish-clocks insertion-check spare-check synth floorplan place route early check model-test bench ci signoff own-checks slvt-check utilization-check views picture clean paths power-report release
 
 synth: $(SYNTH_NETLIST)
 
@@ -87,7 +90,7 @@ ci-compact:
 	$(MAKE) LEVEL=cpc_compact place check scan-capture-placed early equivalence compact-check
 
 ci-w256:
-	$(MAKE) LEVEL=cpc_w256 bench-w256 weight-map-check place check scan-capture-placed early equivalence
+	$(MAKE) LEVEL=cpc_w256 bench-w256 weight-map-check place check scan-capture-placed early equivalence w256-check
 
 # The full-size layout's synthesized netlist and detailed-placement DEF against
 # the checksums of release 1.3's build: a change to a script that both layouts
@@ -127,8 +130,35 @@ own-checks: xcheck scan-sim scan-capture scan-capture-faults routed-check slvt-c
 
 SIGNOFF_CONFIGS ?= signoff/cpc.toml signoff/cpc_1g25.toml
 
-signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds picture own-checks
-	for config in $(SIGNOFF_CONFIGS); do signoff run $$config -j $(SIGNOFF_CORES) || exit 1; done
+# the checks of a level that make signoff and make release run beside the
+# sign-off command, with the level's own additions
+LEVEL_CHECKS = views-check insertion-check check own-checks
+LEVEL_CHECKS_cpc = full-size-check full-size-routed-check
+LEVEL_CHECKS_cpc_compact = compact-check compact-routed-check
+LEVEL_CHECKS_cpc_w256 = weight-map-check w256-check w256-routed-check
+
+# make signoff: with no LEVEL, every layout from the checkout to GDS, ECOs
+# included, then each level's sign-off configurations, its own checks and
+# make paths. Every part runs, and the run fails at the end if any part
+# failed, a miss listed in signoff/pending included. A LEVEL narrows it to one
+# layout and its configurations (cpc: both grades).
+ifeq ($(LEVEL_GIVEN),)
+signoff:
+	status=0; \
+	for level in cpc cpc_compact cpc_w256; do \
+	  $(MAKE) LEVEL=$$level signoff || { status=1; echo "signoff: $$level failed"; }; \
+	done; \
+	exit $$status
+else
+signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds views picture
+	status=0; \
+	$(MAKE) -k $(LEVEL_CHECKS) $(LEVEL_CHECKS_$(LEVEL)) || { status=1; echo "signoff: own checks of $(LEVEL) failed"; }; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $$config -j $(SIGNOFF_CORES) || { status=1; echo "signoff: $$config is not signed off"; }; \
+	done; \
+	$(MAKE) paths || { status=1; echo "signoff: make paths of $(LEVEL) failed"; }; \
+	exit $$status
+endif
 
 # the clock insertion delay from the views read-back against the figures
 # published from release 1.3's record run
@@ -185,11 +215,11 @@ release:
 	$(MAKE) LEVEL=cpc_compact route views picture
 	$(MAKE) LEVEL=cpc_w256 route views picture
 	status=0; \
-	$(MAKE) -k LEVEL=cpc views-check insertion-check check own-checks full-size-routed-check \
+	$(MAKE) -k LEVEL=cpc $(LEVEL_CHECKS) $(LEVEL_CHECKS_cpc) \
 	  || { status=1; echo "release: own checks of the full-size layout failed"; }; \
-	$(MAKE) -k LEVEL=cpc_compact views-check insertion-check check own-checks compact-check compact-routed-check \
+	$(MAKE) -k LEVEL=cpc_compact $(LEVEL_CHECKS) $(LEVEL_CHECKS_cpc_compact) \
 	  || { status=1; echo "release: own checks of the compact derivative failed"; }; \
-	$(MAKE) -k LEVEL=cpc_w256 views-check insertion-check check own-checks weight-map-check \
+	$(MAKE) -k LEVEL=cpc_w256 $(LEVEL_CHECKS) $(LEVEL_CHECKS_cpc_w256) \
 	  || { status=1; echo "release: own checks of the derivative with one weight memory failed"; }; \
 	for config in cpc cpc_1g25 cpc_compact cpc_w256; do \
 	  signoff run signoff/$$config.toml --release -j $(SIGNOFF_CORES) || { status=1; echo "release: $$config is not signed off"; }; \
@@ -223,6 +253,24 @@ compact-routed-check: $(COMPACT_ROUTED_SUM) $(LAYOUT_DIR)/final.def
 	sha256sum --check --strict $(COMPACT_ROUTED_SUM) \
 	  || { echo "compact-routed-check: FAIL, the compact routed DEF differs from release 1.5's"; exit 1; }
 	@echo "compact-routed-check: PASS"
+
+# The derivative with one weight memory's synthesized netlist and
+# detailed-placement DEF, and its routed DEF, against the checksums of release
+# 1.7's build, as for the other two layouts.
+W256_SUMS = flow/w256_1.7.sha256
+W256_ROUTED_SUM = flow/w256_routed_1.7.sha256
+
+w256-check: $(W256_SUMS) $(SYNTH_NETLIST) $(LAYOUT_DIR)/9_detail_place.odb
+	@test "$(LEVEL)" = cpc_w256 || { echo "w256-check: FAIL, it judges the derivative with one weight memory (LEVEL=cpc_w256)"; exit 1; }
+	sha256sum --check --strict $(W256_SUMS) \
+	  || { echo "w256-check: FAIL, the build of cpc_w256 differs from release 1.7's"; exit 1; }
+	@echo "w256-check: PASS"
+
+w256-routed-check: $(W256_ROUTED_SUM) $(LAYOUT_DIR)/final.def
+	@test "$(LEVEL)" = cpc_w256 || { echo "w256-routed-check: FAIL, it judges the derivative with one weight memory (LEVEL=cpc_w256)"; exit 1; }
+	sha256sum --check --strict $(W256_ROUTED_SUM) \
+	  || { echo "w256-routed-check: FAIL, the routed DEF of cpc_w256 differs from release 1.7's"; exit 1; }
+	@echo "w256-routed-check: PASS"
 
 # windows of the drc check's draws on the level's routed layout: a table of
 # every clip's window from the draws' folders (DRC_DRAWS = NAME=FOLDER ...),
