@@ -1,7 +1,7 @@
 Montserrat-CPC integration notes
 ================================
 
-``cpc`` is a hard macro, hardened flat in ASAP7 in three layouts. The full-size layout, 206.172 x 137.430 um, is signed off at two speed grades: 1.125 GHz (889 ps) as the level ``cpc`` and 1.25 GHz (800 ps) as the level ``cpc_1g25``, and a part runs at either clock. It contains seven fakeram SRAM macros and 50,037 placed cells, 1,984 of them spare cells (run 20). The compact derivative, 200.880 x 133.920 um, is a 1.125 GHz part signed off as the level ``cpc_compact``, with the same macros and 49,653 placed cells, 1,856 of them spare cells (run 23). The derivative with one weight memory, a 1.125 GHz part in the compact derivative's outline judged by ``signoff/cpc_w256.toml`` as the level ``cpc_w256``, holds both weight memories in one 256 x 256 macro, so it has six macros and 50,156 placed cells, 1,984 of them spare cells (run 31). All three have the same ports and the same function. It takes the CTU stream on its west edge, sends split probabilities to mode decision on its east edge, and is configured over AXI4-Lite on its north edge. The ports and their behaviour are given in the interface manual, and the design in the specification.
+``cpc`` is a hard macro, hardened flat in ASAP7 in three layouts. The full-size layout, 206.172 x 137.430 um, is signed off at two speed grades: 1.125 GHz (889 ps) as the level ``cpc`` and 1.25 GHz (800 ps) as the level ``cpc_1g25``, and a part runs at either clock. It contains seven fakeram SRAM macros and 50,037 placed cells, 1,984 of them spare cells (run 20). The compact derivative, 200.880 x 133.920 um, is a 1.125 GHz part signed off as the level ``cpc_compact``, with the same macros and 49,653 placed cells, 1,856 of them spare cells (run 23). The derivative with one weight memory, a 1.125 GHz part in the compact derivative's outline judged by ``signoff/cpc_w256.toml`` as the level ``cpc_w256``, holds both weight memories in one 256 x 256 macro, so it has six macros and 50,144 placed cells, 1,984 of them spare cells (run 32). All three have the same ports and the same function. It takes the CTU stream on its west edge, sends split probabilities to mode decision on its east edge, and is configured over AXI4-Lite on its north edge. The ports and their behaviour are given in the interface manual, and the design in the specification.
 
 Figures below name the run that measured them. Run 20 is release 1.3, one layout signed off at both grades. Run 17 is release 1.2, the base of run 16 with one control bit added by a metal-only change (Release 1.2). Run 15 is release 1.1, whose registers are clock-gated by bank, and run 12 is release 1.0. The views of each release were read back in OpenROAD and KLayout. Figures that depend on the SRAMs' timing or power rest on their typical-only views and are estimates.
 
@@ -49,10 +49,10 @@ The compact derivative is a second layout of release 1.3's RTL in a smaller outl
 
 The two layouts are not interchangeable at the top without a new floorplan and new routes: their outlines, pin places, grids, clock figures and masks differ. Each is integrated from its own views.
 
-Derivative with one weight memory (release 1.6)
+Derivative with one weight memory (release 1.7)
 -----------------------------------------------
 
-The level ``cpc_w256`` has release 1.5's function, ports, registers and ID with both weight memories in one fakeram7_256x256 (specification, Derivative with one weight memory). The figures below are those of the layout that the checkout builds, whose ECO balances the clock tree's early leaves (run 31). Release 1.6's own layout of the level, before that step, published 245.6 to 285.8 ps at SS and 155.7 to 180.1 ps at FF for ``clk``, with 33.0 ps of clock skew and 14.4 ps of port registers' skew (run 29), in that release's commit. It takes the compact derivative's outline, pin places and grid, so it drops into the compact part's footprint, but its macros, masks and clock figures are its own. It runs at 1.125 GHz only. What differs for the top:
+The level ``cpc_w256`` has release 1.5's function, ports, registers and ID with both weight memories in one fakeram7_256x256 (specification, Derivative with one weight memory). The figures below are those of release 1.7's layout of the level, whose ECO balances the clock tree's early leaves and gives the leaves behind each early clock gate one size (run 32). Release 1.6's layout of the level, without those steps, had other clock figures, which the release history gives; a top that integrated it re-times with these. It takes the compact derivative's outline, pin places and grid, so it drops into the compact part's footprint, but its macros, masks and clock figures are its own. It runs at 1.125 GHz only. What differs for the top:
 
 .. list-table::
    :header-rows: 1
@@ -77,25 +77,25 @@ The level ``cpc_w256`` has release 1.5's function, ports, registers and ID with 
      - ``build/cpc_w256/views``, with ``cpc_func.sdc`` and ``cpc_shift.sdc``; ``make views LEVEL=cpc_w256``
    * - Insertion delay, ``clk`` at SS
      - 236.2 to 274.9 ps
-     - 245.5 to 286.7 ps (``runs/clock-insertion-1.6-w256.tsv``)
+     - 244.4 to 288.1 ps (``runs/clock-insertion-1.7-w256.tsv``)
    * - Insertion delay, ``clk`` at FF
      - 148.8 to 172.0 ps
-     - 149.7 to 173.6 ps
+     - 147.3 to 171.8 ps
    * - Insertion delay, ``cfg_clk`` at SS
      - 211.5 to 241.6 ps
      - 212.7 to 243.2 ps
    * - Port-register offsets
      - ``runs/port-offsets-1.4-compact.tsv``
-     - ``runs/port-offsets-1.6-w256.tsv``: the scan group from -11.4 to +6.5 ps, the others within -5.5 to +2.4 ps
+     - ``runs/port-offsets-1.7-w256.tsv``: the scan group from -11.6 to +6.4 ps, the others within -5.7 to +2.3 ps
    * - Clock skew, port registers' skew
      - 23.0 ps, 9.6 ps
-     - 30.4 ps, over the bar of 30.2 ps (listed as open), and 11.4 ps
+     - 25.7 ps and 11.6 ps, within the bars of 30.2 ps and 12.6 ps
    * - Power at 1.125 GHz (estimate)
      - 39.69 mW
-     - 37.57 mW, with the 256 x 256 macro at the specification's 7.0 mW
+     - 37.58 mW, with the 256 x 256 macro at the specification's 7.0 mW
    * - Static IR drop of the block (estimate)
      - 0.76%
-     - 0.72%
+     - 0.71%
    * - Hold at FF in the block's own sign-off
      - +10.4 ps
      - +9.9 ps
@@ -103,7 +103,7 @@ The level ``cpc_w256`` has release 1.5's function, ports, registers and ID with 
      - 21 chains, 10,724 flip-flops
      - 21 chains, 10,700 flip-flops, 124 of them spare, in its own chain map
 
-The larger clock skew lies inside the block: every path of the block meets setup and hold at SS, TT and FF with it, and the top balances to the published insertion delays as for the other layouts. A top that exchanges the compact part for this one keeps the floorplan and the pin routes, and must re-time with this level's views and re-balance its clock to this level's insertion delays.
+Every path of the block meets setup and hold at SS, TT and FF, and the top balances to the published insertion delays as for the other layouts. A top that exchanges the compact part for this one keeps the floorplan and the pin routes, and must re-time with this level's views and re-balance its clock to this level's insertion delays.
 
 Release 1.3
 -----------

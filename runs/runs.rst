@@ -376,3 +376,13 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 8,114
+   * - 32, the leaves behind one clock gate of ``cpc_w256`` take one size; record run (``32-w256-gate-leaves.rst``)
+     - ``a65333f``
+     - 3
+     - GDS, views, sign-off
+     - +9.6 at 889 ps
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,114

@@ -49,17 +49,17 @@ cpc_compact,timed_endpoints,45716
 cpc_compact,wire_length_um,322082
 cpc_w256,bench_ctu_cycles,13273
 cpc_w256,bench_mac_columns,3
-cpc_w256,cell_area_um2,8113.7
+cpc_w256,cell_area_um2,8113.57
 cpc_w256,core_area_um2,25474.2
 cpc_w256,ctu_column_cycles,39819
 cpc_w256,die_area_um2,26901.8
 cpc_w256,die_aspect_ratio,1.5
 cpc_w256,excepted_endpoints,0
 cpc_w256,exceptions,2
-cpc_w256,hold_slack_ns,0.009888
+cpc_w256,hold_slack_ns,0.009875
 cpc_w256,period_ns,0.889
-cpc_w256,power_mw,37.5707
-cpc_w256,setup_slack_ns,0.01082
+cpc_w256,power_mw,37.575
+cpc_w256,setup_slack_ns,0.009606
 cpc_w256,synth_cells,35145
 cpc_w256,timed_endpoints,45576
-cpc_w256,wire_length_um,326741
+cpc_w256,wire_length_um,326644

@@ -17,32 +17,32 @@ The routed full-size layout of release 1.3 (run 20), with the spare modules in b
 
 ## Targets and results
 
-Release 1.7 is commit RELEASE_COMMIT. The columns of `cpc` and `cpc_1g25` come from run 20 (sources of `2e6ccc3`) and that of `cpc_compact` from run 23 (`f149214`), whose layouts the release runs since (runs 23, 27 and 30) rebuilt byte for byte and whose figures they reproduced. The column of `cpc_w256` holds run 31's figures from commit FIGURES_COMMIT. A figure marked (29) is run 29's, which run 31 does not restate. Power and IR drop rest on the SRAMs' typical-only models and are estimates.
+Release 1.7 is the commit that adds run 32's record; its release run (run 33) names it. The columns of `cpc` and `cpc_1g25` come from run 20 (sources of `2e6ccc3`) and that of `cpc_compact` from run 23 (`f149214`), whose layouts the release runs since (runs 23, 27 and 30) rebuilt byte for byte and whose figures they reproduced. The column of `cpc_w256` comes from run 32, the record run of its layout built from the sources of commit `a65333f`, with its own checks. Power and IR drop rest on the SRAMs' typical-only models and are estimates.
 
 | Target | Specification | `cpc` | `cpc_1g25` | `cpc_compact` | `cpc_w256` |
 |---|---|---|---|---|---|
-| Power at TT, workload | at most 40.0 mW (44.5 mW at 1.25 GHz) | 38.92 mW | 43.17 mW | 39.69 mW | 37.57 mW |
-| Setup at SS, `func` and `shift` | slack >= 0 | +40.6 ps, +2.117 ns | +11.6 ps, +2.117 ns | +25.7 ps, +2.138 ns | +10.8 ps, +2.136 ns (29) |
+| Power at TT, workload | at most 40.0 mW (44.5 mW at 1.25 GHz) | 38.92 mW | 43.17 mW | 39.69 mW | 37.58 mW |
+| Setup at SS, `func` and `shift` | slack >= 0 | +40.6 ps, +2.117 ns | +11.6 ps, +2.117 ns | +25.7 ps, +2.138 ns | +9.6 ps, +2.135 ns |
 | Hold at SS and FF | >= 0, >= 6 ps at FF | +30.0, +9.9 ps | +30.0, +9.9 ps | +31.3, +10.4 ps | +27.1, +9.9 ps |
-| Input hold, no driving cell | >= 0 | +11.1 ps | +11.1 ps | +9.5 ps | +9.1 ps (29) |
-| Port budgets, `split_out_ready` in the views | CTU 360 / 400 ps, split output 520 / 580 ps, AXI 800 / 890 ps | met, +47.7 ps | met, +18.7 ps | met, +38.5 ps | met, +28.3 ps through the netlist (29) |
-| Clock skew | <= 30.2 ps | 30.1 ps | 30.1 ps | 23.0 ps | 30.4 ps, missed |
-| Port registers' skew | <= 12.6 ps | 11.0 ps | 11.0 ps | 9.6 ps | 11.4 ps |
-| `clk` insertion at SS, FF | views within 5 ps of the published figures | 219.2 to 256.1, 136.1 to 158.2 ps | the same | 236.2 to 274.9, 148.8 to 172.0 ps | 245.5 to 286.7, 149.7 to 173.6 ps |
-| `cfg_clk` insertion at SS | the same | 211.8 to 244.2 ps | the same | 211.5 to 241.6 ps | 212.7 to 243.2 ps (29) |
-| Cycles a CTU | <= 36,760 | 13,273 | 13,273 | 13,273 | 13,273 (29) |
-| Starting utilization | <= 55% | 51.46% | 51.46% | 53.98% | 54.19% (29) |
-| Units in their bands, lowest | >= 80% | 94.2% | 94.2% | 87.9% | 90.1% (29) |
-| Placed cells | about 50,000 | 50,037 | 50,037 | 49,653 | 50,156 |
-| Spare modules, cell share, farthest register | 2% to 4% | 124, 3.07%, 12.8 um | the same | 116, 2.90%, 12.2 um | 124, 3.06%, 10.9 um (29) |
-| SLVT share | <= 25% | 1.20% | 1.20% | 0.93% | 0.85% (29) |
-| Static IR drop | <= 3% | 0.86% | 0.95% | 0.76% | 0.72% |
-| Slice registers off their slot | within a row and 1 um | 1,440, 0.000 um | the same | 1,440, 0.000 um | 1,440, 0.000 um (29) |
-| Accumulator, read stages | 1 cycle, <= 4 | 1, 4 | 1, 4 | 1, 4 | 1, 4 (29) |
-| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 (29) |
-| Scan chains, flip-flops | all on a chain | 21, 10,732 | 21, 10,732 | 21, 10,724 | 21, 10,700 (28) |
-| Line, branch coverage | 90% each | 99.9%, 99.8% | the same | 99.9%, 99.8% | 99.9%, 99.8% (29) |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | the same | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (29) |
+| Input hold, no driving cell | >= 0 | +11.1 ps | +11.1 ps | +9.5 ps | +9.1 ps |
+| Port budgets, `split_out_ready` in the views | CTU 360 / 400 ps, split output 520 / 580 ps, AXI 800 / 890 ps | met, +47.7 ps | met, +18.7 ps | met, +38.5 ps | met, +22.4 ps through the model, +20.9 ps through the netlist |
+| Clock skew | <= 30.2 ps | 30.1 ps | 30.1 ps | 23.0 ps | 25.7 ps |
+| Port registers' skew | <= 12.6 ps | 11.0 ps | 11.0 ps | 9.6 ps | 11.6 ps |
+| `clk` insertion at SS, FF | views within 5 ps of the published figures | 219.2 to 256.1, 136.1 to 158.2 ps | the same | 236.2 to 274.9, 148.8 to 172.0 ps | 244.4 to 288.1, 147.3 to 171.8 ps |
+| `cfg_clk` insertion at SS | the same | 211.8 to 244.2 ps | the same | 211.5 to 241.6 ps | 212.7 to 243.2 ps |
+| Cycles a CTU | <= 36,760 | 13,273 | 13,273 | 13,273 | 13,273 |
+| Starting utilization | <= 55% | 51.46% | 51.46% | 53.98% | 54.19% |
+| Units in their bands, lowest | >= 80% | 94.2% | 94.2% | 87.9% | 90.1% |
+| Placed cells | about 50,000 | 50,037 | 50,037 | 49,653 | 50,144 |
+| Spare modules, cell share, farthest register | 2% to 4% | 124, 3.07%, 12.8 um | the same | 116, 2.90%, 12.2 um | 124, 3.06%, 10.9 um |
+| SLVT share | <= 25% | 1.20% | 1.20% | 0.93% | 0.85% |
+| Static IR drop | <= 3% | 0.86% | 0.95% | 0.76% | 0.71% |
+| Slice registers off their slot | within a row and 1 um | 1,440, 0.000 um | the same | 1,440, 0.000 um | 1,440, 0.000 um |
+| Accumulator, read stages | 1 cycle, <= 4 | 1, 4 | 1, 4 | 1, 4 | 1, 4 |
+| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| Scan chains, flip-flops | all on a chain | 21, 10,732 | 21, 10,732 | 21, 10,724 | 21, 10,700 |
+| Line, branch coverage | 90% each | 99.9%, 99.8% | the same | 99.9%, 99.8% | 99.9%, 99.8% |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | the same | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 | DRC judged markers, LVS | no error class beyond a stock block's | 0 in 17 draws, pass | the same | 0 in 17 draws, pass | 0 in the default draw, pass |
 
 Scan and DRC of the released layouts are runs 26 and 24. The [release history](doc/release_history.rst) gives every release's column and the check behind each row.
@@ -56,12 +56,12 @@ A level is signed off only with SIGNOFF PASS from the sign-off command and with 
 | `cpc` | `signoff/cpc.toml` | signed off, SIGNOFF PASS under the release bars in release 1.6's release run (run 30) on release 1.3's routed DEF |
 | `cpc_1g25` | `signoff/cpc_1g25.toml` | signed off, in the same run |
 | `cpc_compact` | `signoff/cpc_compact.toml` | signed off, in the same run on release 1.4's routed DEF |
-| `cpc_w256` | `signoff/cpc_w256.toml` | not signed off. It passes sign-off (runs 30 and 31), but its clock skew (30.4 ps) misses the project's bar and stands in `signoff/pending`. |
+| `cpc_w256` | `signoff/cpc_w256.toml` | SIGNOFF PASS in its record run (run 32), with every own check and `make paths` passing: clock skew 25.7 ps and port registers' skew 11.6 ps, within the bars. `signoff/pending` is empty. Release 1.7's release run is the run that signs it off. |
 
 ## Open
 
-- `cpc_w256`'s clock skew is 30.4 ps against 30.2 ps (run 31), and 33.0 ps in release 1.6's layout after three attempts on the tree (run 29). The earliest leaf, at the CTU memory's write-data register, cannot be lifted without passing the latest.
-- Run 31's layout has had no release run and no seeded DRC draws (run 31).
+- `cpc_w256`'s clock skew, missed in release 1.6 (33.0 ps, run 29) and after run 31 (30.4 ps), is met in run 32 by giving the leaf buffers behind each early clock gate one size; a first trial in run 32, joining each early leaf's registers to its later sibling, read 31.9 ps and was dropped.
+- The DRC draws of `cpc_w256`'s layout: the default draw of run 32; seeded draws are running beside the release run (run 33).
 - The DRC draws never read 90 of the full-size layout's 294 windows and 85 of the compact derivative's (run 24).
 - Mutants 92, 98, 8 and 91 survive the bench. Proofs at three columns from reset show 91 and 98 redundant, 8 equal to the RTL wherever its register is used, and 92 within the specification's read bounds (run 25).
 - On `cpc_w256` the tied-data capture fault is caught with 5 differences only (run 28).
@@ -81,7 +81,7 @@ Every build target takes `LEVEL=cpc` (the default), `LEVEL=cpc_compact` or `LEVE
 | `make synth`, `make place`, `make route` | synthesis, placement, routing and GDS in `build/LEVEL` (the full-size layout with the 1.25 GHz constraints) |
 | `make views`, `make views-check` | GDS, LEF, Liberty, netlist, SPEF and SDC, and their read-back |
 | `make check`, `make own-checks` | floorplan, pin, slice, unit, spare and utilization checks, and the checks that sign-off leaves to the project |
-| `make signoff` | the flow, the own checks and the sign-off command for the level (`cpc` at both grades) |
+| `make signoff` | with no `LEVEL`, every layout to GDS, ECOs included, then each level's sign-off configurations, own checks and `make paths`, failing on any miss; a `LEVEL` narrows it to one layout (`cpc` at both grades) |
 | `make paths` | worst paths by kind, port-register offsets, and both skews against their bars |
 | `make formal` | the proofs, on the RTL and on broken copies |
 | `make scan-capture`, `make power-report` | capture simulation of the final netlist against the RTL, and power by group, unit and clock gate |
