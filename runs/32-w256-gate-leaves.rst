@@ -153,3 +153,20 @@ Checksums
 
    build/cpc_w256/final.def: FAILED
    w256-routed-check: FAIL, the routed DEF of cpc_w256 differs from release 1.7's
+
+DRC windows
+-----------
+
+Besides the record run's default draw, four seeded draws ran on this layout, each into its own folder (``signoff run signoff/cpc_w256.toml --only drc --seed N -j 1 --out build/signoff/drc-w256-seedN`` for N = 3 to 6, 57 to 61 minutes each, side by side with the record run and the release run). No draw found a marker that the check judges. ``make LEVEL=cpc_w256 drc-windows`` read each clip's window from the five draws:
+
+.. code-block:: text
+
+   default: 59 windows, 0 judged and 42911 stock markers, 42745 in its windows and 166 in their margins
+   seed3: 59 windows, 0 judged and 44192 stock markers, 44048 in its windows and 144 in their margins
+   seed4: 59 windows, 0 judged and 44368 stock markers, 44229 in its windows and 139 in their margins
+   seed5: 59 windows, 0 judged and 43343 stock markers, 43143 in its windows and 200 in their margins
+   seed6: 59 windows, 0 judged and 47122 stock markers, 46976 in its windows and 146 in their margins
+   grid 21 x 14 windows of 9.566 x 9.566 um
+   windows read by the 5 draws together: 155 of 294, never read: 139
+
+``make LEVEL=cpc_w256 drc-map`` drew ``runs/drc-map-cpc_w256.png`` from ``runs/drc-windows-cpc_w256.tsv``, both now of this layout. Of the 139 windows never read, 58 lie over macros, 45 in bands and 36 at the die edge. The draws of release 1.6's layout (run 30) read 156 windows with the same seeds; they do not count for this layout.
