@@ -47,6 +47,10 @@ Each release was signed off against the locked limits and bench of its time, as 
      - ``1e8a932``
      - release 1.5's two layouts, rebuilt byte for byte and signed off, and the derivative with one weight memory, signed off with ``signoff/cpc_w256.toml`` with its clock skew listed as missed
      - 30
+   * - 1.7
+     - ``604d631``
+     - release 1.6's full-size layout and compact derivative, rebuilt byte for byte and signed off, and the derivative with one weight memory at the layout of run 32, signed off with ``signoff/cpc_w256.toml``
+     - 33
 
 Targets and results by release
 ------------------------------
@@ -474,4 +478,17 @@ The full-size outline is fixed at 206.172 x 137.430 um (core 201.852 x 133.110 u
 Release 1.7
 -----------
 
-Release 1.7 is described in the README until the next release.
+Release 1.7 is commit ``604d631``. It releases the derivative with one weight memory at the layout of run 32 and rebuilds the two released layouts byte for byte. It changes no RTL and no architecture. Its figures are the README's targets table, with ``cpc_w256``'s column from run 32.
+
+``make release THREADS=8 SIGNOFF_CORES=8`` on a fresh clone of it with an empty build folder (run 33, 161.5 minutes) built the three layouts once. The full-size and compact routed DEFs equal release 1.6's (SHA-256 beginning ``d5ed7785550275f9`` and ``b30f8a42a4388457``), and ``cpc_w256``'s equals its record run's (``f2fe6e169aed150b``, run 32). It gave SIGNOFF PASS under the release bars for ``signoff/cpc.toml``, ``signoff/cpc_1g25.toml``, ``signoff/cpc_compact.toml`` and ``signoff/cpc_w256.toml`` (30 checks each, 24, 1, 13 and 27 planted faults caught, record 18 of 18 each). Every own check of the three layouts passed in the same run, with the checksum checks of all three layouts, ``make paths`` of all three (``cpc_w256``: 25.7 ps and 11.6 ps), the window check of each sign-off's drc draw and ``make formal`` (48 targets), and the run ended with exit 0. CI on a fresh clone of it with an empty HOME passed in 1087 s, with the release run beside it.
+
+Closed in release 1.7:
+
+- ``cpc_w256``'s clock skew and port registers' skew (run 32). The arrival report put the tree's earliest registers behind three port gates, each driving a large and a small leaf buffer: the ECO's second balancing pass had sized each leaf alone, and the small buffer that made one leaf later lightened the weak gate and made its sibling 10 to 12 ps earlier. A trial that joined each early leaf's registers to its later sibling read 31.9 ps and was dropped (commit ``ff5d460``). The ECO now gives the leaf buffers behind each early gate one size (``clock_gate_leaf_window``, set only for this level), and sign-off reads 25.7 ps of clock skew and 11.6 ps of port registers' skew, within the bars of 30.2 ps and 12.6 ps, with setup +9.6 ps and hold +9.9 ps at FF. ``signoff/pending`` is empty.
+- The layout's record run, published clock tables (``runs/clock-insertion-1.7-w256.tsv``, ``runs/port-offsets-1.7-w256.tsv``), views read back, and integration notes that name release 1.7.
+- DRC of that layout: the default draw and seeds 3 to 6 found no judged marker and read 155 of the 294 windows (``runs/drc-windows-cpc_w256.tsv``, ``runs/drc-map-cpc_w256.png``).
+- ``cpc_w256``'s synthesized netlist, detailed-placement DEF and routed DEF are held to release 1.7's checksums in CI and in ``make release`` (``make w256-check``, ``make w256-routed-check``), each seen to fail once on a changed DEF.
+- ``make signoff`` with no ``LEVEL`` builds every layout and runs every configuration with the level's own checks and ``make paths``; a ``LEVEL`` narrows it.
+- The README in its short form, and this history.
+
+Release 1.6's misses on ``cpc_w256`` (33.0 ps of clock skew and 14.4 ps of port registers' skew in its release run, 30.4 ps and 11.4 ps after run 31) stay release 1.6's. A top that integrated release 1.6's ``cpc_w256`` re-times with release 1.7's views and clock tables.

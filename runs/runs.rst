@@ -386,3 +386,13 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 8,114
+   * - 33, release 1.7 release run on a fresh clone, three layouts (``33-release-1.7.rst``)
+     - ``604d631``
+     - 3
+     - GDS, views, sign-off of four configurations under the release bars, DRC windows, proofs
+     - +40.6 at 889 ps, +11.6 at 800 ps (full-size); +25.7 (compact); +9.6 (``cpc_w256``)
+     - 0
+     - +9.9; +10.4; +9.9
+     - 0
+     - 0
+     - 8,108; 8,070; 8,114

@@ -17,7 +17,7 @@ The routed full-size layout of release 1.3 (run 20), with the spare modules in b
 
 ## Targets and results
 
-Release 1.7 is the commit that adds run 32's record; its release run (run 33) names it. The columns of `cpc` and `cpc_1g25` come from run 20 (sources of `2e6ccc3`) and that of `cpc_compact` from run 23 (`f149214`), whose layouts the release runs since (runs 23, 27 and 30) rebuilt byte for byte and whose figures they reproduced. The column of `cpc_w256` comes from run 32, the record run of its layout built from the sources of commit `a65333f`, with its own checks. Power and IR drop rest on the SRAMs' typical-only models and are estimates.
+Release 1.7 is commit `604d631`, whose release run (run 33) rebuilt the three layouts and signed off the four levels. The columns of `cpc` and `cpc_1g25` come from run 20 (sources of `2e6ccc3`) and that of `cpc_compact` from run 23 (`f149214`), whose layouts the release runs since (runs 23, 27 and 30) rebuilt byte for byte and whose figures they reproduced. The column of `cpc_w256` comes from run 32, the record run of its layout built from the sources of commit `a65333f`, with its own checks. Power and IR drop rest on the SRAMs' typical-only models and are estimates.
 
 | Target | Specification | `cpc` | `cpc_1g25` | `cpc_compact` | `cpc_w256` |
 |---|---|---|---|---|---|
@@ -43,7 +43,7 @@ Release 1.7 is the commit that adds run 32's record; its release run (run 33) na
 | Scan chains, flip-flops | all on a chain | 21, 10,732 | 21, 10,732 | 21, 10,724 | 21, 10,700 |
 | Line, branch coverage | 90% each | 99.9%, 99.8% | the same | 99.9%, 99.8% | 99.9%, 99.8% |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | the same | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| DRC judged markers, LVS | no error class beyond a stock block's | 0 in 17 draws, pass | the same | 0 in 17 draws, pass | 0 in the default draw, pass |
+| DRC judged markers, LVS | no error class beyond a stock block's | 0 in 17 draws, pass | the same | 0 in 17 draws, pass | 0 in 5 draws, pass |
 
 Scan and DRC of the released layouts are runs 26 and 24. The [release history](doc/release_history.rst) gives every release's column and the check behind each row.
 
@@ -53,19 +53,22 @@ A level is signed off only with SIGNOFF PASS from the sign-off command and with 
 
 | Level | Configuration | State |
 |---|---|---|
-| `cpc` | `signoff/cpc.toml` | signed off, SIGNOFF PASS under the release bars in release 1.6's release run (run 30) on release 1.3's routed DEF |
+| `cpc` | `signoff/cpc.toml` | signed off: SIGNOFF PASS under the release bars in release 1.7's release run (run 33) on release 1.3's routed DEF, with every own check and `make paths` passing |
 | `cpc_1g25` | `signoff/cpc_1g25.toml` | signed off, in the same run |
 | `cpc_compact` | `signoff/cpc_compact.toml` | signed off, in the same run on release 1.4's routed DEF |
-| `cpc_w256` | `signoff/cpc_w256.toml` | SIGNOFF PASS in its record run (run 32), with every own check and `make paths` passing: clock skew 25.7 ps and port registers' skew 11.6 ps, within the bars. `signoff/pending` is empty. Release 1.7's release run is the run that signs it off. |
+| `cpc_w256` | `signoff/cpc_w256.toml` | signed off, in the same run on run 32's routed DEF: clock skew 25.7 ps and port registers' skew 11.6 ps, within the bars |
+
+`signoff/pending` is empty. The release run is `make release` on a fresh clone of `604d631` with an empty build folder: 161.5 minutes, exit 0, both released routed DEFs byte for byte release 1.6's and `cpc_w256`'s equal to run 32's. CI on a fresh clone of `604d631` with an empty HOME passed in 1087 s. Later commits add records only.
+
+Closed in release 1.7: `cpc_w256`'s clock skew, missed in release 1.6 (33.0 ps, run 29) and after run 31 (30.4 ps), is met by giving the leaf buffers behind each early clock gate one size (run 32); a first trial, joining each early leaf's registers to its later sibling, read 31.9 ps and was dropped. Its layout has its record run, its own DRC draws, and checksums held by CI and `make release`.
 
 ## Open
 
-- `cpc_w256`'s clock skew, missed in release 1.6 (33.0 ps, run 29) and after run 31 (30.4 ps), is met in run 32 by giving the leaf buffers behind each early clock gate one size; a first trial in run 32, joining each early leaf's registers to its later sibling, read 31.9 ps and was dropped.
-- The DRC draws of `cpc_w256`'s layout: the default draw of run 32; seeded draws are running beside the release run (run 33).
-- The DRC draws never read 90 of the full-size layout's 294 windows and 85 of the compact derivative's (run 24).
+- The DRC draws never read 90 of the full-size layout's 294 windows and 85 of the compact derivative's in 17 draws (run 24), and 139 of `cpc_w256`'s in 5 draws (run 32), most of them over macros, in bands or at the die edge.
 - Mutants 92, 98, 8 and 91 survive the bench. Proofs at three columns from reset show 91 and 98 redundant, 8 equal to the RTL wherever its register is used, and 92 within the specification's read bounds (run 25).
 - On `cpc_w256` the tied-data capture fault is caught with 5 differences only (run 28).
 - Scan capture is simulated at zero delay only (run 26). Flat timing in the SoC was not run.
+- Sign-off's RTL check leaves about 1,000 of some 32,700 compare points to 20,000 random cycles instead of a proof (1,022 of 32,635 on `cpc_w256`, run 32).
 - The head unit's own nets take about 13,000 um more half-perimeter wire in its region than when it spread over the north half (run 07).
 - Release 1.3's pins moved along their edges from release 1.2's places (run 21). The integration notes give release 1.3's places.
 - The compact derivative's power is 0.31 mW under its goal (run 23). `cpc_w256`'s rests on an assumed 7.0 mW for its new macro (run 29).
