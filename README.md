@@ -17,7 +17,7 @@ The routed full-size layout of release 1.3 (run 20), with the spare modules in b
 
 ## Targets and results
 
-Release 1.7 is commit `604d631`, whose release run (run 33) rebuilt the three layouts and signed off the four levels. The columns of `cpc` and `cpc_1g25` come from run 20 (sources of `2e6ccc3`) and that of `cpc_compact` from run 23 (`f149214`), whose layouts the release runs since (runs 23, 27 and 30) rebuilt byte for byte and whose figures they reproduced. The column of `cpc_w256` comes from run 32, the record run of its layout built from the sources of commit `a65333f`, with its own checks. Power and IR drop rest on the SRAMs' typical-only models and are estimates.
+Release 1.7 is commit `604d631`, whose release run (run 33) rebuilt the three layouts and signed off the four levels. The columns of `cpc` and `cpc_1g25` come from run 20 (sources of `2e6ccc3`) and that of `cpc_compact` from run 23 (`f149214`), whose layouts the release runs since (runs 23, 27, 30 and 33) rebuilt byte for byte and whose figures they reproduced. The column of `cpc_w256` comes from run 32, the record run of its layout built from the sources of commit `a65333f`, with its own checks. Power and IR drop rest on the SRAMs' typical-only models and are estimates.
 
 | Target | Specification | `cpc` | `cpc_1g25` | `cpc_compact` | `cpc_w256` |
 |---|---|---|---|---|---|
