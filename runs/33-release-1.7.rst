@@ -65,7 +65,7 @@ The window check of each sign-off's default drc draw passed on the three layouts
 CI
 --
 
-``.ci/run`` on a fresh clone of ``604d631`` with an empty HOME passed in 1087 s (18.1 minutes), with the release run and the seeded DRC draws running beside it. Its third part now also holds ``cpc_w256``'s synthesized netlist and detailed-placement DEF to release 1.7's checksums (``w256-check: PASS``), beside ``compact-check`` and ``full-size-check``.
+``.ci/run`` on a fresh clone of ``604d631`` with an empty HOME passed in 1087 s (18.1 minutes), with the release run and the seeded DRC draws running beside it. Its third part now also holds ``cpc_w256``'s synthesized netlist and detailed-placement DEF to release 1.7's checksums (``w256-check: PASS``), beside ``compact-check`` and ``full-size-check``. CI on a fresh clone of ``5e2c6c7`` (this run's records), with nothing else running and an empty HOME, passed in 773 s (12.9 minutes).
 
 ``make signoff``
 ----------------
