@@ -365,7 +365,7 @@ Plan review of release 1.4
      - A derivative released with a listed miss would leave "one run gives SIGNOFF PASS at every level" false for the repository, while the README could still call the design signed off.
      - moderate
      - The README gives each level's sign-off state. A derivative with a listed miss is released with the README saying that it is not signed off, and the full-size layout's state is its own.
-     - the README's status table, and ``make release``, which prints the verdict of each configuration and names a configuration that is not signed off
+     - the README's sign-off state table, and ``make release``, which prints the verdict of each configuration and names a configuration that is not signed off
 
 
 Plan review of release 1.5

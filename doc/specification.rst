@@ -729,7 +729,7 @@ Power and derate
   The hand-off sheet gives no power for a 256 x 256 macro. Its figures of 2.5 mW for 256 x 64 and 4.0 mW for 256 x 128 are 1.0 mW plus 1.5 mW for each 64 bits of word, so the specification counts 7.0 mW for the new macro in IR analysis and power, and figures that rest on it are estimates. The macro has a typical timing view only and carries the 10% derate of the other macros in both modes and at every stage. The constraints apply it only where ``CPC_WEIGHT_MEMORY`` is ``256x256``, which this level alone sets, because at the released levels a constraint naming the macro would match nothing.
 
 Checksums
-  Every new behaviour of a shared script or constraint file depends on a setting that the released levels leave unset. CI and the release run hold the compact derivative's synthesized netlist and detailed-placement DEF to checksums of release 1.5's build (``make compact-check``), and the release run holds its routed DEF (``make compact-routed-check``), as the full-size layout is held to release 1.3's.
+  Every new behaviour of a shared script or constraint file depends on a setting that the released levels leave unset. CI and the release run hold the compact derivative's synthesized netlist and detailed-placement DEF to checksums of release 1.5's build (``make compact-check``), and the release run holds its routed DEF (``make compact-routed-check``), as the full-size layout is held to release 1.3's. From release 1.7 this level's own synthesized netlist and detailed-placement DEF (``make w256-check``, in CI and the release run) and routed DEF (``make w256-routed-check``, in the release run) are held to release 1.7's checksums in the same way.
 
 Power
 -----
