@@ -58,7 +58,7 @@ A level is signed off only with SIGNOFF PASS from the sign-off command and with 
 | `cpc_compact` | `signoff/cpc_compact.toml` | signed off, in the same run on release 1.4's routed DEF |
 | `cpc_w256` | `signoff/cpc_w256.toml` | signed off, in the same run on run 32's routed DEF: clock skew 25.7 ps and port registers' skew 11.6 ps, within the bars |
 
-`signoff/pending` is empty. The release run is `make release` on a fresh clone of `604d631` with an empty build folder: 161.5 minutes, exit 0, both released routed DEFs byte for byte release 1.6's and `cpc_w256`'s equal to run 32's. CI on a fresh clone of `604d631` with an empty HOME passed in 1087 s with the release run beside it, and on `5e2c6c7`, alone, in 773 s. Later commits add records only.
+`signoff/pending` is empty. The release run is `make release` on a fresh clone of `604d631` with an empty build folder: 161.5 minutes, exit 0, both released routed DEFs byte for byte release 1.6's and `cpc_w256`'s equal to run 32's. CI on a fresh clone of `604d631` with an empty HOME passed in 1087 s with the release run beside it, and on `5e2c6c7`, alone, in 773 s. Later commits add records and document wording only.
 
 Closed in release 1.7: `cpc_w256`'s clock skew, missed in release 1.6 (33.0 ps, run 29) and after run 31 (30.4 ps), is met by giving the leaf buffers behind each early clock gate one size (run 32); a first trial, joining each early leaf's registers to its later sibling, read 31.9 ps and was dropped. Its layout has its record run, its own DRC draws, and checksums held by CI and `make release`.
 
