@@ -4,7 +4,10 @@ SIM_THREADS ?= 2
 SIM_TESTS ?= workload stalls axi framing enable enable_race core_reset last_pass cfg_reset both_resets
 SIM_X_TESTS ?= both_resets workload
 SIM_PERIOD_NS ?= 0.889
-SIM_DIR ?= build/tb/poppy
+# the simulator's work folder; the derivative with one weight memory has its
+# own, named here rather than in flow/level.mk, which holds no tool's name
+SIM_DIR_cpc_w256 = build/tb/poppy_w256
+SIM_DIR ?= $(or $(SIM_DIR_$(LEVEL)),build/tb/poppy)
 SIM_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 # the 256x256 weight memory's model only for the level that has it
 SIM_MODELS = $(filter-out $(if $(CPC_WEIGHT_MEMORY),,tb/models/fakeram7_256x256.sv),$(wildcard tb/models/*.sv))

@@ -19,7 +19,11 @@ EQ_LIBS = $(KIT_LIBS)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/synth.v
-EQ_DIR ?= build/eqcheck
+# the equivalence checker's work folder; each derivative has its own, named
+# here rather than in flow/level.mk, which holds no tool's name
+EQ_DIR_cpc_compact = build/eqcheck_compact
+EQ_DIR_cpc_w256 = build/eqcheck_w256
+EQ_DIR ?= $(or $(EQ_DIR_$(LEVEL)),build/eqcheck)
 
 # options that only the router knows, sourced by flow/stage.tcl
 export LAYOUT_TOOL_OPTIONS = tools/layout_options.tcl
