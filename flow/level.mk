@@ -22,7 +22,6 @@ override CPC_WEIGHT_MEMORY :=
 unexport CPC_WEIGHT_MEMORY
 LAYOUT_DIR = build/cpc_compact
 SYNTH_DIR = build/synth_compact
-EQ_DIR = build/eqcheck_compact
 SCAN_DIR = build/owncheck/scan_compact
 LAYOUT_GRADE = cpc
 # The derivative's own netlist. Set here, because a make that calls this one
@@ -46,10 +45,8 @@ else ifeq ($(LEVEL),cpc_w256)
 DESIGN_FILE = design_w256.json
 LAYOUT_DIR = build/cpc_w256
 SYNTH_DIR = build/synth_w256
-EQ_DIR = build/eqcheck_w256
 SCAN_DIR = build/owncheck/scan_w256
 XCHECK_DIR = build/xcheck_w256
-SIM_DIR = build/tb/poppy_w256
 LAYOUT_GRADE = cpc
 LAYOUT_NETLIST = $(SYNTH_NETLIST)
 # the new macro's views, derate and grid, in constraints, synthesis and layout
