@@ -17,7 +17,7 @@ include formal/formal.mk
 PLACED_DEF = $(LAYOUT_DIR)/9_detail_place.def
 SIGNOFF_CORES ?= 8
 
-.PHONY: w256-check w256-routed-check bench-w256 ci-w256 compact-check compact-routed-check drc-windows drc-map head-wire full-size-routed-check ci-full ci-compact full-size-check pin-check publish-pins bench-1g25 grade-design-check early-1g25 publish-clocks insertion-check spare-check synth floorplan place route early check model-test bench ci signoff own-checks slvt-check utilization-check views picture clean paths power-report release
+.PHONY: w256-check w256-routed-check signoff-config bench-w256 ci-w256 compact-check compact-routed-check drc-windows drc-map head-wire full-size-routed-check ci-full ci-compact full-size-check pin-check publish-pins bench-1g25 grade-design-check early-1g25 publish-clocks insertion-check spare-check synth floorplan place route early check model-test bench ci signoff own-checks slvt-check utilization-check views picture clean paths power-report release
 
 synth: $(SYNTH_NETLIST)
 
@@ -37,7 +37,10 @@ early-1g25: $(LAYOUT_DIR)/9_detail_place.odb
 	rm -rf build/signoff/early_1g25
 	signoff run signoff/cpc_1g25.toml --early $(PLACED_DEF) --out build/signoff/early_1g25
 
-check: layout-check pin-check slice-check utilization-check unit-check spare-check
+# the layout's checks through placement
+PLACED_CHECKS = layout-check pin-check slice-check utilization-check unit-check spare-check
+
+check: $(PLACED_CHECKS)
 
 # each edge's pins in the full-size layout's order (runs/pins-1.3.tsv, which
 # make publish-pins wrote from release 1.3's pin stage)
@@ -126,39 +129,79 @@ spare-check: $(LAYOUT_DIR)/9_detail_place.odb flow/spare_report.py
 	  --tsv $(LAYOUT_DIR)/spares.tsv
 
 # the checks that sign-off leaves to the project
-own-checks: xcheck scan-sim scan-capture scan-capture-faults routed-check slvt-check utilization-check unit-check latency-check
+OWN_CHECKS = xcheck scan-sim scan-capture scan-capture-faults routed-check slvt-check utilization-check unit-check latency-check
 
-SIGNOFF_CONFIGS ?= signoff/cpc.toml signoff/cpc_1g25.toml
+own-checks: $(OWN_CHECKS)
 
-# the checks of a level that make signoff and make release run beside the
-# sign-off command, with the level's own additions
-LEVEL_CHECKS = views-check insertion-check check own-checks
+# The levels that make signoff and make release build and judge, and the
+# sign-off configurations of each. This is the one list of both targets.
+LEVELS = cpc cpc_compact cpc_w256
+SIGNOFF_CONFIGS_cpc = signoff/cpc.toml signoff/cpc_1g25.toml
+SIGNOFF_CONFIGS_cpc_compact = signoff/cpc_compact.toml
+SIGNOFF_CONFIGS_cpc_w256 = signoff/cpc_w256.toml
+SIGNOFF_CONFIGS = $(SIGNOFF_CONFIGS_$(LEVEL))
+
+# Flags of every signoff run that make signoff starts. make release passes
+# the release bars (--release) through it.
+SIGNOFF_FLAGS ?=
+
+# a word list with each word once, in its first place
+uniq = $(if $(1),$(firstword $(1)) $(call uniq,$(filter-out $(firstword $(1)),$(1))))
+
+# The checks of a level that make signoff runs beside the sign-off command,
+# one by one, so that a miss names its check: the views read-back, the
+# insertion delays, the placed layout's checks and the checks that sign-off
+# leaves to the project, then the level's own additions (its weight-memory
+# map and its checksums against the release that fixed its build).
 LEVEL_CHECKS_cpc = full-size-check full-size-routed-check
 LEVEL_CHECKS_cpc_compact = compact-check compact-routed-check
 LEVEL_CHECKS_cpc_w256 = weight-map-check w256-check w256-routed-check
+LEVEL_CHECKS = $(call uniq,views-check insertion-check $(PLACED_CHECKS) $(OWN_CHECKS) $(LEVEL_CHECKS_$(LEVEL)))
 
-# make signoff: with no LEVEL, every layout from the checkout to GDS, ECOs
-# included, then each level's sign-off configurations, its own checks and
-# make paths. Every part runs, and the run fails at the end if any part
-# failed, a miss listed in signoff/pending included. A LEVEL narrows it to one
-# layout and its configurations (cpc: both grades).
+# make signoff: with no LEVEL, every level of LEVELS in turn; a LEVEL narrows
+# it to one layout and its configurations (cpc: both grades). For a level,
+# the layout from the checkout to GDS, ECOs included, with its views and
+# pictures; then each check of LEVEL_CHECKS, each sign-off configuration and
+# make paths. Every part runs; the run fails at its end if any part missed,
+# a miss listed in signoff/pending included, and prints each level with the
+# checks and configurations that it missed. Each step is a make of its own, so
+# that make -n prints every command without running one.
 ifeq ($(LEVEL_GIVEN),)
 signoff:
-	status=0; \
-	for level in cpc cpc_compact cpc_w256; do \
-	  $(MAKE) LEVEL=$$level signoff || { status=1; echo "signoff: $$level failed"; }; \
+	misses=$$(mktemp); \
+	for level in $(LEVELS); do \
+	  $(MAKE) LEVEL=$$level SIGNOFF_MISSES=$$misses signoff || true; \
 	done; \
-	exit $$status
+	if [ -s $$misses ]; then \
+	  echo "signoff: FAIL, missed by level:"; sed 's/^/  /' $$misses; rm -f $$misses; exit 1; \
+	fi; \
+	rm -f $$misses; echo "signoff: every level of $(LEVELS) passed$(if $(SIGNOFF_FLAGS), with $(SIGNOFF_FLAGS))"
 else
-signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds views picture
-	status=0; \
-	$(MAKE) -k $(LEVEL_CHECKS) $(LEVEL_CHECKS_$(LEVEL)) || { status=1; echo "signoff: own checks of $(LEVEL) failed"; }; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run $$config -j $(SIGNOFF_CORES) || { status=1; echo "signoff: $$config is not signed off"; }; \
-	done; \
-	$(MAKE) paths || { status=1; echo "signoff: make paths of $(LEVEL) failed"; }; \
-	exit $$status
+signoff:
+	missed=; \
+	if $(MAKE) route views picture; then \
+	  for check in $(LEVEL_CHECKS); do \
+	    $(MAKE) $$check || missed="$$missed $$check"; \
+	  done; \
+	  for config in $(SIGNOFF_CONFIGS); do \
+	    $(MAKE) signoff-config SIGNOFF_RUN_CONFIG=$$config || missed="$$missed $$config"; \
+	  done; \
+	  $(MAKE) paths || missed="$$missed paths"; \
+	else \
+	  missed=" route-views-picture"; \
+	fi; \
+	if [ -n "$$missed" ]; then \
+	  echo "signoff: $(LEVEL) missed:$$missed"; \
+	  $(if $(SIGNOFF_MISSES),echo "$(LEVEL):$$missed" >> $(SIGNOFF_MISSES);) \
+	  exit 1; \
+	fi; \
+	echo "signoff: $(LEVEL) passed"
 endif
+
+# one sign-off configuration, SIGNOFF_RUN_CONFIG, with SIGNOFF_FLAGS
+signoff-config:
+	@test -n "$(SIGNOFF_RUN_CONFIG)" || { echo "signoff-config: FAIL, no SIGNOFF_RUN_CONFIG given"; exit 1; }
+	signoff run $(SIGNOFF_RUN_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 
 # the clock insertion delay from the views read-back against the figures
 # published from release 1.3's record run
@@ -171,7 +214,8 @@ insertion-check: flow/clock_insertion_check.py $(CLOCK_INSERTION)
 # 1.2's figures, which are release 1.3's clock targets
 PATHS_SIGNOFF ?= build/signoff
 PORT_OFFSETS ?= runs/port-offsets-1.3.tsv
-PATHS_LEVELS ?= cpc cpc_1g25
+# the sign-off folders of the level's configurations
+PATHS_LEVELS = $(patsubst signoff/%.toml,%,$(SIGNOFF_CONFIGS))
 
 paths:
 	for level in $(PATHS_LEVELS); do \
@@ -199,42 +243,26 @@ power-report:
 	rm -f $(POWER_TSV)
 	python3 flow/power_report.py --table $(POWER_TABLE) --netlist $(POWER_NETLIST) --tsv $(POWER_TSV)
 
-# the whole flow from a clean checkout and an empty build folder: the three
-# layouts, each built once, their own checks and the sign-off of the
-# full-size layout at both grades, of the compact derivative and of the
-# derivative with one weight memory, under the release bars, then the windows
-# of each sign-off's drc draw and the proofs.
-# A release compares its figures with runs/signoff.csv, which sign-off runs
-# of their own with --record write beforehand. A failing own check does not
-# stop the run: every check runs, sign-off judges each layout, and the run
-# fails at the end if anything failed.
+# make release: make signoff with no LEVEL, under the release bars, from a
+# clean checkout and an empty build folder, so that its run is also the make
+# signoff run; then what a release adds: the windows of each level's drc draw
+# and the proofs. The checksum checks are among each level's LEVEL_CHECKS. A
+# release compares its figures with runs/signoff.csv, which sign-off runs of
+# their own with --record write beforehand. Every part runs, and the run fails
+# at its end if any part missed, naming it.
 release:
-	@test -z "$$(git status --porcelain)" || { echo "release: the checkout has changes"; git status --short; exit 1; }
+	@test -z "$(LEVEL_GIVEN)" || { echo "release: FAIL, a release builds every level; LEVEL=$(LEVEL) is not taken"; exit 1; }
+	@test -z "$$(git status --porcelain)" || { echo "release: FAIL, the checkout has changes"; git status --short; exit 1; }
 	$(MAKE) clean
-	$(MAKE) LEVEL=cpc route views picture
-	$(MAKE) LEVEL=cpc_compact route views picture
-	$(MAKE) LEVEL=cpc_w256 route views picture
-	status=0; \
-	$(MAKE) -k LEVEL=cpc $(LEVEL_CHECKS) $(LEVEL_CHECKS_cpc) \
-	  || { status=1; echo "release: own checks of the full-size layout failed"; }; \
-	$(MAKE) -k LEVEL=cpc_compact $(LEVEL_CHECKS) $(LEVEL_CHECKS_cpc_compact) \
-	  || { status=1; echo "release: own checks of the compact derivative failed"; }; \
-	$(MAKE) -k LEVEL=cpc_w256 $(LEVEL_CHECKS) $(LEVEL_CHECKS_cpc_w256) \
-	  || { status=1; echo "release: own checks of the derivative with one weight memory failed"; }; \
-	for config in cpc cpc_1g25 cpc_compact cpc_w256; do \
-	  signoff run signoff/$$config.toml --release -j $(SIGNOFF_CORES) || { status=1; echo "release: $$config is not signed off"; }; \
+	missed=; \
+	$(MAKE) signoff SIGNOFF_FLAGS=--release || missed="$$missed signoff"; \
+	for level in $(LEVELS); do \
+	  $(MAKE) LEVEL=$$level drc-windows DRC_DRAWS=default=build/signoff/$$level DRC_TABLE=build/drc-windows-$$level.tsv \
+	    || missed="$$missed $$level:drc-windows"; \
 	done; \
-	$(MAKE) LEVEL=cpc paths || { status=1; echo "release: make paths of the full-size layout failed"; }; \
-	$(MAKE) LEVEL=cpc_compact paths || { status=1; echo "release: make paths of the compact derivative failed"; }; \
-	$(MAKE) LEVEL=cpc_w256 paths || { status=1; echo "release: make paths of the derivative with one weight memory failed"; }; \
-	$(MAKE) LEVEL=cpc drc-windows DRC_DRAWS=default=build/signoff/cpc DRC_TABLE=build/drc-windows-cpc.tsv \
-	  || { status=1; echo "release: the full-size layout's drc windows failed"; }; \
-	$(MAKE) LEVEL=cpc_compact drc-windows DRC_DRAWS=default=build/signoff/cpc_compact DRC_TABLE=build/drc-windows-cpc_compact.tsv \
-	  || { status=1; echo "release: the compact derivative's drc windows failed"; }; \
-	$(MAKE) LEVEL=cpc_w256 drc-windows DRC_DRAWS=default=build/signoff/cpc_w256 DRC_TABLE=build/drc-windows-cpc_w256.tsv \
-	  || { status=1; echo "release: the drc windows of the derivative with one weight memory failed"; }; \
-	$(MAKE) formal || { status=1; echo "release: make formal failed"; }; \
-	exit $$status
+	$(MAKE) formal || missed="$$missed formal"; \
+	if [ -n "$$missed" ]; then echo "release: FAIL, missed:$$missed"; exit 1; fi; \
+	echo "release: every level signed off under the release bars; drc windows and proofs passed"
 
 # the full-size routed DEF against release 1.3's, byte for byte
 FULL_SIZE_ROUTED_SUM = flow/full_size_routed_1.3.sha256

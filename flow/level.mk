@@ -36,11 +36,9 @@ VIEW_SDCS = cpc_func.sdc cpc_shift.sdc
 CLOCK_INSERTION = runs/clock-insertion-1.4-compact.tsv
 PORT_OFFSETS = runs/port-offsets-1.4-compact.tsv
 PUBLISHED_PINS = runs/pins-1.4-compact.tsv
-PATHS_LEVELS = cpc_compact
 EARLY_OUT = build/signoff/early_compact
 POWER_TABLE = build/signoff/cpc_compact/power/instances.tsv
 POWER_TSV = build/power_compact.tsv
-SIGNOFF_CONFIGS = signoff/cpc_compact.toml
 else ifeq ($(LEVEL),cpc_w256)
 DESIGN_FILE = design_w256.json
 LAYOUT_DIR = build/cpc_w256
@@ -60,11 +58,9 @@ VIEW_SDCS = cpc_func.sdc cpc_shift.sdc
 CLOCK_INSERTION = runs/clock-insertion-1.7-w256.tsv
 PORT_OFFSETS = runs/port-offsets-1.7-w256.tsv
 PUBLISHED_PINS = runs/pins-1.6-w256.tsv
-PATHS_LEVELS = cpc_w256
 EARLY_OUT = build/signoff/early_w256
 POWER_TABLE = build/signoff/cpc_w256/power/instances.tsv
 POWER_TSV = build/power_w256.tsv
-SIGNOFF_CONFIGS = signoff/cpc_w256.toml
 else
 $(error LEVEL is cpc, cpc_compact or cpc_w256, not $(LEVEL))
 endif
