@@ -84,12 +84,12 @@ Every build target takes `LEVEL=cpc` (the default), `LEVEL=cpc_compact` or `LEVE
 | `make synth`, `make place`, `make route` | synthesis, placement, routing and GDS in `build/LEVEL` (the full-size layout with the 1.25 GHz constraints) |
 | `make views`, `make views-check` | GDS, LEF, Liberty, netlist, SPEF and SDC, and their read-back |
 | `make check`, `make own-checks` | floorplan, pin, slice, unit, spare and utilization checks, and the checks that sign-off leaves to the project |
-| `make signoff` | with no `LEVEL`, every layout to GDS, ECOs included, then each level's sign-off configurations, own checks and `make paths`, failing on any miss; a `LEVEL` narrows it to one layout (`cpc` at both grades) |
+| `make signoff` | with no `LEVEL`, each layout in turn to GDS, ECOs included, then each of the level's checks one by one, its sign-off configurations and `make paths`; it fails at its end on any miss and lists each level with the checks and configurations that it missed. A `LEVEL` narrows it to one layout (`cpc` at both grades). `SIGNOFF_FLAGS` passes flags to every sign-off run |
 | `make paths` | worst paths by kind, port-register offsets, and both skews against their bars |
 | `make formal` | the proofs, on the RTL and on broken copies |
 | `make scan-capture`, `make power-report` | capture simulation of the final netlist against the RTL, and power by group, unit and clock gate |
 | `make eco CHANGE_SCRIPT=FILE`, `make eco-checks` | a metal-only change on the routed layout with its views and checks |
-| `make release` | from a clean checkout, the three layouts with their checks, sign-off of the four levels under the release bars, `make paths`, the DRC windows and `make formal` |
+| `make release` | `make signoff` with no `LEVEL` under the release bars (`SIGNOFF_FLAGS=--release`), from a clean checkout and an empty build folder, so that its run is also the `make signoff` run; then each layout's DRC windows and `make formal`. The checksum checks are among each level's checks |
 
 The [release history](doc/release_history.rst) tells how to rebuild an earlier release.
 
