@@ -17,7 +17,7 @@ include formal/formal.mk
 PLACED_DEF = $(LAYOUT_DIR)/9_detail_place.def
 SIGNOFF_CORES ?= 8
 
-.PHONY: w256-check w256-routed-check signoff-config bench-w256 ci-w256 compact-check compact-routed-check drc-windows drc-map head-wire full-size-routed-check ci-full ci-compact full-size-check pin-check publish-pins bench-1g25 grade-design-check early-1g25 publish-clocks insertion-check spare-check synth floorplan place route early check model-test bench ci signoff own-checks slvt-check utilization-check views picture clean paths power-report release
+.PHONY: target-figures w256-check w256-routed-check signoff-config bench-w256 ci-w256 compact-check compact-routed-check drc-windows drc-map head-wire full-size-routed-check ci-full ci-compact full-size-check pin-check publish-pins bench-1g25 grade-design-check early-1g25 publish-clocks insertion-check spare-check synth floorplan place route early check model-test bench ci signoff own-checks slvt-check utilization-check views picture clean paths power-report release
 
 synth: $(SYNTH_NETLIST)
 
@@ -263,6 +263,12 @@ release:
 	$(MAKE) formal || missed="$$missed formal"; \
 	if [ -n "$$missed" ]; then echo "release: FAIL, missed:$$missed"; exit 1; fi; \
 	echo "release: every level signed off under the release bars; drc windows and proofs passed"
+
+# the README's targets table, row by row, against the log of one run of make
+# signoff or make release (TARGETS_LOG) and its sign-off reports
+target-figures: flow/target_figures.py
+	@test -n "$(TARGETS_LOG)" || { echo "target-figures: FAIL, no TARGETS_LOG given"; exit 1; }
+	python3 flow/target_figures.py --log $(TARGETS_LOG) --signoff build/signoff --readme README.md
 
 # the full-size routed DEF against release 1.3's, byte for byte
 FULL_SIZE_ROUTED_SUM = flow/full_size_routed_1.3.sha256

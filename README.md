@@ -90,6 +90,7 @@ Every build target takes `LEVEL=cpc` (the default), `LEVEL=cpc_compact` or `LEVE
 | `make scan-capture`, `make power-report` | capture simulation of the final netlist against the RTL, and power by group, unit and clock gate |
 | `make eco CHANGE_SCRIPT=FILE`, `make eco-checks` | a metal-only change on the routed layout with its views and checks |
 | `make release` | `make signoff` with no `LEVEL` under the release bars (`SIGNOFF_FLAGS=--release`), from a clean checkout and an empty build folder, so that its run is also the `make signoff` run; then each layout's DRC windows and `make formal`. The checksum checks are among each level's checks |
+| `make target-figures TARGETS_LOG=FILE` | the targets table above, row by row and level by level, against the log of one `make signoff` or `make release` run and its sign-off reports; it fails on any figure that differs at the table's precision or that it cannot find |
 
 The [release history](doc/release_history.rst) tells how to rebuild an earlier release.
 
