@@ -436,3 +436,38 @@ The plan for release 1.6, the level ``cpc_w256`` with both weight memories in on
      - moderate
      - The level's slice offset is derived from the area of R2, R3 and the write-data register at the placer's density (specification, Derivative with one weight memory), and the array channel is checked for room after it.
      - the slice check after detailed placement and in the routed database, and the array band's density in the derivative's first placed record
+
+Review of the sign-off targets for release 1.8
+----------------------------------------------
+
+Release 1.8 changes no RTL, constraint, layout script or setting. The Makefile's ``signoff`` and ``release`` targets, ``flow/level.mk`` and the tools' make includes were read against the requirements' definition of sign-off (one ``make signoff`` run from a clean checkout, SIGNOFF PASS at every level, the project's own scripts passing) and against their rule that everything naming the four tools lives in ``tools/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``make signoff`` and ``make release`` each held their own list of levels, configurations and checks. The form of ``make signoff`` with no ``LEVEL`` had never run in full, so a check added to one target and not the other, or a configuration dropped from one, would go unseen, and the release run would not show that ``make signoff`` passes.
+     - moderate
+     - ``make release`` runs ``make signoff`` with no ``LEVEL`` under the release bars (``SIGNOFF_FLAGS=--release``) after its clean-checkout guard and ``make clean``, and adds only the DRC windows and ``make formal``. The levels (``LEVELS``), each level's configurations (``SIGNOFF_CONFIGS_<level>``) and checks (``LEVEL_CHECKS``) stand once, in the Makefile; ``make paths`` reads its folders from the configurations.
+     - the release run of release 1.8, which is also its ``make signoff`` run, and ``make -n`` of both targets on a fresh clone and on a built checkout
+   * - S2
+     - A miss inside ``make -k`` of a level's checks was reported only as "own checks of the level failed", so the end of the run did not say which check had missed.
+     - minor
+     - Each check of a level runs as a make of its own; the level prints the checks and configurations that it missed, and ``make signoff`` ends by listing every level with its misses.
+     - a ``make signoff`` with an unknown check, an unknown configuration and a missing sign-off folder, which listed all three under ``cpc_w256`` and exited with 2
+   * - S3
+     - The recipes of ``make signoff`` called ``signoff run`` on the same shell line as a recursive make. make runs such a line even under ``-n``, so a dry run of ``make signoff`` or ``make release`` would have started real sign-off runs.
+     - moderate
+     - Every step of both recipes is a make of its own (``signoff-config`` runs one configuration), so that ``make -n`` runs only makes, which print their commands, and shell control.
+     - ``make -n release`` on a fresh clone with an empty build folder and ``make -n signoff`` on a built checkout, neither of which started a tool
+   * - S4
+     - ``flow/level.mk`` named the derivatives' equivalence and simulation folders after the tools that fill them.
+     - minor
+     - The folders are set by level in the tools' make includes, beside their defaults; the folder names are unchanged.
+     - a case-insensitive ``git grep`` for the four tools' names outside ``tools/``, which finds nothing

@@ -8,7 +8,7 @@ Releases are named by their commit, and the repository holds no tags. Each relea
    git checkout COMMIT
    make release THREADS=N SIGNOFF_CORES=8
 
-N is the thread count of the release's record builds: 8 for releases 1.0, 1.1 and 1.3 to 1.6, and 4 for release 1.2. ``make release`` stops on a checkout with any change or untracked file, and empties ``build/`` itself. Sign-off then compares the release's figures with ``runs/signoff.csv`` as committed in that commit, which sign-off runs with ``--record`` wrote on the same layouts beforehand.
+N is the thread count of the release's record builds: 8 for releases 1.0, 1.1 and 1.3 to 1.8, and 4 for release 1.2. ``make release`` stops on a checkout with any change or untracked file, and empties ``build/`` itself. Sign-off then compares the release's figures with ``runs/signoff.csv`` as committed in that commit, which sign-off runs with ``--record`` wrote on the same layouts beforehand.
 
 Each release was signed off against the locked limits and bench of its time, as its run record shows. The lock has changed since, and the commits of releases 1.0 to 1.3 do not carry all of its files, so their sign-off ``lock`` check fails against it. This follows from the check's rule, and the check was not rerun on those commits. A rebuild of an earlier release is compared with its own record.
 
@@ -51,6 +51,10 @@ Each release was signed off against the locked limits and bench of its time, as 
      - ``604d631``
      - release 1.6's full-size layout and compact derivative, rebuilt byte for byte and signed off, and the derivative with one weight memory at the layout of run 32, signed off with ``signoff/cpc_w256.toml``
      - 33
+   * - 1.8
+     - ``a51175d``
+     - release 1.7's three layouts, rebuilt byte for byte, through the body of ``make signoff`` with no ``LEVEL`` under the release bars, so that the release run is also the ``make signoff`` run
+     - 34
 
 Targets and results by release
 ------------------------------
@@ -492,3 +496,16 @@ Closed in release 1.7:
 - The README in its short form, and this history.
 
 Release 1.6's misses on ``cpc_w256`` (33.0 ps of clock skew and 14.4 ps of port registers' skew in its release run, 30.4 ps and 11.4 ps after run 31) stay release 1.6's. A top that integrated release 1.6's ``cpc_w256`` re-times with release 1.7's views and clock tables.
+
+Release 1.8
+-----------
+
+Release 1.8 is commit ``a51175d``. It changes no RTL, constraint, layout script or setting, and its three routed DEFs are release 1.7's byte for byte. Its figures are the README's targets table, as for release 1.7.
+
+``make release THREADS=8 SIGNOFF_CORES=8`` on a fresh clone of it with an empty build folder (run 34, 159.6 minutes) ran ``make signoff`` with no ``LEVEL`` under the release bars, then the DRC windows and ``make formal``, and ended with exit 0. The routed DEFs begin ``d5ed7785550275f9``, ``b30f8a42a4388457`` and ``f2fe6e169aed150b``, and every checksum check passed. It gave SIGNOFF PASS under the release bars for ``signoff/cpc.toml``, ``signoff/cpc_1g25.toml``, ``signoff/cpc_compact.toml`` and ``signoff/cpc_w256.toml`` (30 checks each, 24, 1, 13 and 27 planted faults caught, record 18 of 18 each). Every check of the three levels passed, and so did ``make paths`` of each, the window check of each default drc draw and ``make formal`` (48 targets). ``make target-figures`` compared the run with the README's targets table: every figure agreed except the DRC row's draw counts, which came from runs 24 and 32. That row now gives the default draw that each release run makes. CI on a fresh clone of it with an empty HOME passed in 652 s, with the release run beside it.
+
+Closed in release 1.8:
+
+- ``make release`` runs the body of ``make signoff`` with no ``LEVEL``, under the release bars, and adds only the clean-checkout guard, the DRC windows and ``make formal``. The levels, configurations and checks stand once in the Makefile. Each check runs as a make of its own, so a miss names its level and check. Every step of both recipes is a make, so ``make -n`` starts no tool.
+- The folders named after the equivalence checker and the simulator are set in ``tools/``, and no file outside ``tools/`` names one of the four tools.
+- ``make target-figures`` compares a run's log and sign-off reports with the README's targets table, row by row.

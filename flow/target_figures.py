@@ -176,9 +176,11 @@ def caught(level, item):
 
 
 def drc(level):
+    """Judged markers of the sign-off run's own draw, which a release run
+    makes; seeded draws are runs of their own."""
     markers = int(level.figure("drc_violations"))
     lvs = level.check_item("lvs", None).get("status")
-    return f"{markers} in 1 draw, {lvs}"
+    return f"{markers} in the default draw, {lvs}"
 
 
 def slices(level):

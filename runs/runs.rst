@@ -396,3 +396,13 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 8,108; 8,070; 8,114
+   * - 34, release 1.8 release run on a fresh clone, which is also its ``make signoff`` run; targets table compared row by row (``34-release-1.8.rst``)
+     - ``a51175d``
+     - 3
+     - GDS, views, sign-off of four configurations under the release bars, DRC windows, proofs
+     - +40.6 at 889 ps, +11.6 at 800 ps (full-size); +25.7 (compact); +9.6 (``cpc_w256``)
+     - 0
+     - +9.9; +10.4; +9.9
+     - 0
+     - 0
+     - 8,108; 8,070; 8,114

@@ -17,7 +17,7 @@ The routed full-size layout of release 1.3 (run 20), with the spare modules in b
 
 ## Targets and results
 
-Release 1.7 is commit `604d631`, whose release run (run 33) rebuilt the three layouts and signed off the four levels. The columns of `cpc` and `cpc_1g25` come from run 20 (sources of `2e6ccc3`) and that of `cpc_compact` from run 23 (`f149214`), whose layouts the release runs since (runs 23, 27, 30 and 33) rebuilt byte for byte and whose figures they reproduced. The column of `cpc_w256` comes from run 32, the record run of its layout built from the sources of commit `a65333f`, with its own checks. Power and IR drop rest on the SRAMs' typical-only models and are estimates.
+Release 1.8 is commit `a51175d`, whose release run (run 34) is also its `make signoff` run: it rebuilt the three layouts byte for byte and signed off the four levels. The columns of `cpc` and `cpc_1g25` come from run 20 (sources of `2e6ccc3`) and that of `cpc_compact` from run 23 (`f149214`), whose layouts the release runs since (runs 23, 27, 30, 33 and 34) rebuilt byte for byte and whose figures they reproduced. The column of `cpc_w256` comes from run 32, the record run of its layout built from the sources of commit `a65333f`, with its own checks. `make target-figures` read run 34's log and sign-off reports against every cell of this table: all 92 agree at the table's precision (run 34). Power and IR drop rest on the SRAMs' typical-only models and are estimates.
 
 | Target | Specification | `cpc` | `cpc_1g25` | `cpc_compact` | `cpc_w256` |
 |---|---|---|---|---|---|
@@ -43,9 +43,9 @@ Release 1.7 is commit `604d631`, whose release run (run 33) rebuilt the three la
 | Scan chains, flip-flops | all on a chain | 21, 10,732 | 21, 10,732 | 21, 10,724 | 21, 10,700 |
 | Line, branch coverage | 90% each | 99.9%, 99.8% | the same | 99.9%, 99.8% | 99.9%, 99.8% |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | the same | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| DRC judged markers, LVS | no error class beyond a stock block's | 0 in 17 draws, pass | the same | 0 in 17 draws, pass | 0 in 5 draws, pass |
+| DRC judged markers, LVS | no error class beyond a stock block's | 0 in the default draw, pass | the same | 0 in the default draw, pass | 0 in the default draw, pass |
 
-Scan and DRC of the released layouts are runs 26 and 24. The [release history](doc/release_history.rst) gives every release's column and the check behind each row.
+The DRC row counts the judged markers of each sign-off run's default draw, which every release run makes. The seeded draws, 17 on the full-size and compact layouts (run 24) and 5 on `cpc_w256` (run 32), found no judged marker either; scan capture of the released layouts is run 26. The [release history](doc/release_history.rst) gives every release's column and the check behind each row.
 
 ## Sign-off state
 
@@ -53,14 +53,14 @@ A level is signed off only with SIGNOFF PASS from the sign-off command and with 
 
 | Level | Configuration | State |
 |---|---|---|
-| `cpc` | `signoff/cpc.toml` | signed off: SIGNOFF PASS under the release bars in release 1.7's release run (run 33) on release 1.3's routed DEF, with every own check and `make paths` passing |
+| `cpc` | `signoff/cpc.toml` | signed off: SIGNOFF PASS under the release bars in release 1.8's release run (run 34), which is also its `make signoff` run, on release 1.3's routed DEF, with every own check and `make paths` passing |
 | `cpc_1g25` | `signoff/cpc_1g25.toml` | signed off, in the same run |
 | `cpc_compact` | `signoff/cpc_compact.toml` | signed off, in the same run on release 1.4's routed DEF |
-| `cpc_w256` | `signoff/cpc_w256.toml` | signed off, in the same run on run 32's routed DEF: clock skew 25.7 ps and port registers' skew 11.6 ps, within the bars |
+| `cpc_w256` | `signoff/cpc_w256.toml` | signed off, in the same run on release 1.7's routed DEF (run 32): clock skew 25.7 ps and port registers' skew 11.6 ps, within the bars |
 
-`signoff/pending` is empty. The release run is `make release` on a fresh clone of `604d631` with an empty build folder: 161.5 minutes, exit 0, both released routed DEFs byte for byte release 1.6's and `cpc_w256`'s equal to run 32's. CI on a fresh clone of `604d631` with an empty HOME passed in 1087 s with the release run beside it, and on `5e2c6c7`, alone, in 773 s. Later commits add records and document wording only.
+`signoff/pending` is empty. The release run is `make release` on a fresh clone of `a51175d` with an empty build folder: 159.6 minutes, exit 0, all three routed DEFs byte for byte release 1.7's. CI on a fresh clone of `a51175d` with an empty HOME passed in 652 s with the release run beside it. Later commits add the table comparison (`make target-figures`), records and document wording only.
 
-Closed in release 1.7: `cpc_w256`'s clock skew, missed in release 1.6 (33.0 ps, run 29) and after run 31 (30.4 ps), is met by giving the leaf buffers behind each early clock gate one size (run 32); a first trial, joining each early leaf's registers to its later sibling, read 31.9 ps and was dropped. Its layout has its record run, its own DRC draws, and checksums held by CI and `make release`.
+Closed in release 1.8: `make release` now runs the body of `make signoff` with no `LEVEL`, under the release bars, so that one run from a clean checkout is the `make signoff` run that the requirements define, and it adds only the clean-checkout guard, the DRC windows and `make formal`. The levels, configurations and checks stand once; a miss names its level and check; `make -n` of either target starts no tool. No file outside `tools/` names a tool (run 34).
 
 ## Open
 
