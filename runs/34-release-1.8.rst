@@ -126,4 +126,4 @@ The README's row now gives the default draw's judged markers, which every releas
 CI
 --
 
-``.ci/run`` on a fresh clone of ``a51175d`` with an empty HOME passed in 652 s (10.9 minutes), with the release run beside it.
+``.ci/run`` on a fresh clone of ``a51175d`` with an empty HOME passed in 652 s (10.9 minutes), with the release run beside it. On a fresh clone of ``1ddbe24``, which adds this record and the README's changes, with an empty HOME and nothing else running, it passed in 816 s (13.6 minutes).

@@ -58,7 +58,7 @@ A level is signed off only with SIGNOFF PASS from the sign-off command and with 
 | `cpc_compact` | `signoff/cpc_compact.toml` | signed off, in the same run on release 1.4's routed DEF |
 | `cpc_w256` | `signoff/cpc_w256.toml` | signed off, in the same run on release 1.7's routed DEF (run 32): clock skew 25.7 ps and port registers' skew 11.6 ps, within the bars |
 
-`signoff/pending` is empty. The release run is `make release` on a fresh clone of `a51175d` with an empty build folder: 159.6 minutes, exit 0, all three routed DEFs byte for byte release 1.7's. CI on a fresh clone of `a51175d` with an empty HOME passed in 652 s with the release run beside it. Later commits add the table comparison (`make target-figures`), records and document wording only.
+`signoff/pending` is empty. The release run is `make release` on a fresh clone of `a51175d` with an empty build folder: 159.6 minutes, exit 0, all three routed DEFs byte for byte release 1.7's. CI on a fresh clone with an empty HOME passed on `a51175d` in 652 s, with the release run beside it, and on `1ddbe24` (this run's records), alone, in 816 s. Later commits add the table comparison (`make target-figures`), records and document wording only.
 
 Closed in release 1.8: `make release` now runs the body of `make signoff` with no `LEVEL`, under the release bars, so that one run from a clean checkout is the `make signoff` run that the requirements define, and it adds only the clean-checkout guard, the DRC windows and `make formal`. The levels, configurations and checks stand once; a miss names its level and check; `make -n` of either target starts no tool. No file outside `tools/` names a tool (run 34).
 
