@@ -17,6 +17,7 @@ module cpc_ingest (
   output logic         ctu_arriving,
   input  logic         ctu_released,
   output logic         frame_error,
+  output logic         frame_error_setting,
   output logic [31:0]  frame_error_count
 );
 
@@ -26,6 +27,7 @@ module cpc_ingest (
   logic         beat_valid;
   logic         beat_last;
   logic         beat_ready;
+  logic [3:0]   held_cost_shift;
   logic [3:0]   port_cost_shift;
   logic [3:0]   ctu_cost_shift;
 
@@ -82,7 +84,15 @@ module cpc_ingest (
     beat_data <= ctu_in_data;
     beat_valid <= ctu_in_valid;
     beat_last <= ctu_in_last;
-    port_cost_shift <= cost_shift;
+  end
+
+  // COST_SHIFT, one edge behind the port
+  // ENABLE reaches the ready register at the edge before the one that takes
+  // beat 0, so the shift that beat 0 uses is the one held at that earlier
+  // edge: it passes one register more than the beat before the start copy.
+  always_ff @(posedge clk) begin
+    held_cost_shift <= cost_shift;
+    port_cost_shift <= held_cost_shift;
   end
 
   always_ff @(posedge clk) begin
@@ -124,7 +134,7 @@ module cpc_ingest (
     end
   end
 
-  // cost shift of the cycle in which beat 0 was taken
+  // cost shift held at the edge before the one that took beat 0
   always_ff @(posedge clk) begin
     if (start) begin
       ctu_cost_shift <= port_cost_shift;
@@ -246,6 +256,10 @@ module cpc_ingest (
   end
 
   assign clear_now = frame_error_clear & ~frame_error_clear_seen;
+
+  // the drop that sets the flag at the next edge, for the register unit's
+  // sample of a cleared flag
+  assign frame_error_setting = dropped & ~rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin

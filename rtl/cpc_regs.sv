@@ -31,6 +31,7 @@ module cpc_regs #(
   input  logic        core_reset,
   input  logic        core_idle,
   input  logic        frame_error,
+  input  logic        frame_error_setting,
   input  logic [31:0] ctu_count,
   input  logic [31:0] frame_error_count,
   output logic        window_request,
@@ -134,11 +135,12 @@ module cpc_regs #(
     read_data_seen <= window_read_data;
   end
 
-  // A cleared error reads as clear until the core's own flag has been sampled
-  // after the clear, so a STATUS read that follows the write sees it.
+  // The core's flag takes a clear one clk edge after this edge, and a drop
+  // that lands on that same edge keeps it set. The sample takes the flag as
+  // the clear leaves it, so a STATUS read that follows the write sees it.
   always_ff @(posedge cfg_clk) begin
     if (status_clear) begin
-      frame_error_seen <= 1'b0;
+      frame_error_seen <= frame_error_setting;
     end else begin
       frame_error_seen <= frame_error;
     end

@@ -43,6 +43,7 @@ module cpc #(
   logic         frame_error_clear;
   logic         core_idle;
   logic         frame_error;
+  logic         frame_error_setting;
   logic [31:0]  ctu_count;
   logic [31:0]  frame_error_count;
   logic         window_request;
@@ -161,6 +162,7 @@ module cpc #(
     .core_reset         (core_reset_q),
     .core_idle          (core_idle),
     .frame_error        (frame_error),
+    .frame_error_setting (frame_error_setting),
     .ctu_count          (ctu_count),
     .frame_error_count  (frame_error_count),
     .window_request     (window_request),
@@ -193,6 +195,7 @@ module cpc #(
     .ctu_arriving       (ctu_arriving),
     .ctu_released       (ctu_released),
     .frame_error        (frame_error),
+    .frame_error_setting (frame_error_setting),
     .frame_error_count  (frame_error_count)
   );
 
