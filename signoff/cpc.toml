@@ -71,6 +71,15 @@ load_ff = 10
 figure = "power_mw"
 max = 40.0
 
+# hold margin at FF in both modes, for flat timing at the top (specification, Hold margin)
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.006
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.006
+
 [[allow]]
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
