@@ -35,7 +35,7 @@ Core reset alone
   Ingest, sequencer, MAC array, head unit and output FIFO return to idle. The CTU being received, stored or processed is dropped, and so are its records not yet sent. ``ctu_in_ready`` and ``split_out_valid`` are low from the edge at which ``rst_n`` is first sampled low until the first edge after it is sampled high. STATUS, CTU_COUNT and FRAME_ERRORS are cleared, because they are core state. The weight memories keep their contents and the configuration registers (CTRL, COST_SHIFT) keep their values. The AXI slave stays available. A weight-window access that arrives while the core is in reset ends at once with SLVERR and no effect. An accepted window access that is still waiting for the core when the core reset is seen ends with SLVERR, and its word is either wholly old or wholly new.
 
 Configuration reset alone
-  CTRL and COST_SHIFT return to their defaults, so ENABLE is clear. ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low while it lasts. An access in progress is dropped without a response. A window write that the core has not yet acknowledged is not written. The core keeps running: a CTU being received or processed completes with the configuration that it started with, and its records are sent. No new CTU is accepted until ENABLE is set again.
+  CTRL and COST_SHIFT return to their defaults, so ENABLE is clear. ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low while it lasts. An access in progress is dropped without a response. A window write that the slave has passed to the core is written, and one not yet passed is not, so the word is wholly old or wholly new. The core keeps running: a CTU being received or processed completes with the configuration that it started with, and its records are sent. No new CTU is accepted until ENABLE is set again.
 
 Both together
   Every unit returns to idle and every register to its default. Weight memory contents are kept.
@@ -88,7 +88,7 @@ A CTU is 2,304 beats. ``ctu_in_valid`` may be low between any two beats, and ``c
      - As map A.
 
 Framing
-  A CTU is accepted only if ``ctu_in_last`` is high on its beat 2,303 and on no earlier beat. If ``last`` comes early, the beats up to and including it are dropped. If beat 2,303 arrives without ``last``, it and every beat up to and including the next ``last`` are dropped. A dropped CTU is not processed and produces no records. STATUS.FRAME_ERROR is set and FRAME_ERRORS is incremented once for it, at the beat that decides the drop: the early ``last``, or beat 2,303 arriving without ``last``. The next beat after a ``last`` is beat 0 of a new CTU.
+  A CTU is accepted only if ``ctu_in_last`` is high on its beat 2,303 and on no earlier beat. If ``last`` comes early, the beats up to and including it are dropped. If beat 2,303 arrives without ``last``, it and every beat up to and including the next ``last`` are dropped. A dropped CTU is not processed and produces no records. STATUS.FRAME_ERROR is set and FRAME_ERRORS is incremented once for it, at the second ``clk`` edge after the edge that accepts the beat deciding the drop (the early ``last``, or beat 2,303 arriving without ``last``). The next beat after a ``last`` is beat 0 of a new CTU.
 
 Start of a CTU
   Beat 0 of a CTU is accepted only while CTRL.ENABLE is set. While ENABLE is clear, ``ctu_in_ready`` is low at a CTU boundary, and a CTU whose beat 0 was already accepted is received and processed to the end, at up to one beat every two cycles. COST_SHIFT applies to the cost maps of the CTU whose beat 0 follows it.
@@ -247,7 +247,7 @@ Register map
      - CTU_COUNT
      - RO
      - 0
-     - 31:0 CTUs whose last record has been sent, modulo 2^32
+     - 31:0 CTUs whose last record has been taken, modulo 2^32
    * - 0x0014
      - FRAME_ERRORS
      - RO
@@ -262,7 +262,7 @@ Register map
 Bits not listed read as zero and ignore writes. Revision 0x01 (releases 1.0 and 1.1) has no HALT_ON_ERROR: there, CTRL bit 1 reads as zero and ignores writes. Revision 0x02 covers releases 1.2 and 1.3, whose registers behave alike, so release 1.3 at three columns reads 0x4350_0203. The revision names the function that the registers show, not the mask set. A write to ID, CTU_COUNT or FRAME_ERRORS, and any access to another address below 0x2000, ends in SLVERR with no effect. A write to STATUS ends in OKAY, and clears FRAME_ERROR where bit 1 of the data is 1 and strobe 0 is set. Writes to CTRL and COST_SHIFT take effect on the bytes that ``s_axi_wstrb`` selects.
 
 STATUS fields
-  IDLE is 1 when no CTU is being received, stored or processed, and no window access is being carried out. Records still in the output FIFO do not count. CORE_RESET is 1 while the core reset is seen. FRAME_ERROR is set on every dropped CTU. A STATUS write that clears FRAME_ERROR acts on one ``clk`` edge, and a CTU dropped at that same edge leaves FRAME_ERROR set. STATUS, CTU_COUNT and FRAME_ERRORS are sampled from the core through a ``cfg_clk`` register, so a read shows the core state of at most two ``clk`` cycles earlier.
+  IDLE is 1 when no CTU is being received, stored or processed, and no window access is being carried out. Records still in the output FIFO do not count. A CTU counts as processed until two ``clk`` edges after its last record has entered the output FIFO (16 records). Beats that are being dropped do not count. IDLE is 0 while the core is in reset. CORE_RESET is 1 while the core reset is seen. FRAME_ERROR is set on every dropped CTU. A STATUS write that clears FRAME_ERROR acts on one ``clk`` edge, and a drop that sets the flag at that same edge leaves FRAME_ERROR set. A STATUS read accepted after a write that clears FRAME_ERROR shows the flag as the clear left it. STATUS, CTU_COUNT and FRAME_ERRORS are sampled from the core through a ``cfg_clk`` register, so a read shows the core state of at most two ``clk`` cycles earlier.
 
 Weight window
 ~~~~~~~~~~~~~
@@ -271,9 +271,9 @@ Word ``w`` of the image (0 to 511) is at byte address ``0x2000 + 16w``. Words 0 
 
 Each window access is passed to the core over one serialized request path and answered by the core.
 
-* A window access is granted only while the engine is idle (STATUS.IDLE) and CTRL.ENABLE has been clear for the three ``clk`` cycles before the decision. The three cycles cover a beat 0 accepted on the last cycle of ENABLE, which the engine counts as arriving two cycles later. A granted read returns its lane with OKAY. A granted write replaces the bytes of its lane that ``s_axi_wstrb`` selects and keeps every other byte of the 128-bit word. The word is written in one cycle, so it is always wholly old or wholly new.
+* A window access is granted only while the engine is idle (STATUS.IDLE) and CTRL.ENABLE has been clear for the three ``clk`` cycles before the decision. The core decides at one ``clk`` edge between the access's acceptance and its response. The three cycles cover a beat 0 accepted on the last cycle of ENABLE, which the engine counts as arriving two cycles later. A granted read returns its lane with OKAY. A granted write replaces the bytes of its lane that ``s_axi_wstrb`` selects and keeps every other byte of the 128-bit word. The word is written in one cycle, so it is always wholly old or wholly new.
 * An access that is not granted ends with SLVERR and no effect. It is answered at once and never waits for the engine.
-* An access while the core is in reset ends with SLVERR and is not passed to the core.
+* An access while the core is in reset ends with SLVERR and is not passed to the core. This holds for an access whose address and data are accepted at or before the ``clk`` edge that first samples ``rst_n`` high. One accepted later is passed to the core.
 * A granted access delays the start of a CTU until it has been carried out. A CTU whose beat 0 is accepted while an access is being carried out waits for it.
 
 Where requests meet
@@ -295,12 +295,12 @@ Where requests meet
    * - ENABLE cleared while a CTU is being received or processed
      - That CTU completes and its 85 records are sent. The next CTU's beat 0 waits until ENABLE is set.
    * - ENABLE set while a CTU is waiting at ``ctu_in_``
-     - Beat 0 is accepted within four ``clk`` cycles of the write's B response.
+     - Beat 0 is accepted within four ``clk`` cycles of the ``cfg_clk`` edge that raises the write's ``s_axi_bvalid``.
    * - A CTU dropped while HALT_ON_ERROR is set
      - Beat 0 of the next CTU waits until FRAME_ERROR or HALT_ON_ERROR is cleared, unless it is accepted within three ``clk`` edges of the beat that decided the drop (Halt on frame error).
    * - HALT_ON_ERROR set while FRAME_ERROR is already set
      - The next beat 0 waits, as for a drop while it is set. A CTU already started completes.
-   * - FRAME_ERROR cleared and a CTU dropped at the same ``clk`` edge, with HALT_ON_ERROR set
+   * - FRAME_ERROR cleared and set by a drop at the same ``clk`` edge, with HALT_ON_ERROR set
      - FRAME_ERROR stays set (STATUS fields), so the halt holds.
    * - Core reset while the stream is halted
      - The flag is cleared with the rest of the core state, so the stream goes on after the reset if ENABLE is set.

@@ -53,10 +53,10 @@ Requantizer
   ``q = clamp((acc * scale + r) >> shift, 0, 255)``, with ``scale`` unsigned 16 bit, ``shift`` from 0 to 31, ``r = 2^(shift - 1)`` for a shift above 0 and 0 otherwise, and ``>>`` an arithmetic shift (floor). The product needs 41 bits.
 
 Heads
-  Depth 3 uses the L2 output at each of its 64 pixels, depth 2 the L3 output and depth 1 the L4 output. The depth-0 input is the L4 output pooled over its four pixels, ``(sum + 2) >> 2`` for each channel. For logit ``k`` of depth ``d``, ``acc = hbias[d][k] + sum over c of hw[d][k][c] * a[c]``, and the logit is ``clamp((acc * hscale[d][k] + r) >> hshift[d][k], -128, 127)`` with ``r`` as above. The head accumulator is 24 bits wide. Its largest magnitude, 16 x 127 x 255 + 32,768 = 550,928, needs 21. Logit order is QT, BT-H, BT-V, TT-H, TT-V.
+  Depth 3 uses the L2 output at each of its 64 pixels, depth 2 the L3 output and depth 1 the L4 output. The depth-0 input is the L4 output pooled over its four pixels, ``(sum + 2) >> 2`` for each channel. For logit ``k`` of depth ``d``, ``acc = hbias[d][k] + sum over c of hw[d][k][c] * a[c]``, and the logit is ``clamp((acc * hscale[d][k] + r) >> hshift[d][k], -128, 127)`` with ``r`` as above. The head sums are 20 bits wide, and 21 bits with the bias. Their largest magnitudes, 16 x 128 x 255 = 522,240 and 555,008 with the bias, need 20 and 21 bits. Logit order is QT, BT-H, BT-V, TT-H, TT-V.
 
 Sigmoid
-  The logit is read as signed Q4.4, from -8.0 to 7.9375. With ``u = logit + 128``, segment ``j = u >> 4`` and fraction ``f = u mod 16``, the probability is ``K[j] + ((K[j+1] - K[j]) * f + 8) >> 4``. The 17 knots are ``K[j] = floor(255 / (1 + exp(8 - j)) + 0.5)``:
+  The logit is read as signed Q4.4, from -8.0 to 7.9375. With ``u = logit + 128``, segment ``j = u >> 4`` and fraction ``f = u mod 16``, the probability is ``K[j] + (((K[j+1] - K[j]) * f + 8) >> 4)``. The 17 knots are ``K[j] = floor(255 / (1 + exp(8 - j)) + 0.5)``:
 
   ``0, 0, 1, 2, 5, 12, 30, 69, 128, 186, 225, 243, 250, 253, 254, 255, 255``
 
@@ -296,7 +296,7 @@ Clocks, resets and modes
 Transfers between ``cfg_clk`` and ``clk`` are synchronous single-cycle paths of one ``clk`` period (Speed grades), timed with no exception and no synchronizer. Every ``s_axi_`` output comes straight from a ``cfg_clk`` flip-flop, core state reaches the AXI logic only through a ``cfg_clk`` register, and no AXI input reaches an AXI output or a ``clk`` flip-flop without a register, because the AXI budgets leave no time for logic.
 
 Window-access path
-  The slave holds a request (address, lane, data, strobes, read or write) in ``cfg_clk`` registers and raises a request level. The core copies the fields into ``clk`` registers when it takes the request and uses only the copy, because a configuration reset may clear the slave's registers one ``clk`` cycle before the core sees the request fall. The core decides at once: it grants while the engine is idle and ENABLE is clear, and otherwise refuses. It returns the decision, and the read data, in ``clk`` registers with an acknowledge level. For a granted write, the memory request that writes the merged word is registered in the wrapper at the same edge that raises the acknowledge, so an acknowledge seen by the slave always means that the word is written, even if a core reset follows at once. The slave completes the access when it sees the acknowledge and drops the request, and the core drops the acknowledge when it sees the request low. This four-phase exchange never depends on the ratio of the clocks.
+  The slave holds a request (address, lane, data, strobes, read or write) in ``cfg_clk`` registers and raises a request level. The slave's field registers have no reset and change only when it issues the next request, which waits until it has seen the acknowledge low, so the core reads them throughout the access, even across a configuration reset. The core decides at once: it grants while the engine is idle and ENABLE is clear, and otherwise refuses. It returns the decision, and the read data, in ``clk`` registers with an acknowledge level. For a granted write, the memory request that writes the merged word is registered in the wrapper at the same edge that raises the acknowledge, so an acknowledge seen by the slave always means that the word is written, even if a core reset follows at once. The slave completes the access when it sees the acknowledge and drops the request, and the core drops the acknowledge when it sees the request low. This four-phase exchange never depends on the ratio of the clocks.
 
 Halt on frame error
   CTRL.HALT_ON_ERROR is a ``cfg_clk`` register of the register unit. The ingest unit forms its stream enable, ENABLE and not (HALT_ON_ERROR and the frame-error flag), next to the ``ctu_in_ready`` register, and the stream enable takes the place of ENABLE in the ready logic. The flag is the ingest unit's own, not the ``cfg_clk`` copy that STATUS reads, so the halt takes hold a fixed number of ``clk`` edges after the dropping beat whatever the phase of ``cfg_clk``. ENABLE alone still decides the window grant.
@@ -343,7 +343,7 @@ The top balances to the block's published insertion delay, so release 1.1 was he
 Resets
 ~~~~~~
 
-Each reset is registered on entry in its own domain. The registered core reset clears every ``clk`` flip-flop that holds state, opens every column clock gate, and is sampled by the slave through a ``cfg_clk`` register. The registered configuration reset clears every ``cfg_clk`` flip-flop, and drops the request level, which the core sees in the next ``clk`` cycle.
+Each reset is registered on entry in its own domain. The registered core reset clears every ``clk`` flip-flop that holds state, opens every column clock gate, and is sampled by the slave through a ``cfg_clk`` register. The registered configuration reset clears the slave's control flip-flops and the configuration registers, and drops the request level, which the core sees in the next ``clk`` cycle. The registers that hold only data (addresses, write data, the request's fields, read data) and the samples of core state have no reset.
 
 Each side clears its half of the window-access exchange when it sees the other side's reset. The core, coming out of reset, takes a request only after it has seen the request level low, so a request held from before its reset is never taken twice. The slave ends a waiting window access with SLVERR when it sees the core reset.
 
