@@ -1422,6 +1422,77 @@ module cpc_tb;
       queue_ctu(first, 1'b0);
       queue_ctu(first + 1, 1'b0);
       drain("framing");
+
+      // STATUS read behind a clearing write
+      clear_read();
+    endtask
+
+    // A STATUS read accepted at the edge that raises the bvalid of a write that
+    // clears FRAME_ERROR, with a one-beat CTU dropped so that the core sets the
+    // flag at the clk edge that the clear acts on. The read must show the flag
+    // as the clear leaves it, whether it was set before or not.
+    static task clear_read();
+      int ctu;
+      int start;
+      int lands;
+      int raised;
+      int drops;
+      int completed;
+      access_t written;
+      access_t read;
+      ctu = case_first[WORKLOAD];
+      load_image(WORKLOAD);
+      if (!enable_value || halt_value) set_control(1'b0, 1'b1);
+      wait_idle("before the clearing reads");
+
+      // clk edges from the start of a write to its bvalid
+      sync_cfg();
+      start = clk_cycle;
+      clear_frame_error();
+      lands = bvalid_raised - start;
+      expect_counters("before the clearing reads");
+
+      for (int set_before = 1; set_before >= 0; set_before--) begin
+        if (set_before == 1) begin
+          queue_beats(ctu + 3, 1, 0, 1'b0);
+          wait_source_done(2000, "drop before a clearing read");
+        end
+        expect_counters($sformatf("before the clearing read, FRAME_ERROR %0d", set_before));
+        drops = drops_decided;
+        sync_cfg();
+        start = clk_cycle;
+        fork
+          axi_write(STATUS, 32'h2, 4'h1, TOGETHER, 1'b0, written);
+          begin
+            while (clk_cycle < start + lands - 3) @(posedge clk);
+            @(negedge clk);
+            queue_beats(ctu + set_before, 1, 0, 1'b0);
+          end
+          begin
+            while (clk_cycle < start + lands - 2) @(posedge clk);
+            axi_read(STATUS, 1'b0, read);
+          end
+        join
+        raised = bvalid_raised;
+        check(written.response == OKAY && written.accepted == raised - 2,
+              $sformatf("clearing read: STATUS write accepted at clk edge %0d, bvalid raised at %0d", written.accepted, raised));
+        check(drops_decided == drops + 1 && drop_edges[drops] == raised - 1,
+              $sformatf("clearing read: one-beat CTU accepted at clk edge %0d, expected %0d", drops_decided > drops ? drop_edges[drops] : -1, raised - 1));
+        check(read.accepted == raised, $sformatf("clearing read: STATUS read accepted at clk edge %0d, expected %0d", read.accepted, raised));
+
+        // the set two edges after the dropping beat wins over the clear one edge after bvalid
+        if (drop_edges[drops] + 2 >= raised + 1) frame_error_expected = 1'b1;
+        check(read.response == OKAY && read.data === {30'd0, frame_error_expected, 1'b1},
+              $sformatf("STATUS read accepted at clk edge %0d, after a write that clears FRAME_ERROR (set before: %0d) at %0d and a drop that sets it there, reads %h, expected %h",
+                        read.accepted, set_before, raised + 1, read.data, {30'd0, frame_error_expected, 1'b1}));
+        expect_counters($sformatf("after the clearing read, FRAME_ERROR %0d before", set_before));
+        clear_frame_error();
+        expect_counters("after FRAME_ERROR was cleared again");
+      end
+
+      completed = ctus_completed_total;
+      queue_ctu(ctu + 2, 1'b0);
+      wait_completed(completed + 1, 60000, "CTU after the clearing reads");
     endtask
 
     static task test_enable();
@@ -1480,6 +1551,9 @@ module cpc_tb;
       expect_counters("after a long idle");
       queue_ctu(first, 1'b0);
       wait_completed(completed + 4, 60000, "CTU after idle");
+
+      // COST_SHIFT written as beat 0 arrives
+      shift_at_write();
     endtask
 
     // window access around the ENABLE write
@@ -1665,6 +1739,66 @@ module cpc_tb;
       end
       expect_word(7, "after the store races");
       expect_word(263, "after the store races");
+    endtask
+
+    // COST_SHIFT written as beat 0 arrives. A beat 0 taken at the first clk
+    // edge after the edge that raises bvalid keeps the old shift, and one taken
+    // an edge later has the new one. The shifts case gives the records of both.
+    static task shift_at_write();
+      int low;
+      int high;
+      int start;
+      int lands;
+      int raised;
+      int beats;
+      int completed;
+      int offset;
+      int old_ctu;
+      int new_ctu;
+      int ctu;
+      access_t result;
+      low = case_first[SHIFTS];
+      high = low + 1;
+      check(ctu_cost_shift[low] != ctu_cost_shift[high], "the shifts case uses one cost shift twice");
+      load_image(SHIFTS);
+      set_enable(1'b1);
+      write_register(COST_SHIFT, 32'(ctu_cost_shift[low]));
+      wait_idle("before the COST_SHIFT write races");
+
+      // clk edges from the start of a write to its bvalid
+      sync_cfg();
+      start = clk_cycle;
+      write_register(COST_SHIFT, 32'(ctu_cost_shift[low]));
+      lands = bvalid_raised - start;
+
+      for (int trial = 0; trial < 3; trial++) begin
+        offset = trial < 2 ? 1 : 2;
+        old_ctu = trial == 1 ? high : low;
+        new_ctu = trial == 1 ? low : high;
+        ctu = offset == 1 ? old_ctu : new_ctu;
+        check(cost_shift_value == ctu_cost_shift[old_ctu], $sformatf("COST_SHIFT race %0d: the bench holds shift %0d before the write", trial, cost_shift_value));
+        wait_idle("before a COST_SHIFT write race");
+        beats = beats_accepted;
+        completed = ctus_completed_total;
+        sync_cfg();
+        start = clk_cycle;
+        fork
+          axi_write(COST_SHIFT, 32'(ctu_cost_shift[new_ctu]), 4'hF, TOGETHER, 1'b0, result);
+          begin
+            while (clk_cycle < start + lands + offset - 2) @(posedge clk);
+            @(negedge clk);
+            queue_beats(ctu, BEATS, BEATS - 1, 1'b0);
+          end
+        join
+        clk_cycles(4);
+        raised = bvalid_raised;
+        check(result.response == OKAY && result.accepted == raised - 2,
+              $sformatf("COST_SHIFT race %0d: write accepted at clk edge %0d, bvalid raised at %0d", trial, result.accepted, raised));
+        check(beats_accepted > beats && offer_cycle == raised + offset && beat0_cycle == raised + offset,
+              $sformatf("COST_SHIFT race %0d: beat 0 offered at clk edge %0d, accepted at %0d, expected both at %0d (bvalid raised at %0d)",
+                        trial, offer_cycle, beats_accepted > beats ? beat0_cycle : -1, raised + offset, raised));
+        wait_completed(completed + 1, 60000, $sformatf("CTU of COST_SHIFT race %0d", trial));
+      end
     endtask
 
     static task test_core_reset();
@@ -1910,6 +2044,45 @@ module cpc_tb;
       completed = ctus_completed_total;
       queue_ctu(first + 3, 1'b0);
       wait_completed(completed + 1, 60000, "CTU after the configuration resets");
+
+      // COST_SHIFT kept through a reset at beat 0
+      shift_at_reset();
+    endtask
+
+    // A configuration reset clears ENABLE and COST_SHIFT two clk edges after
+    // cfg_rst_n is first sampled low. A beat 0 taken one edge later still has
+    // both, and its CTU keeps the shift through the reset.
+    static task shift_at_reset();
+      int ctu;
+      int sampled;
+      int beats;
+      int completed;
+      ctu = case_first[SHIFTS] + 1;
+      check(ctu_cost_shift[ctu] != 0, "the CTU of the configuration reset race has the reset value as its cost shift");
+      load_image(SHIFTS);
+      set_enable(1'b1);
+      write_register(COST_SHIFT, 32'(ctu_cost_shift[ctu]));
+      wait_idle("before the configuration reset at beat 0");
+      beats = beats_accepted;
+      completed = ctus_completed_total;
+      sampled = 0;
+      fork
+        cfg_reset(2);
+        begin
+          do @(posedge cfg_clk); while (cfg_rst_n !== 1'b0);
+          sampled = clk_cycle;
+          while (clk_cycle < sampled + 1) @(posedge clk);
+          @(negedge clk);
+          queue_beats(ctu, BEATS, BEATS - 1, 1'b0);
+        end
+      join
+      clk_cycles(4);
+      check(beats_accepted > beats && offer_cycle == sampled + 3 && beat0_cycle == sampled + 3,
+            $sformatf("configuration reset sampled at clk edge %0d: beat 0 offered at %0d, accepted at %0d, expected both at %0d",
+                      sampled, offer_cycle, beats_accepted > beats ? beat0_cycle : -1, sampled + 3));
+      expect_registers("after the configuration reset at beat 0");
+      wait_completed(completed + 1, 80000, "CTU started in a configuration reset");
+      set_enable(1'b1);
     endtask
 
     static task test_both_resets();
@@ -2398,6 +2571,9 @@ module cpc_tb;
       "both_resets": bench::test_both_resets();
       "halt": bench::test_halt();
       "halt_resets": bench::test_halt_resets();
+      "shift_write": bench::shift_at_write();
+      "shift_reset": bench::shift_at_reset();
+      "clear_read": bench::clear_read();
       default: fail({"unknown test '", test_name, "'"});
     endcase
     bench::finish_run();
