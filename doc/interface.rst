@@ -35,7 +35,7 @@ Core reset alone
   Ingest, sequencer, MAC array, head unit and output FIFO return to idle. The CTU being received, stored or processed is dropped, and so are its records not yet sent. ``ctu_in_ready`` and ``split_out_valid`` are low from the edge at which ``rst_n`` is first sampled low until the first edge after it is sampled high. STATUS, CTU_COUNT and FRAME_ERRORS are cleared, because they are core state. The weight memories keep their contents and the configuration registers (CTRL, COST_SHIFT) keep their values. The AXI slave stays available. A weight-window access that arrives while the core is in reset ends at once with SLVERR and no effect. An accepted window access that is still waiting for the core when the core reset is seen ends with SLVERR, and its word is either wholly old or wholly new.
 
 Configuration reset alone
-  CTRL and COST_SHIFT return to their defaults, so ENABLE is clear. ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low while it lasts. An access in progress is dropped without a response. A window write that the slave has passed to the core is written, and one not yet passed is not, so the word is wholly old or wholly new. The core keeps running: a CTU being received or processed completes with the configuration that it started with, and its records are sent. No new CTU is accepted until ENABLE is set again.
+  CTRL and COST_SHIFT return to their defaults, so ENABLE is clear. ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low while it lasts. An access in progress is dropped without a response. A window write that the slave has passed to the core is written, and one not yet passed is not, so the word is wholly old or wholly new. The core keeps running: a CTU being received or processed completes with the configuration that it started with, and its records are sent. CTRL and COST_SHIFT are cleared two ``clk`` edges after the ``cfg_clk`` edge that first samples ``cfg_rst_n`` low, so a beat 0 accepted at the next edge still starts a CTU with the old values (Start of a CTU). No later CTU is accepted until ENABLE is set again.
 
 Both together
   Every unit returns to idle and every register to its default. Weight memory contents are kept.
