@@ -14,6 +14,9 @@ export LAYOUT_DIR
 export LAYOUT_NETLIST
 export LAYOUT_SDC
 
+# the pin table that the pin stage keeps (flow/settings.tcl)
+PIN_STAGE_TABLE = runs/pins-1.3.tsv
+
 # stages
 $(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	mkdir -p $(LAYOUT_DIR)/logs

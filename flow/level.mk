@@ -29,8 +29,6 @@ LAYOUT_GRADE = cpc
 LAYOUT_NETLIST = $(SYNTH_NETLIST)
 # the layout settings that differ from the full-size layout's
 export LAYOUT_VARIANT = compact
-# the full-size layout's pin table, which the derivative's pin stage spreads
-PIN_STAGE_TABLE = runs/pins-1.3.tsv
 # constraint views: func at its one grade, and shift
 VIEW_SDCS = cpc_func.sdc cpc_shift.sdc
 CLOCK_INSERTION = runs/clock-insertion-1.4-compact.tsv
@@ -52,7 +50,6 @@ export CPC_WEIGHT_MEMORY = 256x256
 export LAYOUT_VARIANT = w256
 # the compact derivative's pin places: the full-size layout's order spread
 # over the same outline
-PIN_STAGE_TABLE = runs/pins-1.3.tsv
 PIN_TABLE = runs/pins-1.4-compact.tsv
 VIEW_SDCS = cpc_func.sdc cpc_shift.sdc
 CLOCK_INSERTION = runs/clock-insertion-1.7-w256.tsv

@@ -10,11 +10,11 @@ proc port_names {pattern} {
   return $names
 }
 
-# A derivative layout sets pin_table: each edge then keeps the table's pin
-# order, with each pin's place along the edge scaled to the edge's length,
-# moved to the nearest track of its layer and kept at least the table's
-# closest spacing after the pin before it. The full-size layout sets no table,
-# and its pins are placed as below.
+# With pin_table set, each edge keeps the table's pin order, with each pin's
+# place along the edge scaled to the edge's length, moved to the nearest
+# track of its layer and kept at least the table's closest spacing after the
+# pin before it. Without it, the pins are placed as below, which is how
+# release 1.3's table was made.
 proc place_pins_from_table {path} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]

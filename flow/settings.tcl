@@ -108,6 +108,10 @@ set pin_sides {
 set pin_layers_horizontal M4
 set pin_layers_vertical M5
 set pin_corner_avoidance 4.0
+# Each edge keeps release 1.3's pin order and places, spread over the edge's
+# own length, because the pin placer follows the netlist and would move the
+# pins with any change to it (flow/pins.tcl).
+set pin_table runs/pins-1.3.tsv
 
 # power grid
 set rail_width 0.018

@@ -20,11 +20,6 @@ set ingest_strip 17.2
 set window_channel 22.2
 set head_strip 31.0
 
-# pins
-# Each edge keeps the full-size layout's pin order, spread over its own
-# length (flow/pins.tcl).
-set pin_table runs/pins-1.3.tsv
-
 # clock tree
 # The tree builder meets its skew bound on its own estimate of the wires. In
 # the derivative's narrower array channel the column gates' copies carry
