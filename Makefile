@@ -80,10 +80,10 @@ grade-design-check: flow/grade_design.py design.json
 
 # the test command: model, bench at both grades, and each layout through
 # placement with its checks, its scan capture, its constraints and its
-# equivalence proof; the full-size layout's netlist and placement are compared
-# with release 1.3's and the compact derivative's with release 1.5's. The
-# derivative with one weight memory adds its bench, mutants, coverage and row
-# map check. The three layouts and the proofs run side by side.
+# equivalence proof; each layout's netlist and placement are compared with
+# release 1.9's. The derivative with one weight memory adds its bench,
+# mutants, coverage and row map check. The three layouts and the proofs run
+# side by side.
 ci:
 	$(MAKE) -j4 --output-sync=recurse ci-full ci-compact ci-w256 formal
 
@@ -95,26 +95,22 @@ ci-compact:
 ci-w256:
 	$(MAKE) LEVEL=cpc_w256 bench-w256 weight-map-check place check scan-capture-placed early equivalence w256-check
 
-# The full-size layout's synthesized netlist and detailed-placement DEF against
-# the checksums of release 1.3's build: a change to a script that both layouts
-# run must leave the full-size layout as it was.
-FULL_SIZE_SUMS = flow/full_size_1.3.sha256
-
-# The compact derivative's synthesized netlist and detailed-placement DEF
-# against the checksums of release 1.5's build, for the same reason: the
-# derivative with one weight memory changes scripts that it also runs.
-COMPACT_SUMS = flow/compact_1.5.sha256
+# Each layout's synthesized netlist and detailed-placement DEF against the
+# checksums of release 1.9's build: a change to a script that the layouts
+# share must leave every released layout as it was.
+FULL_SIZE_SUMS = flow/full_size_1.9.sha256
+COMPACT_SUMS = flow/compact_1.9.sha256
 
 compact-check: $(COMPACT_SUMS) $(SYNTH_NETLIST) $(LAYOUT_DIR)/9_detail_place.odb
 	@test "$(LEVEL)" = cpc_compact || { echo "compact-check: FAIL, it judges the compact derivative (LEVEL=cpc_compact)"; exit 1; }
 	sha256sum --check --strict $(COMPACT_SUMS) \
-	  || { echo "compact-check: FAIL, the compact build differs from release 1.5's"; exit 1; }
+	  || { echo "compact-check: FAIL, the compact build differs from release 1.9's"; exit 1; }
 	@echo "compact-check: PASS"
 
 full-size-check: $(FULL_SIZE_SUMS) $(SYNTH_NETLIST) $(LAYOUT_DIR)/9_detail_place.odb
 	@test "$(LEVEL)" = cpc || { echo "full-size-check: FAIL, it judges the full-size layout (LEVEL=cpc)"; exit 1; }
 	sha256sum --check --strict $(FULL_SIZE_SUMS) \
-	  || { echo "full-size-check: FAIL, the full-size build differs from release 1.3's"; exit 1; }
+	  || { echo "full-size-check: FAIL, the full-size build differs from release 1.9's"; exit 1; }
 	@echo "full-size-check: PASS"
 
 slvt-check: $(LAYOUT_DIR)/final.def flow/slvt_share.py
@@ -270,40 +266,36 @@ target-figures: flow/target_figures.py
 	@test -n "$(TARGETS_LOG)" || { echo "target-figures: FAIL, no TARGETS_LOG given"; exit 1; }
 	python3 flow/target_figures.py --log $(TARGETS_LOG) --signoff build/signoff --readme README.md
 
-# the full-size routed DEF against release 1.3's, byte for byte
-FULL_SIZE_ROUTED_SUM = flow/full_size_routed_1.3.sha256
+# each layout's routed DEF against release 1.9's, byte for byte
+FULL_SIZE_ROUTED_SUM = flow/full_size_routed_1.9.sha256
 
 full-size-routed-check: $(FULL_SIZE_ROUTED_SUM) $(LAYOUT_DIR)/final.def
 	@test "$(LEVEL)" = cpc || { echo "full-size-routed-check: FAIL, it judges the full-size layout (LEVEL=cpc)"; exit 1; }
 	sha256sum --check --strict $(FULL_SIZE_ROUTED_SUM) \
-	  || { echo "full-size-routed-check: FAIL, the full-size routed DEF differs from release 1.3's"; exit 1; }
+	  || { echo "full-size-routed-check: FAIL, the full-size routed DEF differs from release 1.9's"; exit 1; }
 	@echo "full-size-routed-check: PASS"
 
-# the compact derivative's routed DEF against release 1.5's, byte for byte
-COMPACT_ROUTED_SUM = flow/compact_routed_1.5.sha256
+COMPACT_ROUTED_SUM = flow/compact_routed_1.9.sha256
 
 compact-routed-check: $(COMPACT_ROUTED_SUM) $(LAYOUT_DIR)/final.def
 	@test "$(LEVEL)" = cpc_compact || { echo "compact-routed-check: FAIL, it judges the compact derivative (LEVEL=cpc_compact)"; exit 1; }
 	sha256sum --check --strict $(COMPACT_ROUTED_SUM) \
-	  || { echo "compact-routed-check: FAIL, the compact routed DEF differs from release 1.5's"; exit 1; }
+	  || { echo "compact-routed-check: FAIL, the compact routed DEF differs from release 1.9's"; exit 1; }
 	@echo "compact-routed-check: PASS"
 
-# The derivative with one weight memory's synthesized netlist and
-# detailed-placement DEF, and its routed DEF, against the checksums of release
-# 1.7's build, as for the other two layouts.
-W256_SUMS = flow/w256_1.7.sha256
-W256_ROUTED_SUM = flow/w256_routed_1.7.sha256
+W256_SUMS = flow/w256_1.9.sha256
+W256_ROUTED_SUM = flow/w256_routed_1.9.sha256
 
 w256-check: $(W256_SUMS) $(SYNTH_NETLIST) $(LAYOUT_DIR)/9_detail_place.odb
 	@test "$(LEVEL)" = cpc_w256 || { echo "w256-check: FAIL, it judges the derivative with one weight memory (LEVEL=cpc_w256)"; exit 1; }
 	sha256sum --check --strict $(W256_SUMS) \
-	  || { echo "w256-check: FAIL, the build of cpc_w256 differs from release 1.7's"; exit 1; }
+	  || { echo "w256-check: FAIL, the build of cpc_w256 differs from release 1.9's"; exit 1; }
 	@echo "w256-check: PASS"
 
 w256-routed-check: $(W256_ROUTED_SUM) $(LAYOUT_DIR)/final.def
 	@test "$(LEVEL)" = cpc_w256 || { echo "w256-routed-check: FAIL, it judges the derivative with one weight memory (LEVEL=cpc_w256)"; exit 1; }
 	sha256sum --check --strict $(W256_ROUTED_SUM) \
-	  || { echo "w256-routed-check: FAIL, the routed DEF of cpc_w256 differs from release 1.7's"; exit 1; }
+	  || { echo "w256-routed-check: FAIL, the routed DEF of cpc_w256 differs from release 1.9's"; exit 1; }
 	@echo "w256-routed-check: PASS"
 
 # windows of the drc check's draws on the level's routed layout: a table of
