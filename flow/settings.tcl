@@ -192,6 +192,22 @@ set clock_pad_buffer BUFx4_ASAP7_75t_L
 set clock_pad_delay 25
 set clock_root_trims {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_pads_max 16
+# early leaves
+# Built from release 1.9's RTL, the full-size tree left 33.3 ps between the
+# earliest register (the window unit's CTU data) and the latest (a column's
+# scaled sum) at sign-off, over the clock target of 30.2 ps. The ECO delays
+# the early leaves on extracted wires towards a window below the latest, on
+# its own estimate, by buffers and by the size of their drivers (runs record,
+# runs 31 and 35).
+set clock_balance_window 24
+set clock_leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L}
+set clock_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+# Slew at SS, on the ECO's estimate, that a smaller driver may leave at its
+# registers' clock pins. Sign-off allows 60 ps at TT, and a first trial
+# without this limit left 16 pins at 61.8 ps there.
+set clock_leaf_slew_max 60
 # tree options of the installed tool, which its own options file sets
 set clock_tree_options {}
 set hold_margin 10

@@ -57,17 +57,9 @@ set spare_origin_x 7.83
 # The tree builder leaves 33 ps between the earliest and the latest register,
 # with the latest beside the weight memory's pins and the earliest behind the
 # head unit's small gated banks (runs record, run 29). The ECO delays the
-# early leaves on extracted wires towards a window of 24 ps below the latest,
-# on its own estimate, by buffers and by the size of their drivers.
+# early leaves towards a window of 24 ps below the latest, as for the
+# full-size layout.
 set clock_balance_window 24
-set clock_leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-  BUFx16f_ASAP7_75t_L}
-set clock_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-# Slew at SS, on the ECO's estimate, that a smaller driver may leave at its
-# registers' clock pins. Sign-off allows 60 ps at TT, and a first trial
-# without this limit left 16 pins at 61.8 ps there.
-set clock_leaf_slew_max 60
 # Each port gate of the CTU memory and of A1 and A3 drives two leaves. Sized
 # one by one above, one leaf took a small buffer and its sibling, with less
 # load on the weak gate, became the earliest of the tree, 10 to 12 ps ahead of
