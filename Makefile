@@ -200,16 +200,16 @@ signoff-config:
 	signoff run $(SIGNOFF_RUN_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 
 # the clock insertion delay from the views read-back against the figures
-# published from release 1.3's record run
+# that the level's release published
 insertion-check: flow/clock_insertion_check.py $(CLOCK_INSERTION)
 	python3 flow/clock_insertion_check.py --work $(LAYOUT_DIR)/views_check --published $(CLOCK_INSERTION)
 
 # worst paths of the last sign-off of each grade by kind, setup at SS and hold
-# at FF in func, the port registers' clock offsets against release 1.3's
-# record run, and the clock skew and port registers' skew against release
-# 1.2's figures, which are release 1.3's clock targets
+# at FF in func, the port registers' clock offsets against the record run of
+# the level's release, and the clock skew and port registers' skew against
+# release 1.2's figures, which are the clock targets of every layout
 PATHS_SIGNOFF ?= build/signoff
-PORT_OFFSETS ?= runs/port-offsets-1.3.tsv
+PORT_OFFSETS ?= runs/port-offsets-1.9.tsv
 # the sign-off folders of the level's configurations
 PATHS_LEVELS = $(patsubst signoff/%.toml,%,$(SIGNOFF_CONFIGS))
 
@@ -220,7 +220,7 @@ paths:
 	python3 flow/port_offsets.py --timing $(PATHS_SIGNOFF)/$(LEVEL)/timing/func --baseline $(PORT_OFFSETS)
 	python3 flow/skew_check.py --report $(PATHS_SIGNOFF)/$(LEVEL)/report.json --max-ps 30.2 --max-port-ps 12.6 --release 1.2
 
-# the clock figures that release 1.3's record run publishes: insertion delays
+# the clock figures that a release's record run publishes: insertion delays
 # from the views read-back and the port registers' offsets from sign-off
 publish-clocks:
 	python3 flow/clock_insertion_check.py --work $(LAYOUT_DIR)/views_check --write $(CLOCK_INSERTION)

@@ -127,10 +127,11 @@ $(VIEW_DIR)/slice_placement/%: flow/%
 slices: $(LAYOUT_DIR)/6_slices.odb
 
 # read-back of every view in the tools of an integrator
-# The insertion delays that the views must keep are release 1.3's, from its
-# record run (integration notes, Clocks).
+# The insertion delays that the views must keep are those that the level's
+# release published from its record run (integration notes, Clocks): release
+# 1.9's for the full-size layout.
 VIEW_CHECK_DIR = $(LAYOUT_DIR)/views_check
-CLOCK_INSERTION ?= runs/clock-insertion-1.3.tsv
+CLOCK_INSERTION ?= runs/clock-insertion-1.9.tsv
 
 views-check: $(VIEWS) $(CLOCK_INSERTION) flow/check_views.py flow/view_top.py flow/views_check.tcl flow/views_sdc_check.tcl \
   flow/views_hold_check.tcl

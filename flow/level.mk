@@ -52,8 +52,8 @@ export LAYOUT_VARIANT = w256
 # over the same outline
 PIN_TABLE = runs/pins-1.4-compact.tsv
 VIEW_SDCS = cpc_func.sdc cpc_shift.sdc
-CLOCK_INSERTION = runs/clock-insertion-1.7-w256.tsv
-PORT_OFFSETS = runs/port-offsets-1.7-w256.tsv
+CLOCK_INSERTION = runs/clock-insertion-1.9-w256.tsv
+PORT_OFFSETS = runs/port-offsets-1.9-w256.tsv
 PUBLISHED_PINS = runs/pins-1.6-w256.tsv
 EARLY_OUT = build/signoff/early_w256
 POWER_TABLE = build/signoff/cpc_w256/power/instances.tsv
