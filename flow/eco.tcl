@@ -308,6 +308,72 @@ proc match_gate_leaves {clock window} {
     $clock $matched $earliest $latest [expr {$latest - $earliest}]]
 }
 
+# Late leaves. The port registers' skew counts from the mean arrival of the
+# clock's registers, and the latest leaves, the balanced early leaves among
+# them, lie up to 15 ps after it. A leaf whose latest register lies more than
+# the window after the mean takes the size of its driver, a buffer or a clock
+# gate, that brings that register nearest the mean plus the window, without
+# any register of the leaf passing the earliest of all, within the slew limit.
+proc pull_late_leaves {clock window} {
+  set block [ord::get_db_block]
+  set arrivals [clock_sink_arrivals $clock]
+  lassign [clock_spread $arrivals] earliest latest
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set target [expr {$mean + $window}]
+  set resized 0
+  set seen {}
+  dict for {name arrival} $arrivals {
+    if {$arrival <= $target} {
+      continue
+    }
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set loads [leaf_registers $net $arrivals]
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || $loads eq {}} {
+      continue
+    }
+    set original [[$driver getMaster] getName]
+    if {[string match ICG* $original]} {
+      set sizes $::clock_gate_sizes
+    } elseif {[string match BUF* $original]} {
+      set sizes $::clock_leaf_sizes
+    } else {
+      continue
+    }
+    set best $original
+    lassign [register_clock_pins $loads] first best_last
+    foreach size $sizes {
+      $driver swapMaster [[ord::get_db] findMaster $size]
+      lassign [register_clock_pins $loads] first last slew
+      if {$first > $earliest + 1.0 && $slew <= $::clock_leaf_slew_max
+          && abs($last - $target) < abs($best_last - $target)} {
+        set best $size
+        set best_last $last
+      }
+    }
+    $driver swapMaster [[ord::get_db] findMaster $best]
+    if {$best ne $original} {
+      incr resized
+    }
+  }
+  set arrivals [clock_sink_arrivals $clock]
+  lassign [clock_spread $arrivals] earliest latest
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts [format "%s: %d late leaf drivers resized; registers at %.1f to %.1f ps, mean %.1f ps, latest %.1f ps after it" \
+    $clock $resized $earliest $latest $mean [expr {$latest - $mean}]]
+}
+
 # connections and places before the repair
 proc net_pins {net} {
   set pins {}
@@ -354,6 +420,13 @@ if {[info exists clock_balance_window]} {
 # still more than that window ahead of the latest.
 if {[info exists clock_gate_leaf_window]} {
   match_gate_leaves clk $clock_gate_leaf_window
+}
+
+# late leaves
+# A level whose settings give clock_late_window sizes the drivers of the
+# leaves whose latest register lies more than that window after the mean.
+if {[info exists clock_late_window]} {
+  pull_late_leaves clk $clock_late_window
 }
 
 # insertion delay on extracted wires

@@ -65,3 +65,9 @@ set clock_balance_window 24
 # load on the weak gate, became the earliest of the tree, 10 to 12 ps ahead of
 # it (runs record, run 32). The leaves behind such a gate take one size.
 set clock_gate_leaf_window 24
+# The port registers' skew counts from the mean arrival. Built from release
+# 1.9's RTL, the latest port register, the last of a scan chain, read 13.0 ps
+# after it at sign-off, over the target of 12.6 ps. The leaves whose latest
+# register lies more than 12 ps after the mean, on the ECO's estimate, take
+# the driver size that brings it nearest that bound (runs record, run 35).
+set clock_late_window 12
