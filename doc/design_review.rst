@@ -471,3 +471,48 @@ Release 1.8 changes no RTL, constraint, layout script or setting. The Makefile's
      - minor
      - The folders are set by level in the tools' make includes, beside their defaults; the folder names are unchanged.
      - a case-insensitive ``git grep`` for the four tools' names outside ``tools/``, which finds nothing
+
+Review of the port edges and hold margin for release 1.9
+--------------------------------------------------------
+
+The ingest unit and the register unit were read against the edges that the interface manual gives for ENABLE, COST_SHIFT, FRAME_ERROR and its clear, and the sign-off configurations against the specification's hold margin. The full-size layout was then built again from the repaired RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The ingest unit registered COST_SHIFT at the edge that took beat 0, one edge after ENABLE had reached the ready register. A COST_SHIFT write whose ``s_axi_bvalid`` rose at ``cfg_clk`` edge ``c`` reached a beat 0 taken at ``c+1``, and a configuration reset that cleared the register at ``s+2`` reached a CTU whose beat 0 was taken at ``s+3``, which ENABLE had still admitted.
+     - major
+     - A second register holds COST_SHIFT for one more edge, so beat 0 at edge ``t`` uses the value held at ``t-1``, as for ENABLE.
+     - the bench's COST_SHIFT races at a register write (run ``enable``) and at a configuration reset (run ``cfg_reset``), which failed on the old RTL
+   * - P2
+     - The register unit's STATUS sample was forced to 0 on a W1C clear, although a drop whose set lands on the clear's ``clk`` edge keeps the core's flag set. A STATUS read accepted after the write read FRAME_ERROR 0 while the flag was 1.
+     - moderate
+     - The ingest unit sends the drop term that sets the flag one edge later, and the sample takes it on the clear.
+     - the bench's clearing read (run ``framing``), with the flag set and clear before the write, which failed on the old RTL
+   * - P3
+     - The specification promises 6 ps of hold slack at FF for flat timing at the top, but no check held the block to it: sign-off's bar was 0 ps, and the flow's own repair margins only aimed at it.
+     - moderate
+     - Each level's sign-off configuration has a goal of 0.006 ns on ``hold_slack_func_FF_ns`` and ``hold_slack_shift_FF_ns``.
+     - sign-off's ``goals`` check in every sign-off run of every level
+   * - P4
+     - The full-size layout's pins came from the pin placer, which follows the netlist. Built from the repaired RTL, they moved on three edges away from release 1.3's places, which the integration notes give.
+     - major
+     - The pin stage of every layout places the pins from release 1.3's table, which the derivatives already spread over their outline.
+     - ``make pin-check`` at every level, in CI and in ``make signoff``
+   * - P5
+     - The full-size tree met its skew target of 30.2 ps by 0.1 ps in release 1.3. Built from the repaired RTL, it read 33.3 ps, with the window unit's CTU data registers at its early end.
+     - moderate
+     - The ECO delays the early leaves towards a window of 24 ps below the latest, as on ``cpc_w256`` since run 31.
+     - ``make paths`` at every level
+   * - P6
+     - ``cpc_w256``'s port registers' skew read 13.0 ps against 12.6 ps on the repaired RTL. Its latest port register ends a scan chain, and the leaves that the ECO had delayed lay with it at the late end of the tree, 15 ps after the mean arrival on the ECO's estimate.
+     - moderate
+     - The ECO sizes the drivers of the leaves whose latest register lies more than 12 ps after the mean towards that bound (``cpc_w256`` only).
+     - ``make paths`` on ``cpc_w256``

@@ -460,10 +460,10 @@ Function and cycles
   Release 1.3 has release 1.2's function in its RTL, model and bench: CTRL.HALT_ON_ERROR (Halt on frame error) and revision 0x02, so ID reads 0x4350_0203 at three columns. The revision names the function that the registers show, not the mask set. No pipeline is deeper than in release 1.2, so a CTU takes as many cycles as in release 1.2, 13,273 at three columns in the bench's workload. The throughput limits of 36,760 cycles and ``108,000 / N`` apply in cycles at both grades. Each accumulator still updates in one cycle, and R0 reaches R4 in four register stages (``make latency-check``). A register stage added for speed must sit behind an existing column or bank gate with an enable qualified by valid data, because the power goals leave about 1 mW for the speed work. The first placed run at 800 ps needed no RTL change for speed (runs record, run 18).
 
 Layout
-  The outline, every pin's edge and place and the routing layers stay those of release 1.2, so the SoC's floorplan and the top's routes are unchanged. Release 1.3 missed this for the pins' places: its pin stage moved 329 of the 354 signal pins along their edges, up to 41.2 um (runs record, run 21). The starting utilization stays at or below 55% of the frozen outline with the spare cells counted. Macros and bands may move where a path at 800 ps calls for it, with the reason in the runs record. The spare modules are placed on the new placement as in release 1.2 (Spare cells), and the revision byte comes from one kept tie cell a bit.
+  The outline, every pin's edge and place and the routing layers stay those of release 1.2, so the SoC's floorplan and the top's routes are unchanged. Release 1.3 missed this for the pins' places: its pin stage moved 329 of the 354 signal pins along their edges, up to 41.2 um (runs record, run 21). Every layout's pin stage now places the pins from release 1.3's table, because the pin placer follows the netlist and moved them again when the RTL changed (runs record, run 35). The starting utilization stays at or below 55% of the frozen outline with the spare cells counted. Macros and bands may move where a path at 800 ps calls for it, with the reason in the runs record. The spare modules are placed on the new placement as in release 1.2 (Spare cells), and the revision byte comes from one kept tie cell a bit.
 
 Clock targets
-  Release 1.3's tree is built for 800 ps on its own placement, and its clock targets are its own. The clock skew must stay at or below 30.2 ps and the port registers' skew at or below 12.6 ps, release 1.2's figures (``make paths``). Each clock's insertion delay at the reference register at SS, TT and FF is published from the release's record run (integration notes, Clocks), and the views read-back, ``make insertion-check`` and the port-offset baseline of ``make paths`` compare with that run. One tree serves both grades, so one set of figures does.
+  Release 1.3's tree is built for 800 ps on its own placement, and its clock targets are its own. The ECO delays the tree's early leaves towards a window of 24 ps below the latest register, because on release 1.9's netlist the tree builder alone left 33.3 ps of skew (runs record, run 35). The clock skew must stay at or below 30.2 ps and the port registers' skew at or below 12.6 ps, release 1.2's figures (``make paths``). Each clock's insertion delay at the reference register at SS, TT and FF is published from the release's record run (integration notes, Clocks), and the views read-back, ``make insertion-check`` and the port-offset baseline of ``make paths`` compare with that run. One tree serves both grades, so one set of figures does.
 
   The targets that held releases 1.1 and 1.2 to release 1.0's and 1.1's insertion delays, skew and port offsets belong to those layouts. They retire for release 1.3, because the top integrates a new full-layer layout afresh at either grade and re-times it from its own views.
 
@@ -781,11 +781,11 @@ Revision field
 Metal-only changes
 ------------------
 
-A change after the base layers are committed is made on the base, the layout that the flow builds from the committed RTL and scripts, which stay as they are. The change's RTL, model and bench changes are patches that are applied to a copy of the sources. Its layout is a script on the base database, given to ``make`` as ``CHANGE_SCRIPT``, that finds the registers it needs by name and the logic between them by structure, checking each step, and rewires spare cells. No cell is added, moved or resized. Release 1.3 has no change of its own, and these steps stay in the flow for a later change on its base layers.
+A change after the base layers are committed is made on the base, the layout that the flow builds from the committed RTL and scripts, which stay as they are. The change's RTL, model and bench changes are patches that are applied to a copy of the sources. Its layout is a script on the base database, given to ``make`` as ``CHANGE_SCRIPT``, that finds the registers it needs by name and the logic between them by structure, checking each step, and rewires spare cells. No cell is added, moved or resized. No release since 1.2 has a change of its own, and these steps stay in the flow for a later change on its base layers.
 
 The router, given the whole database, moves neighbouring wires and the clock trunks, so the changed nets are routed in a scratch session from the patched DEF, in which every other net is held as special wiring, and their wiring is spliced into the patched DEF. They are routed on M2 and M3. Nets whose pins change are routed whole, so M1 to M4 and vias V1 to V3 change wherever their old wiring ran, and M5 to M9 with V4 to V9 keep the base's masks. The change's nets check (``make change-nets-check``) fails unless the nets whose connections or wiring differ from the base equal the change's own list, with every cell in place. The change's paths are timed on extracted wires at SS and FF (``make change-timing``) before sign-off, and a hold miss would be fixed with spare buffers or inverter pairs, not with repair buffers.
 
 A change has its own sign-off configuration with the locked limits. Its ``[frozen]`` table holds the base layers, ports, pins, pin order, outline and clock tree against the base's DEF and the layers M5 to M9 and V4 to V9, with no cell added, removed, moved or resized. Equivalence is against the patched RTL synthesised afresh, and the bench, gate simulation, coverage and mutants run on the patched copy.
 
 Release 1.2 change
-  Release 1.2 added CTRL.HALT_ON_ERROR and revision 0x02 to its base in this way. One ``cfg_clk`` spare flip-flop held the bit, an OR5 and an OAI22 loaded it like ENABLE, an inverter, an OR5 and a NAND2 added it to the read data of bit 1, and two NOR2 and an inverter gated the term of ingest's ready logic that ENABLE ends. That term was gated, not ENABLE's own net, because that net runs to the sequencer on M5 and M6 and ENABLE alone must still decide the window grant. Revision bits 0 and 1 traded tie cells. The change's script (``eco/halt_on_error.tcl``), its patches in ``eco/`` and its configuration ``signoff/cpc_eco.toml`` belong to release 1.2's commit (``408dc9d``), from which they rebuild. Release 1.3 has the same function in its RTL (Halt on frame error), with the same edges at the ports.
+  Release 1.2 added CTRL.HALT_ON_ERROR and revision 0x02 to its base in this way. One ``cfg_clk`` spare flip-flop held the bit, an OR5 and an OAI22 loaded it like ENABLE, an inverter, an OR5 and a NAND2 added it to the read data of bit 1, and two NOR2 and an inverter gated the term of ingest's ready logic that ENABLE ends. That term was gated, not ENABLE's own net, because that net runs to the sequencer on M5 and M6 and ENABLE alone must still decide the window grant. Revision bits 0 and 1 traded tie cells. The change's script, patches, design description, configuration and planted fault belong to release 1.2's commit (``408dc9d``), from which they rebuild. ``eco/`` keeps copies of them in the tree, outside the build and CI. Release 1.3 has the same function in its RTL (Halt on frame error), with the same edges at the ports.
