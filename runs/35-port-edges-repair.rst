@@ -61,7 +61,7 @@ The second step, which gives the leaves behind one clock gate one size, sized 22
 Clock figures
 -------------
 
-The balanced full-size layout's views read ``clk`` 5.1 to 5.6 ps later than release 1.3's published insertion delays, late at every corner, and its port registers' offsets differ from release 1.3's record by up to 8.3 ps (``s_axi_rdata[5]``). ``cpc_w256``'s views read ``clk`` 5.6 ps later at FF than release 1.7's figures (152.9 to 177.4 ps against 147.3 to 171.8 ps) while 4.9 ps earlier at SS (late 283.2 ps against 288.1 ps), so no size of the root buffer would bring both corners within 5 ps. Each layout therefore publishes its own figures, as every new layout has (commit ``0f4d0b1``): ``runs/clock-insertion-1.9.tsv`` and ``runs/port-offsets-1.9.tsv`` for the full-size layout, and ``runs/clock-insertion-1.9-w256.tsv`` and ``runs/port-offsets-1.9-w256.tsv`` for ``cpc_w256``, written by ``make publish-clocks`` from the views read-back and sign-off's clocks check. The compact derivative read within 5 ps of release 1.4's insertion delays and within its port-offset allowances, and keeps them.
+The balanced full-size layout's views read ``clk`` 5.1 to 5.6 ps later than release 1.3's published insertion delays, late at every corner, and its port registers' offsets differ from release 1.3's record by up to 8.3 ps (``s_axi_rdata[5]``). ``cpc_w256``'s views read ``clk`` 5.6 ps later at FF than release 1.7's figures (152.9 to 177.4 ps against 147.3 to 171.8 ps) while 4.9 ps earlier at SS (late 283.2 ps against 288.1 ps), so no size of the root buffer would bring both corners within 5 ps. Each layout therefore publishes its own figures, as every new layout has: ``runs/clock-insertion-1.9.tsv`` and ``runs/port-offsets-1.9.tsv`` for the full-size layout (commit ``0f4d0b1``), and ``runs/clock-insertion-1.9-w256.tsv`` and ``runs/port-offsets-1.9-w256.tsv`` for ``cpc_w256``, from its final layout below (commit ``d32c021``), all written by ``make publish-clocks`` from the views read-back and sign-off's clocks check. The final ``cpc_w256`` layout reads within 0.5 ps of its first one's insertion delays. The compact derivative read within 5 ps of release 1.4's insertion delays and within its port-offset allowances, and keeps them.
 
 Port registers' skew of ``cpc_w256``
 ------------------------------------
