@@ -509,3 +509,12 @@ Closed in release 1.8:
 - ``make release`` runs the body of ``make signoff`` with no ``LEVEL``, under the release bars, and adds only the clean-checkout guard, the DRC windows and ``make formal``. The levels, configurations and checks stand once in the Makefile. Each check runs as a make of its own, so a miss names its level and check. Every step of both recipes is a make, so ``make -n`` starts no tool.
 - The folders named after the equivalence checker and the simulator are set in ``tools/``, and no file outside ``tools/`` names one of the four tools.
 - ``make target-figures`` compares a run's log and sign-off reports with the README's targets table, row by row.
+
+After release 1.8: the layouts of release 1.9
+---------------------------------------------
+
+Release 1.9 has not been made. Its sources repair two faults at the ports that releases 1.0 to 1.8 carry: a beat 0 took the COST_SHIFT written at the edge before it, one edge later than ENABLE, and a STATUS read accepted after a write that clears FRAME_ERROR read the flag as clear when a drop set it again at the clear's edge. The repair adds one register stage of four bits in the ingest unit and one connection from the ingest unit to the register unit, so every netlist and every layout changes.
+
+The three layouts were built again from the repaired RTL (run 35). Every layout now places its pins from release 1.3's table, because the full-size layout's pin placer moved them with the new netlist; the full-size layout's ECO balances its tree's early leaves, because its clock skew read 33.3 ps without it; and ``cpc_w256``'s ECO sizes the drivers of its late leaves, because its port registers' skew read 13.0 ps without it. The full-size layout and ``cpc_w256`` publish their own clock figures (``runs/clock-insertion-1.9.tsv``, ``runs/port-offsets-1.9.tsv`` and their ``-w256`` twins). The compact derivative's build changed only by the repair and keeps release 1.4's clock figures. Each layout's netlist, placement and routed DEF are held to the checksums of this build.
+
+``make signoff THREADS=4 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` on a fresh clone of commit ``69c1ee6`` with an empty build folder (run 36) rebuilt the three layouts byte for byte and wrote their sign-off figures to ``runs/signoff.csv``; the README's targets table gives them. Release 1.9 is the ``make release`` that rebuilds these layouts from a later commit and compares its figures with those records.

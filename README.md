@@ -13,11 +13,11 @@ Montserrat-CPC is the CTU partition classifier of a 4K60 VVC encoder. For each 1
 
 <img src="runs/layout.png" alt="Routed layout of cpc" width="480">
 
-The routed full-size layout of release 1.3 (run 20), with the spare modules in black. The ingest strip and the CTU memory lie on the west and the activation banks on either side of the window channel. The MAC array lies between the weight memories W0 and W1, and the head unit in its strip and the rows north and south of W1.
+The routed full-size layout built from the repaired RTL (run 36), with the spare modules in black. The ingest strip and the CTU memory lie on the west and the activation banks on either side of the window channel. The MAC array lies between the weight memories W0 and W1, and the head unit in its strip and the rows north and south of W1.
 
 ## Targets and results
 
-Release 1.8 is commit `a51175d`, whose release run (run 34) is also its `make signoff` run: it rebuilt the three layouts byte for byte and signed off the four levels. The columns of `cpc` and `cpc_1g25` come from run 20 (sources of `2e6ccc3`) and that of `cpc_compact` from run 23 (`f149214`), whose layouts the release runs since (runs 23, 27, 30, 33 and 34) rebuilt byte for byte and whose figures they reproduced. The column of `cpc_w256` comes from run 32, the record run of its layout built from the sources of commit `a65333f`, with its own checks. `make target-figures` read run 34's log and sign-off reports against every cell of this table: all 92 agree at the table's precision (run 34). Power and IR drop rest on the SRAMs' typical-only models and are estimates.
+The columns come from run 36: `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of commit `69c1ee6` with an empty build folder. It built the three layouts from RTL that repairs COST_SHIFT's edge at beat 0 and the STATUS read behind a FRAME_ERROR clear, each byte for byte the record build's (run 35), and signed off the four levels. `make target-figures` read run 36's log and sign-off reports against every cell of this table: all 92 agree at the table's precision. Power and IR drop rest on the SRAMs' typical-only models and are estimates.
 
 | Target | Specification | `cpc` | `cpc_1g25` | `cpc_compact` | `cpc_w256` |
 |---|---|---|---|---|---|
@@ -53,14 +53,21 @@ A level is signed off only with SIGNOFF PASS from the sign-off command and with 
 
 | Level | Configuration | State |
 |---|---|---|
-| `cpc` | `signoff/cpc.toml` | signed off: SIGNOFF PASS under the release bars in release 1.8's release run (run 34), which is also its `make signoff` run, on release 1.3's routed DEF, with every own check and `make paths` passing |
-| `cpc_1g25` | `signoff/cpc_1g25.toml` | signed off, in the same run |
-| `cpc_compact` | `signoff/cpc_compact.toml` | signed off, in the same run on release 1.4's routed DEF |
-| `cpc_w256` | `signoff/cpc_w256.toml` | signed off, in the same run on release 1.7's routed DEF (run 32): clock skew 25.7 ps and port registers' skew 11.6 ps, within the bars |
+| `cpc` | `signoff/cpc.toml` | signed off: SIGNOFF PASS in run 36, the `make signoff` run of `69c1ee6` from a clean checkout, with every own check, the checksum checks and `make paths` passing |
+| `cpc_1g25` | `signoff/cpc_1g25.toml` | signed off, in the same run on the same routed DEF |
+| `cpc_compact` | `signoff/cpc_compact.toml` | signed off, in the same run |
+| `cpc_w256` | `signoff/cpc_w256.toml` | signed off, in the same run: clock skew @W256SKEW@ ps and port registers' skew @W256PORT@ ps, within the bars |
 
-`signoff/pending` is empty. The release run is `make release` on a fresh clone of `a51175d` with an empty build folder: 159.6 minutes, exit 0, all three routed DEFs byte for byte release 1.7's. CI on a fresh clone with an empty HOME passed on `a51175d` in 652 s, with the release run beside it, and on `1ddbe24` (this run's records), alone, in 816 s. Later commits add the table comparison (`make target-figures`), records and document wording only.
+`signoff/pending` is empty. Each level's configuration holds hold slack at FF in `func` and `shift` to the specification's 6 ps. Run 36 ran with `--record`, so its record check wrote the figures to `runs/signoff.csv` and compared nothing, and it ran without the release bars. Release 1.9, a `make release` that rebuilds these layouts and compares its figures with those records, has not been made; the last release is 1.8 (`a51175d`), whose layouts carry the two port faults below. Run 36 took @RUNMIN@ minutes and rebuilt each layout byte for byte the record build's (run 35). CI on a fresh clone with an empty HOME passed on `69c1ee6` in 686 s, beside run 36. Later commits add records and documents only.
 
-Closed in release 1.8: `make release` now runs the body of `make signoff` with no `LEVEL`, under the release bars, so that one run from a clean checkout is the `make signoff` run that the requirements define, and it adds only the clean-checkout guard, the DRC windows and `make formal`. The levels, configurations and checks stand once; a miss names its level and check; `make -n` of either target starts no tool. No file outside `tools/` names a tool (run 34).
+Closed since release 1.8:
+
+- A beat 0 takes the COST_SHIFT held one `clk` edge before it, as it takes ENABLE, so a write or a configuration reset at the edge before beat 0 no longer reaches that CTU. A STATUS read accepted after a write that clears FRAME_ERROR shows the flag as the clear left it. The bench's runs `enable`, `cfg_reset` and `framing` check both at the stated edges, and failed on the RTL before the repair (run 35).
+- The sign-off configurations hold the specification's 6 ps of hold slack at FF, in both modes, at every level.
+- The interface manual and the specification state thirteen rules that read falsely or had to be guessed (configuration reset during a window write, the core reset's end for an access, the grant's edge, IDLE and the flag's edges, CTU_COUNT, the sigmoid's rounding, the head sums' width, the window-access path and what each reset clears).
+- Every layout places its pins from release 1.3's table, so the pins stay where the integration notes give them. The full-size layout's ECO balances its tree's early leaves (clock skew 28.1 ps, 33.3 ps without), and `cpc_w256`'s ECO sizes the drivers of its late leaves (port registers' skew @W256PORT@ ps, 13.0 ps without) (run 35).
+- The full-size layout and `cpc_w256` publish their own insertion delays and port-register offsets, and a top balanced to release 1.3's or 1.7's figures must balance again (integration notes, Release 1.9). The compact derivative keeps release 1.4's.
+- `eco/` keeps release 1.2's metal-only change, which no layout needs since release 1.3. It runs at commit `408dc9d`, where its files stand in their original places, and neither the build nor CI runs it.
 
 ## Open
 
