@@ -1,20 +1,27 @@
 Montserrat-CPC integration notes
 ================================
 
-``cpc`` is a hard macro, hardened flat in ASAP7 in three layouts. The full-size layout, 206.172 x 137.430 um, is signed off at two speed grades: 1.125 GHz (889 ps) as the level ``cpc`` and 1.25 GHz (800 ps) as the level ``cpc_1g25``, and a part runs at either clock. It contains seven fakeram SRAM macros and 50,037 placed cells, 1,984 of them spare cells (run 20). The compact derivative, 200.880 x 133.920 um, is a 1.125 GHz part signed off as the level ``cpc_compact``, with the same macros and 49,653 placed cells, 1,856 of them spare cells (run 23). The derivative with one weight memory, a 1.125 GHz part in the compact derivative's outline judged by ``signoff/cpc_w256.toml`` as the level ``cpc_w256``, holds both weight memories in one 256 x 256 macro, so it has six macros and 50,144 placed cells, 1,984 of them spare cells (run 32). All three have the same ports and the same function. It takes the CTU stream on its west edge, sends split probabilities to mode decision on its east edge, and is configured over AXI4-Lite on its north edge. The ports and their behaviour are given in the interface manual, and the design in the specification.
+``cpc`` is a hard macro, hardened flat in ASAP7 in three layouts. The full-size layout, 206.172 x 137.430 um, is signed off at two speed grades: 1.125 GHz (889 ps) as the level ``cpc`` and 1.25 GHz (800 ps) as the level ``cpc_1g25``, and a part runs at either clock. It contains seven fakeram SRAM macros and 49,975 placed cells, 1,984 of them spare cells (run 36). The compact derivative, 200.880 x 133.920 um, is a 1.125 GHz part signed off as the level ``cpc_compact``, with the same macros and 50,287 placed cells, 1,856 of them spare cells (run 36). The derivative with one weight memory, a 1.125 GHz part in the compact derivative's outline judged by ``signoff/cpc_w256.toml`` as the level ``cpc_w256``, holds both weight memories in one 256 x 256 macro, so it has six macros and 49,718 placed cells, 1,984 of them spare cells (run 36). All three have the same ports and the same function. It takes the CTU stream on its west edge, sends split probabilities to mode decision on its east edge, and is configured over AXI4-Lite on its north edge. The ports and their behaviour are given in the interface manual, and the design in the specification.
 
-Figures below name the run that measured them. Run 20 is release 1.3, one layout signed off at both grades. Run 17 is release 1.2, the base of run 16 with one control bit added by a metal-only change (Release 1.2). Run 15 is release 1.1, whose registers are clock-gated by bank, and run 12 is release 1.0. The views of each release were read back in OpenROAD and KLayout. Figures that depend on the SRAMs' timing or power rest on their typical-only views and are estimates.
+Figures below name the run that measured them. Run 36 is the ``make signoff`` run of the three layouts built from the repaired RTL of release 1.9, and run 35 their record build. Run 20 is release 1.3, one layout signed off at both grades. Run 17 is release 1.2, the base of run 16 with one control bit added by a metal-only change (Release 1.2). Run 15 is release 1.1, whose registers are clock-gated by bank, and run 12 is release 1.0. The views of each release were read back in OpenROAD and KLayout. Figures that depend on the SRAMs' timing or power rest on their typical-only views and are estimates.
+
+Release 1.9
+-----------
+
+Release 1.9 builds all three layouts again from RTL that repairs two faults at the ports. A beat 0 now takes the COST_SHIFT held one ``clk`` edge before it, as it takes ENABLE (interface manual, Start of a CTU), and a STATUS read accepted after a write that clears FRAME_ERROR shows the flag as the clear left it (interface manual, STATUS fields). ID still reads 0x4350_0203. Each layout keeps its outline, ports, pin places, supply straps and routing layers, so the top's floorplan and routes stand, but every mask is new and the top takes each layout's views afresh.
+
+The full-size layout and ``cpc_w256`` publish their own insertion delays and port-register offsets (Clocks). The full-size layout's ``clk`` reaches its reference register 3.2 to 5.6 ps later than release 1.3's, and ``cpc_w256``'s up to 5.5 ps later at FF than release 1.7's, so a top balanced to the earlier figures must balance again. The compact derivative's views read within 5 ps of release 1.4's figures, which still hold for it. Its power reads 40.05 mW at 1.125 GHz against the goal of 40.0 mW (estimate, run 36), so that level is not signed off.
 
 Compact derivative (release 1.4)
 --------------------------------
 
-The compact derivative is a second layout of release 1.3's RTL in a smaller outline, for a floorplan that has less room than the full-size layout takes. It runs at 1.125 GHz only. Its ports, function, registers, ID (0x4350_0203), port budgets at 1.125 GHz, resets, scan ports, routing layers and grid layers are the full-size layout's. What differs for the top:
+The compact derivative is a second layout of the full-size layout's RTL in a smaller outline, for a floorplan that has less room than the full-size layout takes. It runs at 1.125 GHz only. Its ports, function, registers, ID (0x4350_0203), port budgets at 1.125 GHz, resets, scan ports, routing layers and grid layers are the full-size layout's. What differs for the top:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Full-size layout (release 1.3)
+     - Full-size layout (release 1.9)
      - Compact derivative
    * - Outline
      - 206.172 x 137.430 um (28,334 um2)
@@ -29,30 +36,30 @@ The compact derivative is a second layout of release 1.3's RTL in a smaller outl
      - ``build/cpc/views``, with ``cpc_func.sdc`` for 1.125 GHz and ``cpc_1g25_func.sdc`` for 1.25 GHz
      - ``build/cpc_compact/views``, with ``cpc_func.sdc`` for 1.125 GHz only; ``make views LEVEL=cpc_compact``
    * - Insertion delay, ``clk`` at SS
-     - 219.2 to 256.1 ps
+     - 222.4 to 261.2 ps
      - 236.2 to 274.9 ps (Clocks)
    * - Port-register offsets
-     - ``runs/port-offsets-1.3.tsv``
+     - ``runs/port-offsets-1.9.tsv``
      - ``runs/port-offsets-1.4-compact.tsv``
    * - Power at 1.125 GHz (estimate)
-     - 38.92 mW
-     - 39.69 mW
+     - 38.91 mW
+     - 40.05 mW
    * - Static IR drop of the block (estimate)
-     - 0.86%
-     - 0.76%
+     - 0.70%
+     - 0.56%
    * - Hold at FF in the block's own sign-off
-     - +9.9 ps
-     - +10.4 ps
+     - +9.6 ps
+     - +11.0 ps
    * - Scan chains
-     - 21 chains, 10,732 flip-flops
-     - 21 chains, 10,724 flip-flops, in its own chain map
+     - 21 chains, 10,736 flip-flops
+     - 21 chains, 10,728 flip-flops, in its own chain map
 
 The two layouts are not interchangeable at the top without a new floorplan and new routes: their outlines, pin places, grids, clock figures and masks differ. Each is integrated from its own views.
 
-Derivative with one weight memory (release 1.7)
------------------------------------------------
+Derivative with one weight memory
+---------------------------------
 
-The level ``cpc_w256`` has release 1.5's function, ports, registers and ID with both weight memories in one fakeram7_256x256 (specification, Derivative with one weight memory). The figures below are those of release 1.7's layout of the level, whose ECO balances the clock tree's early leaves and gives the leaves behind each early clock gate one size (run 32). Release 1.6's layout of the level, without those steps, had other clock figures, which the release history gives; a top that integrated it re-times with these. It takes the compact derivative's outline, pin places and grid, so it drops into the compact part's footprint, but its macros, masks and clock figures are its own. It runs at 1.125 GHz only. What differs for the top:
+The level ``cpc_w256`` has the full-size layout's function, ports, registers and ID with both weight memories in one fakeram7_256x256 (specification, Derivative with one weight memory). The figures below are those of release 1.9's layout of the level, whose ECO balances the clock tree's early leaves, gives the leaves behind each early clock gate one size and sizes the drivers of its late leaves (runs 32 and 35). The layouts of releases 1.6 and 1.7 had other clock figures, which the release history gives; a top that integrated one of them re-times with these. It takes the compact derivative's outline, pin places and grid, so it drops into the compact part's footprint, but its macros, masks and clock figures are its own. It runs at 1.125 GHz only. What differs for the top:
 
 .. list-table::
    :header-rows: 1
@@ -77,31 +84,31 @@ The level ``cpc_w256`` has release 1.5's function, ports, registers and ID with 
      - ``build/cpc_w256/views``, with ``cpc_func.sdc`` and ``cpc_shift.sdc``; ``make views LEVEL=cpc_w256``
    * - Insertion delay, ``clk`` at SS
      - 236.2 to 274.9 ps
-     - 244.4 to 288.1 ps (``runs/clock-insertion-1.7-w256.tsv``)
+     - 242.2 to 283.7 ps (``runs/clock-insertion-1.9-w256.tsv``)
    * - Insertion delay, ``clk`` at FF
      - 148.8 to 172.0 ps
-     - 147.3 to 171.8 ps
+     - 152.8 to 177.3 ps
    * - Insertion delay, ``cfg_clk`` at SS
      - 211.5 to 241.6 ps
-     - 212.7 to 243.2 ps
+     - 212.8 to 244.7 ps
    * - Port-register offsets
      - ``runs/port-offsets-1.4-compact.tsv``
-     - ``runs/port-offsets-1.7-w256.tsv``: the scan group from -11.6 to +6.4 ps, the others within -5.7 to +2.3 ps
+     - ``runs/port-offsets-1.9-w256.tsv``: the scan group from -8.2 to +11.7 ps, the others within -9.5 to +6.7 ps
    * - Clock skew, port registers' skew
-     - 23.0 ps, 9.6 ps
-     - 25.7 ps and 11.6 ps, within the bars of 30.2 ps and 12.6 ps
+     - 22.7 ps, 8.3 ps
+     - 24.2 ps and 11.7 ps, within the bars of 30.2 ps and 12.6 ps
    * - Power at 1.125 GHz (estimate)
-     - 39.69 mW
-     - 37.58 mW, with the 256 x 256 macro at the specification's 7.0 mW
+     - 40.05 mW
+     - 37.87 mW, with the 256 x 256 macro at the specification's 7.0 mW
    * - Static IR drop of the block (estimate)
-     - 0.76%
-     - 0.71%
+     - 0.56%
+     - 0.51%
    * - Hold at FF in the block's own sign-off
-     - +10.4 ps
-     - +9.9 ps
+     - +11.0 ps
+     - +7.9 ps
    * - Scan chains
-     - 21 chains, 10,724 flip-flops
-     - 21 chains, 10,700 flip-flops, 124 of them spare, in its own chain map
+     - 21 chains, 10,728 flip-flops
+     - 21 chains, 10,704 flip-flops, 124 of them spare, in its own chain map
 
 Every path of the block meets setup and hold at SS, TT and FF, and the top balances to the published insertion delays as for the other layouts. A top that exchanges the compact part for this one keeps the floorplan and the pin routes, and must re-time with this level's views and re-balance its clock to this level's insertion delays.
 
@@ -221,9 +228,9 @@ The top connects its M9 straps to the block's M9 supply pins. The block joins M9
      - 1.25 GHz
      - Source
    * - Static IR drop of the block from its M9 pins, worst rail (estimate)
-     - 0.86% (6.0 mV, estimate)
-     - 0.95% (6.7 mV, estimate)
-     - run 20, sign-off ``ir`` of each level
+     - 0.70% (4.9 mV, estimate)
+     - 0.77% (5.4 mV, estimate)
+     - run 36, sign-off ``ir`` of each level
    * - Limit per rail for the block and the top together
      - 3%
      - 3%
@@ -233,11 +240,11 @@ The top connects its M9 straps to the block's M9 supply pins. The block joins M9
      - 3% less the block's own drop
      -
    * - Power, ``func`` at TT on the testbench's workload run (estimate)
-     - 38.92 mW (estimate)
-     - 43.17 mW (estimate)
-     - run 20, sign-off ``power`` of each level
+     - 38.91 mW (estimate)
+     - 43.16 mW (estimate)
+     - run 36, sign-off ``power`` of each level
 
-The drops add, because the block's analysis holds its own M9 pins at the ideal supply. The IR analysis counts each 256 x 128 macro at 4.0 mW and each 256 x 64 macro at 2.5 mW at 1.125 GHz, and at 4.45 mW and 2.78 mW at 1.25 GHz. The workload run sends CTUs back to back with both streams unstalled, at the grade's clock. Power and IR drop rest on the fakeram views and on those per-macro figures, so they are estimates. Release 1.2 read 39.0 mW at 1.125 GHz, of which the SRAMs 26.7 mW, and 0.61% of IR drop (run 17). The compact derivative reads 39.69 mW and 0.76% (5.3 mV) at 1.125 GHz (run 23, estimates).
+The drops add, because the block's analysis holds its own M9 pins at the ideal supply. The IR analysis counts each 256 x 128 macro at 4.0 mW and each 256 x 64 macro at 2.5 mW at 1.125 GHz, and at 4.45 mW and 2.78 mW at 1.25 GHz. The workload run sends CTUs back to back with both streams unstalled, at the grade's clock. Power and IR drop rest on the fakeram views and on those per-macro figures, so they are estimates. Release 1.2 read 39.0 mW at 1.125 GHz, of which the SRAMs 26.7 mW, and 0.61% of IR drop (run 17). Release 1.3 read 38.92 mW and 0.86% at 1.125 GHz (run 20). The compact derivative reads 40.05 mW and 0.56% (3.9 mV) at 1.125 GHz (run 36, estimates).
 
 Clocks
 ------
@@ -257,7 +264,7 @@ Clocks
 
 ``cfg_clk`` must reach its port within 20 ps of ``clk``'s rising edge at the port, at every corner, in both modes and at both grades. The block is closed for that skew, because its constraints add the 20 ps to the uncertainty of every path between the two clocks. Every transfer between the clocks is a timed synchronous path, so the top must not treat them as asynchronous.
 
-The top balances each of its registers that exchanges data with the block to the block's insertion delay, the arrival at the block's registers after the clock pin. The views read-back reads it at the register that each SDC view counts the budgets from, with 5% on-chip variation (early to late). One clock tree serves both grades, so release 1.3's figures hold at either:
+The top balances each of its registers that exchanges data with the block to the block's insertion delay, the arrival at the block's registers after the clock pin. The views read-back reads it at the register that each SDC view counts the budgets from, with 5% on-chip variation (early to late). One clock tree serves both grades, so release 1.9's figures hold at either:
 
 .. list-table:: Insertion delay after the clock pin (ps)
    :header-rows: 1
@@ -267,6 +274,16 @@ The top balances each of its registers that exchanges data with the block to the
      - SS
      - TT
      - FF
+   * - ``clk``
+     - 1.9 (run 35)
+     - 222.4 to 261.2
+     - 169.6 to 198.7
+     - 140.0 to 163.8
+   * - ``cfg_clk``
+     - 1.9 (run 35)
+     - 214.8 to 245.8
+     - 159.1 to 181.4
+     - 126.5 to 143.8
    * - ``clk``
      - 1.4, compact derivative (run 23)
      - 236.2 to 274.9
@@ -318,13 +335,13 @@ The top balances each of its registers that exchanges data with the block to the
      - 156.2 to 177.8
      - 126.8 to 144.0
 
-Release 1.3's trees were built for 800 ps on its own placement. Their insertion delays are release 1.3's own and are not held to any earlier release's, so the top of either grade re-times the block with them and balances its registers that exchange data with the block to them. A rebuild of release 1.3 is held within 5 ps of them by ``make insertion-check``.
+Release 1.9's full-size trees are built as release 1.3's were, for 800 ps on their own placement, and the ECO balances the early leaves of ``clk`` (specification, Clock targets). Its ``clk`` reaches the reference register 3.2 to 5.6 ps later than release 1.3's, so its figures are its own. The top of either grade re-times the block with them and balances its registers that exchange data with the block to them, and a rebuild is held within 5 ps of them by ``make insertion-check``. Release 1.3's trees were likewise not held to any earlier release's figures.
 
 The earlier rows belong to the layouts that they were measured on. Release 1.1 was held to release 1.0's figures and its ``clk`` tree reached its registers 18 to 23 ps later, because the clock gates sit at the leaves of the tree (runs record, run 15). Release 1.2 was held to release 1.1's figures, and its ``clk`` tree came out 6.6 and 7.0 ps early at FF (runs record, run 16).
 
-The compact derivative's tree was built for 889 ps on its own placement with a tighter skew bound (runs record, run 22), and reaches its reference register 17 to 19 ps later than the full-size layout's at SS. Its figures are its own, published from its record run, and a top that takes the derivative balances to them. Inside the derivative the clock skew is 23.0 ps and the port registers' skew 9.6 ps (run 23).
+The compact derivative's tree was built for 889 ps on its own placement with a tighter skew bound (runs record, run 22), and reaches its reference register 17 to 19 ps later than the full-size layout's at SS. Its figures are its own, published from its record run, and a top that takes the derivative balances to them. Inside the derivative the clock skew is 22.7 ps and the port registers' skew 8.3 ps (run 36).
 
-The timing views carry the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. Inside the block the clock skew is 30.1 ps and the skew between the registers on port paths 11.0 ps (run 20), against release 1.3's targets of 30.2 ps and 12.6 ps. Release 1.2 read 30.2 ps and 12.6 ps (run 17), release 1.1 29.9 ps and release 1.0 20.8 ps of clock skew.
+The timing views carry the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. Inside the block the clock skew is 28.1 ps and the skew between the registers on port paths 11.4 ps (run 36), against the targets of 30.2 ps and 12.6 ps. Release 1.3 read 30.1 ps and 11.0 ps (run 20), release 1.2 30.2 ps and 12.6 ps (run 17), release 1.1 29.9 ps and release 1.0 20.8 ps of clock skew.
 
 Port budgets
 ------------
@@ -389,7 +406,7 @@ Each budget is an input or output delay counted from the block's registers' cloc
      - 2,500
      - 2,500
 
-.. list-table:: Worst port slack through the SS model (ps, run 20)
+.. list-table:: Worst port slack through the SS model, release 1.3's layout (ps, run 20)
    :header-rows: 1
 
    * - Ports
@@ -417,27 +434,29 @@ Each budget is an input or output delay counted from the block's registers' cloc
      - +229.0 in, +85.1 out
      - +180.0 in, +36.1 out
 
+Release 1.9's full-size layout reads ``split_out_ready`` at +41.4 ps at 1.125 GHz and +12.4 ps at 1.25 GHz through the SS model, the same through the netlist, and it is still the block's tightest port (run 36). The other rows of the table were not measured again by port group.
+
 The split output faces mode decision, about 1.5 mm away across the reference-frame SRAMs. Its budget covers the top's repeated route and mode decision's setup and uncertainty on ``split_out_data`` and ``split_out_valid``, and mode decision's clock-to-output and the route on ``split_out_ready``. It leaves the block 309 ps of the cycle at 1.125 GHz and 280 ps at 1.25 GHz, less the uncertainty, so the flip-flops that drive and sample the east ports are placed at the east edge. ``split_out_ready`` is the block's tightest port.
 
 The setup budgets assume the sign-off's port driver (``BUFx2_ASAP7_75t_R``) and a 10 fF load on every output. Hold at the inputs assumes no driver: every input meets hold with none, in both modes at SS, TT and FF, so the top may drive any input from any cell. The views read-back times this on the netlist under a top, as flat timing at the top does. There ``read_spef -path`` leaves out the parasitics of the block's nets that end at its pins, so each input is read without the block's own wire from the pin, which is the pessimistic side for hold.
 
-.. list-table:: Worst input hold slack with no driving cell, ``func`` at both grades and ``shift`` (run 20)
+.. list-table:: Worst input hold slack with no driving cell, ``func`` at both grades and ``shift`` (run 36)
    :header-rows: 1
 
    * - Corner
      - Slack (ps)
      - Input
    * - SS
-     - +32.1
-     - ``scan_in[17]``
+     - +41.8
+     - ``s_axi_araddr[5]``
    * - TT
-     - +21.7
-     - ``s_axi_araddr[2]``
+     - +20.1
+     - ``s_axi_araddr[7]``
    * - FF
-     - +11.1
-     - ``s_axi_wdata[19]``
+     - +10.0
+     - ``s_axi_araddr[7]``
 
-Release 1.2 read +7.0 ps at FF (``scan_in[5]``, run 17). In run 12's layout ``scan_in[0]`` read -9.5 ps at SS in this way, and the ECO has since lengthened its path (runs record, run 13).
+Release 1.3 read +11.1 ps at FF (``s_axi_wdata[19]``, run 20), and release 1.2 +7.0 ps at FF (``scan_in[5]``, run 17). In run 12's layout ``scan_in[0]`` read -9.5 ps at SS in this way, and the ECO has since lengthened its path (runs record, run 13).
 
 Timing views
 ~~~~~~~~~~~~
@@ -469,7 +488,7 @@ Both resets are active low, synchronous to their own clock and registered on ent
 Scan
 ----
 
-Every flip-flop is a scan flip-flop (``SDFHx``). Run 20 stitched 10,732 of them, the spare flip-flops among them, into 21 chains (one chain of 267 on ``cfg_clk`` and 20 of 523 or 524 on ``clk``). HALT_ON_ERROR is a register of the RTL, and no spare flip-flop is in use. Every clock gate, 634 in all with the copies that layout makes for spread banks, takes ``scan_en`` as its test enable, so ``shift`` clocks every flip-flop. No chain crosses between the clocks. ``SDFHx`` has an inverting scan output, so every step of a chain inverts, and the chain map gives each flip-flop's polarity against ``scan_in``.
+Every flip-flop is a scan flip-flop (``SDFHx``). Run 36 stitched 10,736 of them, the spare flip-flops among them, into 21 chains (one chain of 267 on ``cfg_clk`` and 20 of 523 or 524 on ``clk``). HALT_ON_ERROR is a register of the RTL, and no spare flip-flop is in use. Every clock gate, 634 in all with the copies that layout makes for spread banks, takes ``scan_en`` as its test enable, so ``shift`` clocks every flip-flop. No chain crosses between the clocks. ``SDFHx`` has an inverting scan output, so every step of a chain inverts, and the chain map gives each flip-flop's polarity against ``scan_in``.
 
 .. list-table::
    :header-rows: 1
@@ -487,12 +506,12 @@ Every flip-flop is a scan flip-flop (``SDFHx``). Run 20 stitched 10,732 of them,
      - functional clocks
      - the same 200 MHz test clock
 
-The compact derivative has the same 21 chains over its own 10,724 flip-flops, 116 of them spare, with its own chain map. The project's scan simulation shifts through every chain of each final netlist at zero delay (runs 20 and 23). From release 1.5 a capture simulation loads every chain of each final netlist, captures once with ``scan_en`` low with ``clk`` alone, ``cfg_clk`` alone and both clocks at their 2:1 ratio, unloads, and compares every flip-flop with the RTL's next state from the same state (run 26). It runs at zero delay on 24 patterns. No test patterns were generated.
+The compact derivative has the same 21 chains over its own 10,728 flip-flops, 116 of them spare, and ``cpc_w256`` over its 10,704, 124 of them spare, each with its own chain map. The project's scan simulation shifts through every chain of each final netlist at zero delay (run 36). From release 1.5 a capture simulation loads every chain of each final netlist, captures once with ``scan_en`` low with ``clk`` alone, ``cfg_clk`` alone and both clocks at their 2:1 ratio, unloads, and compares every flip-flop with the RTL's next state from the same state (run 26). It runs at zero delay on 24 patterns. No test patterns were generated.
 
 Hold margin for flat timing
 ---------------------------
 
-The block keeps at least 6 ps of hold slack at FF in its own sign-off, because hold inside a block has read 4 to 6 ps worse in flat top-level timing than alone. Run 20 signed off with +9.9 ps at FF, +16.9 ps at TT and +30.0 ps at SS, the lower of the two grades' figures at each corner, and the compact derivative with +10.4 ps, +17.6 ps and +31.3 ps (run 23). Release 1.2 read +10.8 ps at FF (run 17). The top must run flat timing with ``cpc.v`` and ``cpc.spef`` in every mode and at SS and FF, because the model reads hold at the outputs better than the netlist (Timing views).
+The block keeps at least 6 ps of hold slack at FF in its own sign-off, because hold inside a block has read 4 to 6 ps worse in flat top-level timing than alone. Each level's sign-off configuration holds it with a goal of 6 ps on hold at FF in ``func`` and ``shift``. Run 36 signed off the full-size layout with +9.6 ps at FF, +17.0 ps at TT and +28.2 ps at SS, at both grades, the compact derivative with +11.0 ps, +18.0 ps and +26.6 ps, and ``cpc_w256`` with +7.9 ps, +15.0 ps and +24.9 ps. Release 1.3 read +9.9 ps at FF (run 20) and release 1.2 +10.8 ps (run 17). The top must run flat timing with ``cpc.v`` and ``cpc.spef`` in every mode and at SS and FF, because the model reads hold at the outputs better than the netlist (Timing views).
 
 Slice placement
 ---------------

@@ -406,3 +406,23 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 8,108; 8,070; 8,114
+   * - 35, COST_SHIFT and STATUS repaired; the three layouts built again, with the pin table for every layout, the full-size tree balanced and ``cpc_w256``'s late leaves sized (``35-port-edges-repair.rst``)
+     - ``2cabfc1`` to ``7eeb950``
+     - 3
+     - GDS, views, own checks, sign-off of ``cpc`` and clocks checks
+     - +40.8 at 889 ps (full-size, before balancing); +8.6 (compact); +11.7 (``cpc_w256``, first layout)
+     - 0
+     - +10.5; +11.0; +7.9
+     - 0
+     - 0
+     - 8,038; 8,103; -
+   * - 36, ``make signoff`` with ``--record`` on a fresh clone, the layouts of the repaired RTL (``36-signoff-1.9-layouts.rst``)
+     - ``69c1ee6``
+     - 3
+     - GDS, views, own checks, sign-off of four configurations, ``make paths``
+     - +31.3 at 889 ps, +2.3 at 800 ps (full-size); +8.6 (compact); +13.7 (``cpc_w256``)
+     - 0
+     - +9.6; +11.0; +7.9
+     - 0
+     - 0
+     - 8,041; 8,103; 8,075

@@ -21,31 +21,32 @@ The columns come from run 36: `make signoff SIGNOFF_FLAGS=--record` on a fresh c
 
 | Target | Specification | `cpc` | `cpc_1g25` | `cpc_compact` | `cpc_w256` |
 |---|---|---|---|---|---|
-| Power at TT, workload | at most 40.0 mW (44.5 mW at 1.25 GHz) | 38.92 mW | 43.17 mW | 39.69 mW | 37.58 mW |
-| Setup at SS, `func` and `shift` | slack >= 0 | +40.6 ps, +2.117 ns | +11.6 ps, +2.117 ns | +25.7 ps, +2.138 ns | +9.6 ps, +2.135 ns |
-| Hold at SS and FF | >= 0, >= 6 ps at FF | +30.0, +9.9 ps | +30.0, +9.9 ps | +31.3, +10.4 ps | +27.1, +9.9 ps |
-| Input hold, no driving cell | >= 0 | +11.1 ps | +11.1 ps | +9.5 ps | +9.1 ps |
-| Port budgets, `split_out_ready` in the views | CTU 360 / 400 ps, split output 520 / 580 ps, AXI 800 / 890 ps | met, +47.7 ps | met, +18.7 ps | met, +38.5 ps | met, +22.4 ps through the model, +20.9 ps through the netlist |
-| Clock skew | <= 30.2 ps | 30.1 ps | 30.1 ps | 23.0 ps | 25.7 ps |
-| Port registers' skew | <= 12.6 ps | 11.0 ps | 11.0 ps | 9.6 ps | 11.6 ps |
-| `clk` insertion at SS, FF | views within 5 ps of the published figures | 219.2 to 256.1, 136.1 to 158.2 ps | the same | 236.2 to 274.9, 148.8 to 172.0 ps | 244.4 to 288.1, 147.3 to 171.8 ps |
-| `cfg_clk` insertion at SS | the same | 211.8 to 244.2 ps | the same | 211.5 to 241.6 ps | 212.7 to 243.2 ps |
-| Cycles a CTU | <= 36,760 | 13,273 | 13,273 | 13,273 | 13,273 |
-| Starting utilization | <= 55% | 51.46% | 51.46% | 53.98% | 54.19% |
-| Units in their bands, lowest | >= 80% | 94.2% | 94.2% | 87.9% | 90.1% |
-| Placed cells | about 50,000 | 50,037 | 50,037 | 49,653 | 50,144 |
-| Spare modules, cell share, farthest register | 2% to 4% | 124, 3.07%, 12.8 um | the same | 116, 2.90%, 12.2 um | 124, 3.06%, 10.9 um |
-| SLVT share | <= 25% | 1.20% | 1.20% | 0.93% | 0.85% |
-| Static IR drop | <= 3% | 0.86% | 0.95% | 0.76% | 0.71% |
-| Slice registers off their slot | within a row and 1 um | 1,440, 0.000 um | the same | 1,440, 0.000 um | 1,440, 0.000 um |
-| Accumulator, read stages | 1 cycle, <= 4 | 1, 4 | 1, 4 | 1, 4 | 1, 4 |
-| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| Scan chains, flip-flops | all on a chain | 21, 10,732 | 21, 10,732 | 21, 10,724 | 21, 10,700 |
-| Line, branch coverage | 90% each | 99.9%, 99.8% | the same | 99.9%, 99.8% | 99.9%, 99.8% |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | the same | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| DRC judged markers, LVS | no error class beyond a stock block's | 0 in the default draw, pass | the same | 0 in the default draw, pass | 0 in the default draw, pass |
+| Power at TT, workload | at most 40.0 mW (44.5 mW at 1.25 GHz) | 38.91 mW | 43.16 mW | 40.05 mW, over its goal | 37.87 mW |
+| Setup at SS, `func` and `shift` | slack >= 0 | +31.3 ps, +2.152 ns | +2.3 ps, +2.152 ns | +8.6 ps, +2.116 ns | +13.7 ps, +2.132 ns |
+| Hold at SS and FF | >= 0, >= 6 ps at FF | +28.2, +9.6 ps | the same | +26.6, +11.0 ps | +24.9, +7.9 ps |
+| Input hold, no driving cell | >= 0 | +10.0 ps | the same | +12.6 ps | +9.1 ps |
+| Port budgets, `split_out_ready` in the views | CTU 360 / 400 ps, split output 520 / 580 ps, AXI 800 / 890 ps | met, +41.4 ps | met, +12.4 ps | met, +34.7 ps through the model, +34.3 ps through the netlist | met, +29.5 ps through the model, +29.1 ps through the netlist |
+| Clock skew | <= 30.2 ps | 28.1 ps | the same | 22.7 ps | 24.2 ps |
+| Port registers' skew | <= 12.6 ps | 11.4 ps | the same | 8.3 ps | 11.7 ps |
+| `clk` insertion at SS, FF | views within 5 ps of the published figures | 222.4 to 261.2, 140.0 to 163.8 ps | the same | 236.8 to 273.0, 148.3 to 170.5 ps | 242.2 to 283.7, 152.8 to 177.3 ps |
+| `cfg_clk` insertion at SS | the same | 214.8 to 245.8 ps | the same | 208.4 to 241.4 ps | 212.8 to 244.7 ps |
+| Cycles a CTU | <= 36,760 | 13,273 | the same | the same | the same |
+| Starting utilization | <= 55% | 51.46% | the same | 54.01% | 54.16% |
+| Units in their bands, lowest | >= 80% | 95.3% | the same | 92.8% | 90.2% |
+| Placed cells | about 50,000 | 49,975 | the same | 50,287 | 49,718 |
+| Spare modules, cell share, farthest register | 2% to 4% | 124, 3.07%, 12.7 um | the same | 116, 2.90%, 12.2 um | 124, 3.07%, 10.9 um |
+| SLVT share | <= 25% | 2.32% | the same | 1.09% | 2.49% |
+| Static IR drop | <= 3% | 0.70% | 0.77% | 0.56% | 0.51% |
+| Slice registers off their slot | within a row and 1 um | 1,440, 0.000 um | the same | the same | the same |
+| Accumulator, read stages | 1 cycle, <= 4 | 1, 4 | the same | the same | the same |
+| Signal layers | M1 to M7 | M2 to M7 | the same | the same | the same |
+| Scan chains, flip-flops | all on a chain | 21, 10,736 | the same | 21, 10,728 | 21, 10,704 |
+| Line, branch coverage | 90% each | 99.9%, 99.8% | the same | the same | the same |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | the same | the same | the same |
+| DRC judged markers, LVS | no error class beyond a stock block's | 0 in the default draw, pass | the same | the same | the same |
 
 The DRC row counts the judged markers of each sign-off run's default draw, which every release run makes. The seeded draws, 17 on the full-size and compact layouts (run 24) and 5 on `cpc_w256` (run 32), found no judged marker either; scan capture of the released layouts is run 26. The [release history](doc/release_history.rst) gives every release's column and the check behind each row.
+
 
 ## Sign-off state
 
@@ -55,30 +56,30 @@ A level is signed off only with SIGNOFF PASS from the sign-off command and with 
 |---|---|---|
 | `cpc` | `signoff/cpc.toml` | signed off: SIGNOFF PASS in run 36, the `make signoff` run of `69c1ee6` from a clean checkout, with every own check, the checksum checks and `make paths` passing |
 | `cpc_1g25` | `signoff/cpc_1g25.toml` | signed off, in the same run on the same routed DEF |
-| `cpc_compact` | `signoff/cpc_compact.toml` | signed off, in the same run |
-| `cpc_w256` | `signoff/cpc_w256.toml` | signed off, in the same run: clock skew @W256SKEW@ ps and port registers' skew @W256PORT@ ps, within the bars |
+| `cpc_compact` | `signoff/cpc_compact.toml` | not signed off: SIGNOFF FAIL in the same run on one item, its power of 40.05 mW against the goal of 40.0 mW (`goals`), which `signoff/pending` lists; every other check and every own check passed |
+| `cpc_w256` | `signoff/cpc_w256.toml` | signed off, in the same run: clock skew 24.2 ps and port registers' skew 11.7 ps, within the bars |
 
-`signoff/pending` is empty. Each level's configuration holds hold slack at FF in `func` and `shift` to the specification's 6 ps. Run 36 ran with `--record`, so its record check wrote the figures to `runs/signoff.csv` and compared nothing, and it ran without the release bars. Release 1.9, a `make release` that rebuilds these layouts and compares its figures with those records, has not been made; the last release is 1.8 (`a51175d`), whose layouts carry the two port faults below. Run 36 took @RUNMIN@ minutes and rebuilt each layout byte for byte the record build's (run 35). CI on a fresh clone with an empty HOME passed on `69c1ee6` in 686 s, beside run 36. Later commits add records and documents only.
+`signoff/pending` lists the compact derivative's power, with its cause as far as it was read: against release 1.8's compact layout, its clock network draws 5.78 mW instead of 5.39 mW, with 71 more clock-tree cells, after synthesis mapped the repaired RTL differently. A hold margin of 8 ps instead of 10 ps on estimated wires removed 873 hold buffers and gave 40.02 mW, so it was not kept (run 36). Each level's configuration holds hold slack at FF in `func` and `shift` to the specification's 6 ps. Run 36 ran with `--record`, so its record check wrote the figures to `runs/signoff.csv` and compared nothing, and it ran without the release bars. Release 1.9, a `make release` that rebuilds these layouts and compares its figures with those records, has not been made; the last release is 1.8 (`a51175d`), whose layouts carry the two port faults below. Run 36 took 152.5 minutes, rebuilt each layout byte for byte the record build's (run 35), and ended with exit 2 on the compact derivative's configuration alone. CI on a fresh clone with an empty HOME passed on `69c1ee6` in 686 s, beside run 36. Later commits add records and documents only.
 
 Closed since release 1.8:
 
 - A beat 0 takes the COST_SHIFT held one `clk` edge before it, as it takes ENABLE, so a write or a configuration reset at the edge before beat 0 no longer reaches that CTU. A STATUS read accepted after a write that clears FRAME_ERROR shows the flag as the clear left it. The bench's runs `enable`, `cfg_reset` and `framing` check both at the stated edges, and failed on the RTL before the repair (run 35).
 - The sign-off configurations hold the specification's 6 ps of hold slack at FF, in both modes, at every level.
 - The interface manual and the specification state thirteen rules that read falsely or had to be guessed (configuration reset during a window write, the core reset's end for an access, the grant's edge, IDLE and the flag's edges, CTU_COUNT, the sigmoid's rounding, the head sums' width, the window-access path and what each reset clears).
-- Every layout places its pins from release 1.3's table, so the pins stay where the integration notes give them. The full-size layout's ECO balances its tree's early leaves (clock skew 28.1 ps, 33.3 ps without), and `cpc_w256`'s ECO sizes the drivers of its late leaves (port registers' skew @W256PORT@ ps, 13.0 ps without) (run 35).
+- Every layout places its pins from release 1.3's table, so the pins stay where the integration notes give them. The full-size layout's ECO balances its tree's early leaves (clock skew 28.1 ps, 33.3 ps without), and `cpc_w256`'s ECO sizes the drivers of its late leaves (port registers' skew 11.7 ps, 13.0 ps without) (run 35).
 - The full-size layout and `cpc_w256` publish their own insertion delays and port-register offsets, and a top balanced to release 1.3's or 1.7's figures must balance again (integration notes, Release 1.9). The compact derivative keeps release 1.4's.
 - `eco/` keeps release 1.2's metal-only change, which no layout needs since release 1.3. It runs at commit `408dc9d`, where its files stand in their original places, and neither the build nor CI runs it.
 
 ## Open
 
-- The DRC draws never read 90 of the full-size layout's 294 windows and 85 of the compact derivative's in 17 draws (run 24), and 139 of `cpc_w256`'s in 5 draws (run 32), most of them over macros, in bands or at the die edge.
-- Mutants 92, 98, 8 and 91 survive the bench. Proofs at three columns from reset show 91 and 98 redundant, 8 equal to the RTL wherever its register is used, and 92 within the specification's read bounds (run 25).
-- On `cpc_w256` the tied-data capture fault is caught with 5 differences only (run 28).
-- Scan capture is simulated at zero delay only (run 26). Flat timing in the SoC was not run.
-- Sign-off's RTL check leaves about 1,000 of some 32,700 compare points to 20,000 random cycles instead of a proof (1,022 of 32,635 on `cpc_w256`, run 32).
+- The compact derivative's power, 40.05 mW against 40.0 mW (Sign-off state), so `cpc_compact` is not signed off, and release 1.9 cannot be made until it is met.
+- Release 1.9's `make release` has not run, so its DRC windows and proofs have not run on these layouts. The DRC draws of runs 24 and 32, which left 90, 85 and 139 windows unread, were on earlier layouts.
+- Mutant 92 (the case match in `footprint_valid`) survives the bench at every level. Proofs at three columns show it within the specification's read bounds (run 25).
+- Scan capture is simulated at zero delay only. Flat timing in the SoC was not run.
+- Sign-off's RTL check leaves about 1,030 of some 10,700 registers' next states to 64 random runs of 20,000 cycles instead of a proof (1,031 of 10,718 on the full-size layout, 1,026 of 10,717 on the compact derivative, 1,023 of 10,685 on `cpc_w256`, run 36).
 - The head unit's own nets take about 13,000 um more half-perimeter wire in its region than when it spread over the north half (run 07).
-- Release 1.3's pins moved along their edges from release 1.2's places (run 21). The integration notes give release 1.3's places.
-- The compact derivative's power is 0.31 mW under its goal (run 23). `cpc_w256`'s rests on an assumed 7.0 mW for its new macro (run 29).
+- Release 1.3's pins moved along their edges from release 1.2's places (run 21). Every layout keeps release 1.3's places.
+- `cpc_w256`'s power rests on an assumed 7.0 mW for its new macro (run 29).
 
 ## Build and test
 
@@ -112,4 +113,5 @@ The project needs the sign-off command `signoff` as installed on the machine, an
 | `model/`, `tb/`, `tests/` | reference model, testbench, scan bench, model tests, cases and planted faults |
 | `constraints/`, `flow/` | `func.sdc` by speed grade and `shift.sdc`, and one script per stage with the checks and views |
 | `signoff/`, `runs/` | sign-off configurations, limits and pending list, and the runs table, run records, pictures and published clock and pin tables |
+| `eco/` | release 1.2's metal-only change, kept outside the build and CI; it runs at commit `408dc9d` |
 | `tools/` | everything that names the team's tools |
