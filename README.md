@@ -59,7 +59,7 @@ A level is signed off only with SIGNOFF PASS from the sign-off command and with 
 | `cpc_compact` | `signoff/cpc_compact.toml` | not signed off: SIGNOFF FAIL in the same run on one item, its power of 40.05 mW against the goal of 40.0 mW (`goals`), which `signoff/pending` lists; every other check and every own check passed |
 | `cpc_w256` | `signoff/cpc_w256.toml` | signed off, in the same run: clock skew 24.2 ps and port registers' skew 11.7 ps, within the bars |
 
-`signoff/pending` lists the compact derivative's power, with its cause as far as it was read: against release 1.8's compact layout, its clock network draws 5.78 mW instead of 5.39 mW, with 71 more clock-tree cells, after synthesis mapped the repaired RTL differently. A hold margin of 8 ps instead of 10 ps on estimated wires removed 873 hold buffers and gave 40.02 mW, so it was not kept (run 36). Each level's configuration holds hold slack at FF in `func` and `shift` to the specification's 6 ps. Run 36 ran with `--record`, so its record check wrote the figures to `runs/signoff.csv` and compared nothing, and it ran without the release bars. Release 1.9, a `make release` that rebuilds these layouts and compares its figures with those records, has not been made; the last release is 1.8 (`a51175d`), whose layouts carry the two port faults below. Run 36 took 152.5 minutes, rebuilt each layout byte for byte the record build's (run 35), and ended with exit 2 on the compact derivative's configuration alone. CI on a fresh clone with an empty HOME passed on `69c1ee6` in 686 s, beside run 36. Later commits add records and documents only.
+`signoff/pending` lists the compact derivative's power, with its cause as far as it was read: against release 1.8's compact layout, its clock network draws 5.78 mW instead of 5.39 mW, with 71 more clock-tree cells, after synthesis mapped the repaired RTL differently. A hold margin of 8 ps instead of 10 ps on estimated wires removed 873 hold buffers and gave 40.02 mW, so it was not kept (run 36). Each level's configuration holds hold slack at FF in `func` and `shift` to the specification's 6 ps. Run 36 ran with `--record`, so its record check wrote the figures to `runs/signoff.csv` and compared nothing, and it ran without the release bars. Release 1.9, a `make release` that rebuilds these layouts and compares its figures with those records, has not been made; the last release is 1.8 (`a51175d`), whose layouts carry the two port faults below. Run 36 took 152.5 minutes, rebuilt each layout byte for byte the record build's (run 35), and ended with exit 2 on the compact derivative's configuration alone. CI on a fresh clone with an empty HOME passed on `69c1ee6` in 686 s, beside run 36, and on `4090494` (these records and documents), alone, in 677 s. Later commits add records and documents only.
 
 Closed since release 1.8:
 
