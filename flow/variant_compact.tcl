@@ -29,3 +29,16 @@ set head_strip 31.0
 set clock_skew_max 20
 # That bound alone meets the clock targets, so the ECO balances no leaves.
 unset clock_balance_window
+# Leaves drive up to 32 register clock pins. Built from release 1.9's RTL
+# with the full-size layout's 24, the tree had 774 buffers on clk, and the
+# derivative drew 40.05 mW at TT against its goal of 40.0 mW, 5.78 mW of it
+# in the clock network. In a trial with 32, the tree had 719, the largest
+# slew at a register stayed at 38 ps on the tree builder's estimate, and the
+# layout held 1,252 fewer hold buffers: 39.77 mW (runs record, run 37).
+set clock_cluster_size 32
+# In that trial, at the full-size layout's clk target, the ECO trimmed the
+# root to BUFx12f, and the views read the register at the mean arrival 8 to
+# 9 ps earlier than release 1.4's published figures, more than the views
+# check allows. A later target gives a BUFx10 root and brings the views
+# within 4 ps of those figures at every corner (run 37).
+set clock_insertion_late {clk 283.0 cfg_clk 246.5}
