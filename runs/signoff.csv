@@ -33,20 +33,20 @@ cpc_1g25,timed_endpoints,45526
 cpc_1g25,wire_length_um,311941
 cpc_compact,bench_ctu_cycles,13273
 cpc_compact,bench_mac_columns,3
-cpc_compact,cell_area_um2,8102.98
+cpc_compact,cell_area_um2,8020.31
 cpc_compact,core_area_um2,25474.2
 cpc_compact,ctu_column_cycles,39819
 cpc_compact,die_area_um2,26901.8
 cpc_compact,die_aspect_ratio,1.5
 cpc_compact,excepted_endpoints,0
 cpc_compact,exceptions,2
-cpc_compact,hold_slack_ns,0.011015
+cpc_compact,hold_slack_ns,0.010887
 cpc_compact,period_ns,0.889
-cpc_compact,power_mw,40.0462
-cpc_compact,setup_slack_ns,0.008633
+cpc_compact,power_mw,39.7724
+cpc_compact,setup_slack_ns,0.030941
 cpc_compact,synth_cells,34844
 cpc_compact,timed_endpoints,45692
-cpc_compact,wire_length_um,323299
+cpc_compact,wire_length_um,318970
 cpc_w256,bench_ctu_cycles,13273
 cpc_w256,bench_mac_columns,3
 cpc_w256,cell_area_um2,8075.48
