@@ -426,3 +426,13 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 8,041; 8,103; 8,075
+   * - 37, the compact derivative's clock leaves, and its ``make signoff`` with ``--record`` (``37-compact-clock-leaves.rst``)
+     - ``4e4546f``
+     - 3
+     - GDS, views, own checks, sign-off of ``cpc_compact``, ``make paths``
+     - +30.9 (compact)
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 8,020 (compact)
