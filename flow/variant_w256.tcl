@@ -2,6 +2,12 @@
 # over the compact derivative's, whose outline and pin places it takes
 # (specification, Derivative with one weight memory).
 source [file join [file dirname [info script]] variant_compact.tcl]
+# The compact derivative's leaves of 32 register clock pins and its later clk
+# root target came with release 1.9's compact layout, after this level's
+# release 1.9 layout was built and signed off with the full-size layout's
+# leaves of 24 and target. This level keeps those.
+set clock_cluster_size 24
+set clock_insertion_late {clk 264.2 cfg_clk 246.5}
 
 # weight memory
 # Both weight memories in one 256x256 macro. Scripts that know the two

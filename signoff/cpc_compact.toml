@@ -88,9 +88,12 @@ reason = "AXI4-Lite byte address bits 1:0 are ignored: every register and window
 # own checks of the derivative's layout, each on its damaged design data. The
 # function's faults (the reset check and the bench) judge the RTL, which both
 # layouts share, and stay in signoff/cpc.toml.
+# Chain 7 is the short chain of release 1.9's compact netlist, with 268
+# flip-flops, so the cut falls at its middle rather than at the script's
+# default position of 300.
 [[fault]]
 name = "scan_chain_cut"
-build = "python3 tests/faults/cut_scan_chain.py --netlist build/cpc_compact/final.v --map build/cpc_compact/scan_chains.tsv"
+build = "python3 tests/faults/cut_scan_chain.py --netlist build/cpc_compact/final.v --map build/cpc_compact/scan_chains.tsv --position 134"
 command = "make LEVEL=cpc_compact -o build/cpc_compact/final.v scan-sim"
 says = "bits wrong at scan_out"
 needs = ["build/cpc_compact/final.v"]
