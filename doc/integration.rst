@@ -1,7 +1,7 @@
 Montserrat-CPC integration notes
 ================================
 
-``cpc`` is a hard macro, hardened flat in ASAP7 in three layouts. The full-size layout, 206.172 x 137.430 um, is signed off at two speed grades: 1.125 GHz (889 ps) as the level ``cpc`` and 1.25 GHz (800 ps) as the level ``cpc_1g25``, and a part runs at either clock. It contains seven fakeram SRAM macros and 49,975 placed cells, 1,984 of them spare cells (run 36). The compact derivative, 200.880 x 133.920 um, is a 1.125 GHz part signed off as the level ``cpc_compact``, with the same macros and 50,287 placed cells, 1,856 of them spare cells (run 36). The derivative with one weight memory, a 1.125 GHz part in the compact derivative's outline judged by ``signoff/cpc_w256.toml`` as the level ``cpc_w256``, holds both weight memories in one 256 x 256 macro, so it has six macros and 49,718 placed cells, 1,984 of them spare cells (run 36). All three have the same ports and the same function. It takes the CTU stream on its west edge, sends split probabilities to mode decision on its east edge, and is configured over AXI4-Lite on its north edge. The ports and their behaviour are given in the interface manual, and the design in the specification.
+``cpc`` is a hard macro, hardened flat in ASAP7 in three layouts. The full-size layout, 206.172 x 137.430 um, is signed off at two speed grades: 1.125 GHz (889 ps) as the level ``cpc`` and 1.25 GHz (800 ps) as the level ``cpc_1g25``, and a part runs at either clock. It contains seven fakeram SRAM macros and 49,975 placed cells, 1,984 of them spare cells (run 36). The compact derivative, 200.880 x 133.920 um, is a 1.125 GHz part signed off as the level ``cpc_compact``, with the same macros and 49,017 placed cells, 1,856 of them spare cells (run 37). The derivative with one weight memory, a 1.125 GHz part in the compact derivative's outline judged by ``signoff/cpc_w256.toml`` as the level ``cpc_w256``, holds both weight memories in one 256 x 256 macro, so it has six macros and 49,718 placed cells, 1,984 of them spare cells (run 36). All three have the same ports and the same function. It takes the CTU stream on its west edge, sends split probabilities to mode decision on its east edge, and is configured over AXI4-Lite on its north edge. The ports and their behaviour are given in the interface manual, and the design in the specification.
 
 Figures below name the run that measured them. Run 36 is the ``make signoff`` run of the three layouts built from the repaired RTL of release 1.9, and run 35 their record build. Run 20 is release 1.3, one layout signed off at both grades. Run 17 is release 1.2, the base of run 16 with one control bit added by a metal-only change (Release 1.2). Run 15 is release 1.1, whose registers are clock-gated by bank, and run 12 is release 1.0. The views of each release were read back in OpenROAD and KLayout. Figures that depend on the SRAMs' timing or power rest on their typical-only views and are estimates.
 
@@ -10,7 +10,7 @@ Release 1.9
 
 Release 1.9 builds all three layouts again from RTL that repairs two faults at the ports. A beat 0 now takes the COST_SHIFT held one ``clk`` edge before it, as it takes ENABLE (interface manual, Start of a CTU), and a STATUS read accepted after a write that clears FRAME_ERROR shows the flag as the clear left it (interface manual, STATUS fields). ID still reads 0x4350_0203. Each layout keeps its outline, ports, pin places, supply straps and routing layers, so the top's floorplan and routes stand, but every mask is new and the top takes each layout's views afresh.
 
-The full-size layout and ``cpc_w256`` publish their own insertion delays and port-register offsets (Clocks). The full-size layout's ``clk`` reaches its reference register 3.2 to 5.6 ps later than release 1.3's, and ``cpc_w256``'s up to 5.5 ps later at FF than release 1.7's, so a top balanced to the earlier figures must balance again. The compact derivative's views read within 5 ps of release 1.4's figures, which still hold for it. Its power reads 40.05 mW at 1.125 GHz against the goal of 40.0 mW (estimate, run 36), so that level is not signed off.
+The full-size layout and ``cpc_w256`` publish their own insertion delays and port-register offsets (Clocks). The full-size layout's ``clk`` reaches its reference register 3.2 to 5.6 ps later than release 1.3's, and ``cpc_w256``'s up to 5.5 ps later at FF than release 1.7's, so a top balanced to the earlier figures must balance again. The compact derivative's tree has leaves of up to 32 registers and a later ``clk`` root, so that it meets its power goal: 39.77 mW at 1.125 GHz (estimate, runs record, run 37). Its views read within 4 ps of release 1.4's figures, which still hold for it.
 
 Compact derivative (release 1.4)
 --------------------------------
@@ -43,13 +43,13 @@ The compact derivative is a second layout of the full-size layout's RTL in a sma
      - ``runs/port-offsets-1.4-compact.tsv``
    * - Power at 1.125 GHz (estimate)
      - 38.91 mW
-     - 40.05 mW
+     - 39.77 mW
    * - Static IR drop of the block (estimate)
      - 0.70%
-     - 0.56%
+     - 0.82%
    * - Hold at FF in the block's own sign-off
      - +9.6 ps
-     - +11.0 ps
+     - +10.9 ps
    * - Scan chains
      - 21 chains, 10,736 flip-flops
      - 21 chains, 10,728 flip-flops, in its own chain map
@@ -65,7 +65,7 @@ The level ``cpc_w256`` has the full-size layout's function, ports, registers and
    :header-rows: 1
 
    * - Item
-     - Compact derivative (release 1.4)
+     - Compact derivative (release 1.9)
      - Derivative with one weight memory
    * - Outline
      - 200.880 x 133.920 um
@@ -95,16 +95,16 @@ The level ``cpc_w256`` has the full-size layout's function, ports, registers and
      - ``runs/port-offsets-1.4-compact.tsv``
      - ``runs/port-offsets-1.9-w256.tsv``: the scan group from -8.2 to +11.7 ps, the others within -9.5 to +6.7 ps
    * - Clock skew, port registers' skew
-     - 22.7 ps, 8.3 ps
+     - 24.3 ps, 6.5 ps
      - 24.2 ps and 11.7 ps, within the bars of 30.2 ps and 12.6 ps
    * - Power at 1.125 GHz (estimate)
-     - 40.05 mW
+     - 39.77 mW
      - 37.87 mW, with the 256 x 256 macro at the specification's 7.0 mW
    * - Static IR drop of the block (estimate)
-     - 0.56%
+     - 0.82%
      - 0.51%
    * - Hold at FF in the block's own sign-off
-     - +11.0 ps
+     - +10.9 ps
      - +7.9 ps
    * - Scan chains
      - 21 chains, 10,728 flip-flops
@@ -244,7 +244,7 @@ The top connects its M9 straps to the block's M9 supply pins. The block joins M9
      - 43.16 mW (estimate)
      - run 36, sign-off ``power`` of each level
 
-The drops add, because the block's analysis holds its own M9 pins at the ideal supply. The IR analysis counts each 256 x 128 macro at 4.0 mW and each 256 x 64 macro at 2.5 mW at 1.125 GHz, and at 4.45 mW and 2.78 mW at 1.25 GHz. The workload run sends CTUs back to back with both streams unstalled, at the grade's clock. Power and IR drop rest on the fakeram views and on those per-macro figures, so they are estimates. Release 1.2 read 39.0 mW at 1.125 GHz, of which the SRAMs 26.7 mW, and 0.61% of IR drop (run 17). Release 1.3 read 38.92 mW and 0.86% at 1.125 GHz (run 20). The compact derivative reads 40.05 mW and 0.56% (3.9 mV) at 1.125 GHz (run 36, estimates).
+The drops add, because the block's analysis holds its own M9 pins at the ideal supply. The IR analysis counts each 256 x 128 macro at 4.0 mW and each 256 x 64 macro at 2.5 mW at 1.125 GHz, and at 4.45 mW and 2.78 mW at 1.25 GHz. The workload run sends CTUs back to back with both streams unstalled, at the grade's clock. Power and IR drop rest on the fakeram views and on those per-macro figures, so they are estimates. Release 1.2 read 39.0 mW at 1.125 GHz, of which the SRAMs 26.7 mW, and 0.61% of IR drop (run 17). Release 1.3 read 38.92 mW and 0.86% at 1.125 GHz (run 20). The compact derivative reads 39.77 mW and 0.82% (5.8 mV) at 1.125 GHz (run 37, estimates).
 
 Clocks
 ------
@@ -339,7 +339,7 @@ Release 1.9's full-size trees are built as release 1.3's were, for 800 ps on the
 
 The earlier rows belong to the layouts that they were measured on. Release 1.1 was held to release 1.0's figures and its ``clk`` tree reached its registers 18 to 23 ps later, because the clock gates sit at the leaves of the tree (runs record, run 15). Release 1.2 was held to release 1.1's figures, and its ``clk`` tree came out 6.6 and 7.0 ps early at FF (runs record, run 16).
 
-The compact derivative's tree was built for 889 ps on its own placement with a tighter skew bound (runs record, run 22), and reaches its reference register 17 to 19 ps later than the full-size layout's at SS. Its figures are its own, published from its record run, and a top that takes the derivative balances to them. Inside the derivative the clock skew is 22.7 ps and the port registers' skew 8.3 ps (run 36).
+The compact derivative's tree was built for 889 ps on its own placement with a tighter skew bound (runs record, run 22), and reaches its reference register 17 to 19 ps later than the full-size layout's at SS. Its figures are its own, published from its record run, and a top that takes the derivative balances to them. Release 1.9's compact tree has leaves of up to 32 registers, and its root is aimed at a later ``clk`` target, so that the views stay within 4 ps of those figures (run 37). Inside the derivative the clock skew is 24.3 ps and the port registers' skew 6.5 ps (run 37).
 
 The timing views carry the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. Inside the block the clock skew is 28.1 ps and the skew between the registers on port paths 11.4 ps (run 36), against the targets of 30.2 ps and 12.6 ps. Release 1.3 read 30.1 ps and 11.0 ps (run 20), release 1.2 30.2 ps and 12.6 ps (run 17), release 1.1 29.9 ps and release 1.0 20.8 ps of clock skew.
 
@@ -511,7 +511,7 @@ The compact derivative has the same 21 chains over its own 10,728 flip-flops, 11
 Hold margin for flat timing
 ---------------------------
 
-The block keeps at least 6 ps of hold slack at FF in its own sign-off, because hold inside a block has read 4 to 6 ps worse in flat top-level timing than alone. Each level's sign-off configuration holds it with a goal of 6 ps on hold at FF in ``func`` and ``shift``. Run 36 signed off the full-size layout with +9.6 ps at FF, +17.0 ps at TT and +28.2 ps at SS, at both grades, the compact derivative with +11.0 ps, +18.0 ps and +26.6 ps, and ``cpc_w256`` with +7.9 ps, +15.0 ps and +24.9 ps. Release 1.3 read +9.9 ps at FF (run 20) and release 1.2 +10.8 ps (run 17). The top must run flat timing with ``cpc.v`` and ``cpc.spef`` in every mode and at SS and FF, because the model reads hold at the outputs better than the netlist (Timing views).
+The block keeps at least 6 ps of hold slack at FF in its own sign-off, because hold inside a block has read 4 to 6 ps worse in flat top-level timing than alone. Each level's sign-off configuration holds it with a goal of 6 ps on hold at FF in ``func`` and ``shift``. Run 36 signed off the full-size layout with +9.6 ps at FF, +17.0 ps at TT and +28.2 ps at SS, at both grades, run 37 the compact derivative with +10.9 ps, +16.7 ps and +28.7 ps, and ``cpc_w256`` with +7.9 ps, +15.0 ps and +24.9 ps. Release 1.3 read +9.9 ps at FF (run 20) and release 1.2 +10.8 ps (run 17). The top must run flat timing with ``cpc.v`` and ``cpc.spef`` in every mode and at SS and FF, because the model reads hold at the outputs better than the netlist (Timing views).
 
 Slice placement
 ---------------

@@ -518,3 +518,5 @@ Release 1.9 has not been made. Its sources repair two faults at the ports that r
 The three layouts were built again from the repaired RTL (run 35). Every layout now places its pins from release 1.3's table, because the full-size layout's pin placer moved them with the new netlist; the full-size layout's ECO balances its tree's early leaves, because its clock skew read 33.3 ps without it; and ``cpc_w256``'s ECO sizes the drivers of its late leaves, because its port registers' skew read 13.0 ps without it. The full-size layout and ``cpc_w256`` publish their own clock figures (``runs/clock-insertion-1.9.tsv``, ``runs/port-offsets-1.9.tsv`` and their ``-w256`` twins). The compact derivative's build changed only by the repair and keeps release 1.4's clock figures. Each layout's netlist, placement and routed DEF are held to the checksums of this build.
 
 ``make signoff THREADS=4 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` on a fresh clone of commit ``69c1ee6`` with an empty build folder (run 36) rebuilt the three layouts byte for byte and wrote their sign-off figures to ``runs/signoff.csv``; the README's targets table gives them. It signed off ``cpc``, ``cpc_1g25`` and ``cpc_w256``, and ``cpc_compact`` missed its power goal, 40.05 mW against 40.0 mW, which ``signoff/pending`` lists. Release 1.9 is the ``make release`` that rebuilds the layouts from a later commit, once the compact derivative meets its power goal, and compares its figures with those records.
+
+The compact derivative met its power goal with leaves of up to 32 register clock pins and a later ``clk`` root target (run 37, commit ``4e4546f``; 39.77 mW). The ``make release`` run of ``f3db11b`` (run 38) signed off ``cpc`` and ``cpc_1g25`` under the release bars and was stopped on two faults: the compact derivative's planted scan-chain fault cut a position that its new chain 7 lacks, and ``cpc_w256``, which reads the compact settings, had taken up the new leaves and target. Commit ``1c04f51`` mends both, and ``cpc_compact`` and ``cpc_w256`` gave SIGNOFF PASS under the release bars on it, their layouts byte for byte the record builds. Release 1.9 is still to be made by one ``make release`` run of a single commit.

@@ -628,7 +628,7 @@ Slices, spares and grid
   The slice script places each column's registers against W0's read-data pins as in the full-size layout, each within one row and 1 um of its slot after detailed placement and in the routed database. The spare modules keep their contents and their 12.96 x 10.8 um grid, between 2 and 4% of the cell area, with no register farther from a module than release 1.3's 12.8 um. The power grid keeps its layers, widths and pitches, and static IR drop stays at most 3% per rail with the macros at 4.0 and 2.5 mW.
 
 Clocks
-  The clock targets are release 1.3's: skew at most 30.2 ps and port-register skew at most 12.6 ps. The tree builder's skew bound is 20 ps, against the full-size layout's 30 ps, because with 30 ps the derivative's extracted skew came out at 37.2 ps (runs record, run 22). The roots are padded towards the full-size layout's insertion targets where a tree comes out short of them. The derivative's own insertion delays and port-register offsets are published from its record run, which its views read-back, insertion check and ``make paths`` compare with.
+  The clock targets are release 1.3's: skew at most 30.2 ps and port-register skew at most 12.6 ps. The tree builder's skew bound is 20 ps, against the full-size layout's 30 ps, because with 30 ps the derivative's extracted skew came out at 37.2 ps (runs record, run 22). Its leaves drive up to 32 register clock pins, against the full-size layout's 24: on release 1.9's netlist, leaves of 24 took the derivative's power to 40.05 mW, over its goal, and leaves of 32 give 39.77 mW (runs record, run 37). The roots are padded or trimmed towards insertion targets: the full-size layout's for ``cfg_clk``, and for ``clk`` a later target of 283.0 ps at the ECO's reference, since the shallower tree reached its registers 8 to 9 ps before the published figures at the full-size layout's (run 37). The derivative's own insertion delays and port-register offsets are published from its record run, which its views read-back, insertion check and ``make paths`` compare with.
 
 Two layouts of one RTL
   The derivative's settings are a file of their own (``flow/variant_compact.tcl``), which the flow's settings read only where the make level sets a layout variant; every other behaviour that the derivative needs from a shared script depends on a setting that the full-size layout leaves unset (the pin table). CI compares the full-size layout's synthesized netlist and detailed-placement DEF with checksums of release 1.3's build (``make full-size-check``), and the release run compares its routed DEF with release 1.3's (``make full-size-routed-check``).
@@ -723,7 +723,7 @@ Slice offset
   The read-data and write-data pins take 77 um of the weight memory's east edge. R2 and the write-data register stand beside them and R3 between them and the columns, 728 flip-flops in all (256, 216 at three columns and 256). The write-data register is counted with the others because the window merge feeds it from R2. The released offset of 6.0 um leaves 4.9 um of rows after the 1.08 um keep-out, and the flip-flops alone, as scan flip-flops of 0.3645 um2, cover 265.4 um2, which at the placer's density of 0.62 needs 11.7 um of rows across the 36.7 um that the read-data pins span. The slice plan therefore derives this level's offset from the netlist: the keep-out, plus the area of the three registers' flip-flops and of the cells that drive their data inputs, at the placement density over the read-data pins' span, rounded up to the site. Each slotted register must lie within one row and 1 um of its slot, after detailed placement and in the routed database.
 
 Clock tree
-  The tree of ``clk`` follows the compact derivative's settings, and the clock targets are its bars: clock skew at most 30.2 ps and port registers' skew at most 12.6 ps. With the weight memory's registers and the slices crowded beside its pins, the tree builder leaves the latest registers there and the earliest behind the head unit's small gated banks. The ECO therefore balances the early leaves on extracted wires (``clock_balance_window`` in the level's settings): a leaf whose registers all lie more than the window ahead of the latest gets one buffer after its driver unless that would make it the latest, and an early leaf that is left gets the size of its driver, within a slew limit, that brings it nearest the latest. A clock gate drives its leaf buffers through a weak output, so each buffer's input delays every leaf behind the gate, and sizing one leaf alone moves its siblings the other way. Where a gate's earliest register is still more than a window ahead of the latest (``clock_gate_leaf_window``), the leaf buffers behind it therefore take one size, the one that brings that register nearest the latest within the slew limit. The balanced leaves end just below the latest register, so the ECO then sizes the driver of each leaf whose latest register lies more than 12 ps after the mean arrival (``clock_late_window``) to bring that register nearest the bound, because the port registers' skew counts from the mean (runs record, run 35). The insertion delays and port-register offsets are published from the level's own record run.
+  The tree of ``clk`` follows the compact derivative's settings, except that its leaves drive up to 24 register clock pins and its root aims at the full-size layout's ``clk`` target, with which its release 1.9 layout was built before the compact derivative took leaves of 32 (runs record, run 38). The clock targets are its bars: clock skew at most 30.2 ps and port registers' skew at most 12.6 ps. With the weight memory's registers and the slices crowded beside its pins, the tree builder leaves the latest registers there and the earliest behind the head unit's small gated banks. The ECO therefore balances the early leaves on extracted wires (``clock_balance_window`` in the level's settings): a leaf whose registers all lie more than the window ahead of the latest gets one buffer after its driver unless that would make it the latest, and an early leaf that is left gets the size of its driver, within a slew limit, that brings it nearest the latest. A clock gate drives its leaf buffers through a weak output, so each buffer's input delays every leaf behind the gate, and sizing one leaf alone moves its siblings the other way. Where a gate's earliest register is still more than a window ahead of the latest (``clock_gate_leaf_window``), the leaf buffers behind it therefore take one size, the one that brings that register nearest the latest within the slew limit. The balanced leaves end just below the latest register, so the ECO then sizes the driver of each leaf whose latest register lies more than 12 ps after the mean arrival (``clock_late_window``) to bring that register nearest the bound, because the port registers' skew counts from the mean (runs record, run 35). The insertion delays and port-register offsets are published from the level's own record run.
 
 Power and derate
   The hand-off sheet gives no power for a 256 x 256 macro. Its figures of 2.5 mW for 256 x 64 and 4.0 mW for 256 x 128 are 1.0 mW plus 1.5 mW for each 64 bits of word, so the specification counts 7.0 mW for the new macro in IR analysis and power, and figures that rest on it are estimates. The macro has a typical timing view only and carries the 10% derate of the other macros in both modes and at every stage. The constraints apply it only where ``CPC_WEIGHT_MEMORY`` is ``256x256``, which this level alone sets, because at the released levels a constraint naming the macro would match nothing.

@@ -436,3 +436,13 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 8,020 (compact)
+   * - 38, ``make release`` of ``f3db11b`` stopped on two faults, and the derivatives signed off under the release bars on ``1c04f51`` (``38-release-1.9-attempt.rst``)
+     - ``f3db11b``, ``1c04f51``
+     - 3
+     - GDS, views, own checks, sign-off of four configurations under the release bars, ``make paths``, DRC windows, ``make formal``
+     - +31.3 at 889 ps, +2.3 at 800 ps (full-size); +30.9 (compact); +13.7 (``cpc_w256``)
+     - 0
+     - +9.6; +10.9; +7.9
+     - 0
+     - 0
+     - 8,041; 8,020; 8,075

@@ -17,26 +17,26 @@ The routed full-size layout built from the repaired RTL (run 36), with the spare
 
 ## Targets and results
 
-The columns come from run 36: `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of commit `69c1ee6` with an empty build folder. It built the three layouts from RTL that repairs COST_SHIFT's edge at beat 0 and the STATUS read behind a FRAME_ERROR clear, each byte for byte the record build's (run 35), and signed off the four levels. `make target-figures` read run 36's log and sign-off reports against every cell of this table: all 92 agree at the table's precision. Power and IR drop rest on the SRAMs' typical-only models and are estimates.
+The columns come from the sign-off runs of run 38 under the release bars, each on a fresh clone with an empty build folder: the full-size layout (`cpc`, `cpc_1g25`) from the `make release` run of commit `f3db11b`, and `cpc_compact` and `cpc_w256` from `make signoff LEVEL=...` on commit `1c04f51`. Each layout is built from RTL that repairs COST_SHIFT's edge at beat 0 and the STATUS read behind a FRAME_ERROR clear, byte for byte the record build's (runs 35 and 37), and each figure equals its record run's (runs 36 and 37). `make target-figures` read those runs' logs, joined in level order, and their sign-off reports against every cell of this table: all 92 agree at the table's precision. Power and IR drop rest on the SRAMs' typical-only models and are estimates.
 
 | Target | Specification | `cpc` | `cpc_1g25` | `cpc_compact` | `cpc_w256` |
 |---|---|---|---|---|---|
-| Power at TT, workload | at most 40.0 mW (44.5 mW at 1.25 GHz) | 38.91 mW | 43.16 mW | 40.05 mW, over its goal | 37.87 mW |
-| Setup at SS, `func` and `shift` | slack >= 0 | +31.3 ps, +2.152 ns | +2.3 ps, +2.152 ns | +8.6 ps, +2.116 ns | +13.7 ps, +2.132 ns |
-| Hold at SS and FF | >= 0, >= 6 ps at FF | +28.2, +9.6 ps | the same | +26.6, +11.0 ps | +24.9, +7.9 ps |
-| Input hold, no driving cell | >= 0 | +10.0 ps | the same | +12.6 ps | +9.1 ps |
-| Port budgets, `split_out_ready` in the views | CTU 360 / 400 ps, split output 520 / 580 ps, AXI 800 / 890 ps | met, +41.4 ps | met, +12.4 ps | met, +34.7 ps through the model, +34.3 ps through the netlist | met, +29.5 ps through the model, +29.1 ps through the netlist |
-| Clock skew | <= 30.2 ps | 28.1 ps | the same | 22.7 ps | 24.2 ps |
-| Port registers' skew | <= 12.6 ps | 11.4 ps | the same | 8.3 ps | 11.7 ps |
-| `clk` insertion at SS, FF | views within 5 ps of the published figures | 222.4 to 261.2, 140.0 to 163.8 ps | the same | 236.8 to 273.0, 148.3 to 170.5 ps | 242.2 to 283.7, 152.8 to 177.3 ps |
+| Power at TT, workload | at most 40.0 mW (44.5 mW at 1.25 GHz) | 38.91 mW | 43.16 mW | 39.77 mW | 37.87 mW |
+| Setup at SS, `func` and `shift` | slack >= 0 | +31.3 ps, +2.152 ns | +2.3 ps, +2.152 ns | +30.9 ps, +2.134 ns | +13.7 ps, +2.132 ns |
+| Hold at SS and FF | >= 0, >= 6 ps at FF | +28.2, +9.6 ps | the same | +28.7, +10.9 ps | +24.9, +7.9 ps |
+| Input hold, no driving cell | >= 0 | +10.0 ps | the same | +9.8 ps | +9.1 ps |
+| Port budgets, `split_out_ready` in the views | CTU 360 / 400 ps, split output 520 / 580 ps, AXI 800 / 890 ps | met, +41.4 ps | met, +12.4 ps | met, +36.2 ps through the model, +38.2 ps through the netlist | met, +29.5 ps through the model, +29.1 ps through the netlist |
+| Clock skew | <= 30.2 ps | 28.1 ps | the same | 24.3 ps | 24.2 ps |
+| Port registers' skew | <= 12.6 ps | 11.4 ps | the same | 6.5 ps | 11.7 ps |
+| `clk` insertion at SS, FF | views within 5 ps of the published figures | 222.4 to 261.2, 140.0 to 163.8 ps | the same | 235.4 to 277.3, 145.0 to 169.8 ps | 242.2 to 283.7, 152.8 to 177.3 ps |
 | `cfg_clk` insertion at SS | the same | 214.8 to 245.8 ps | the same | 208.4 to 241.4 ps | 212.8 to 244.7 ps |
 | Cycles a CTU | <= 36,760 | 13,273 | the same | the same | the same |
 | Starting utilization | <= 55% | 51.46% | the same | 54.01% | 54.16% |
 | Units in their bands, lowest | >= 80% | 95.3% | the same | 92.8% | 90.2% |
-| Placed cells | about 50,000 | 49,975 | the same | 50,287 | 49,718 |
+| Placed cells | about 50,000 | 49,975 | the same | 49,017 | 49,718 |
 | Spare modules, cell share, farthest register | 2% to 4% | 124, 3.07%, 12.7 um | the same | 116, 2.90%, 12.2 um | 124, 3.07%, 10.9 um |
-| SLVT share | <= 25% | 2.32% | the same | 1.09% | 2.49% |
-| Static IR drop | <= 3% | 0.70% | 0.77% | 0.56% | 0.51% |
+| SLVT share | <= 25% | 2.32% | the same | 1.39% | 2.49% |
+| Static IR drop | <= 3% | 0.70% | 0.77% | 0.82% | 0.51% |
 | Slice registers off their slot | within a row and 1 um | 1,440, 0.000 um | the same | the same | the same |
 | Accumulator, read stages | 1 cycle, <= 4 | 1, 4 | the same | the same | the same |
 | Signal layers | M1 to M7 | M2 to M7 | the same | the same | the same |
@@ -54,29 +54,29 @@ A level is signed off only with SIGNOFF PASS from the sign-off command and with 
 
 | Level | Configuration | State |
 |---|---|---|
-| `cpc` | `signoff/cpc.toml` | signed off: SIGNOFF PASS in run 36, the `make signoff` run of `69c1ee6` from a clean checkout, with every own check, the checksum checks and `make paths` passing |
+| `cpc` | `signoff/cpc.toml` | signed off: SIGNOFF PASS under the release bars in run 38, the `make release` run of `f3db11b` from a clean checkout, with every own check, the checksum checks and `make paths` passing |
 | `cpc_1g25` | `signoff/cpc_1g25.toml` | signed off, in the same run on the same routed DEF |
-| `cpc_compact` | `signoff/cpc_compact.toml` | not signed off: SIGNOFF FAIL in the same run on one item, its power of 40.05 mW against the goal of 40.0 mW (`goals`), which `signoff/pending` lists; every other check and every own check passed |
-| `cpc_w256` | `signoff/cpc_w256.toml` | signed off, in the same run: clock skew 24.2 ps and port registers' skew 11.7 ps, within the bars |
+| `cpc_compact` | `signoff/cpc_compact.toml` | signed off: SIGNOFF PASS under the release bars in run 38, `make signoff LEVEL=cpc_compact` on a clean checkout of `1c04f51`, with every own check, the checksum checks and `make paths` passing; power 39.77 mW against the goal of 40.0 mW |
+| `cpc_w256` | `signoff/cpc_w256.toml` | signed off: SIGNOFF PASS under the release bars in run 38, `make signoff LEVEL=cpc_w256` on the same clone of `1c04f51`, with every own check, the checksum checks and `make paths` passing: clock skew 24.2 ps and port registers' skew 11.7 ps, within the bars |
 
-`signoff/pending` lists the compact derivative's power, with its cause as far as it was read: against release 1.8's compact layout, its clock network draws 5.78 mW instead of 5.39 mW, with 71 more clock-tree cells, after synthesis mapped the repaired RTL differently. A hold margin of 8 ps instead of 10 ps on estimated wires removed 873 hold buffers and gave 40.02 mW, so it was not kept (run 36). Each level's configuration holds hold slack at FF in `func` and `shift` to the specification's 6 ps. Run 36 ran with `--record`, so its record check wrote the figures to `runs/signoff.csv` and compared nothing, and it ran without the release bars. Release 1.9, a `make release` that rebuilds these layouts and compares its figures with those records, has not been made; the last release is 1.8 (`a51175d`), whose layouts carry the two port faults below. Run 36 took 152.5 minutes, rebuilt each layout byte for byte the record build's (run 35), and ended with exit 2 on the compact derivative's configuration alone. CI on a fresh clone with an empty HOME passed on `69c1ee6` in 686 s, beside run 36, and on `4090494` (these records and documents), alone, in 677 s. Later commits add records and documents only.
+`signoff/pending` is empty. Each level's configuration holds hold slack at FF in `func` and `shift` to the specification's 6 ps. The compact derivative met its power goal once its leaves drive up to 32 register clock pins instead of 24, with a later `clk` root target that keeps its views within 4 ps of release 1.4's published figures (run 37). Release 1.9 has not been made: the `make release` run of `f3db11b` was stopped after 130 minutes on two faults, the compact derivative's planted scan-chain fault, which cut a chain position that its new netlist lacks, and `cpc_w256`'s layout, which had taken up the compact settings. Commit `1c04f51` mends both, and the derivatives were signed off again on it (run 38). The full-size layout's sign-off is of `f3db11b`, and `1c04f51` changes no file that its build or its configurations read. The DRC windows of each level's default draw and `make formal` passed (run 38). The last release is 1.8 (`a51175d`), whose layouts carry the two port faults below. CI on a fresh clone with an empty HOME passed on `f3db11b` in 713 s, beside the release run. Later commits add the mend above, records and documents.
 
 Closed since release 1.8:
 
 - A beat 0 takes the COST_SHIFT held one `clk` edge before it, as it takes ENABLE, so a write or a configuration reset at the edge before beat 0 no longer reaches that CTU. A STATUS read accepted after a write that clears FRAME_ERROR shows the flag as the clear left it. The bench's runs `enable`, `cfg_reset` and `framing` check both at the stated edges, and failed on the RTL before the repair (run 35).
 - The sign-off configurations hold the specification's 6 ps of hold slack at FF, in both modes, at every level.
 - The interface manual and the specification state thirteen rules that read falsely or had to be guessed (configuration reset during a window write, the core reset's end for an access, the grant's edge, IDLE and the flag's edges, CTU_COUNT, the sigmoid's rounding, the head sums' width, the window-access path and what each reset clears).
+- The compact derivative's power: 39.77 mW against its goal of 40.0 mW, with leaves of up to 32 register clock pins, 1,252 fewer hold buffers and the views within 4 ps of release 1.4's insertion figures (run 37).
 - Every layout places its pins from release 1.3's table, so the pins stay where the integration notes give them. The full-size layout's ECO balances its tree's early leaves (clock skew 28.1 ps, 33.3 ps without), and `cpc_w256`'s ECO sizes the drivers of its late leaves (port registers' skew 11.7 ps, 13.0 ps without) (run 35).
 - The full-size layout and `cpc_w256` publish their own insertion delays and port-register offsets, and a top balanced to release 1.3's or 1.7's figures must balance again (integration notes, Release 1.9). The compact derivative keeps release 1.4's.
 - `eco/` keeps release 1.2's metal-only change, which no layout needs since release 1.3. It runs at commit `408dc9d`, where its files stand in their original places, and neither the build nor CI runs it.
 
 ## Open
 
-- The compact derivative's power, 40.05 mW against 40.0 mW (Sign-off state), so `cpc_compact` is not signed off, and release 1.9 cannot be made until it is met.
-- Release 1.9's `make release` has not run, so its DRC windows and proofs have not run on these layouts. The DRC draws of runs 24 and 32, which left 90, 85 and 139 windows unread, were on earlier layouts.
+- Release 1.9, one `make release` from empty folders on one commit, has not been made (Sign-off state). Each level's default DRC draw reads 59 of 294 windows; the seeded draws of runs 24 and 32, which left 90, 85 and 139 windows unread, were on earlier layouts.
 - Mutant 92 (the case match in `footprint_valid`) survives the bench at every level. Proofs at three columns show it within the specification's read bounds (run 25).
 - Scan capture is simulated at zero delay only. Flat timing in the SoC was not run.
-- Sign-off's RTL check leaves about 1,030 of some 10,700 registers' next states to 64 random runs of 20,000 cycles instead of a proof (1,031 of 10,718 on the full-size layout, 1,026 of 10,717 on the compact derivative, 1,023 of 10,685 on `cpc_w256`, run 36).
+- Sign-off's RTL check leaves about 1,030 of some 10,700 registers' next states to 64 random runs of 20,000 cycles instead of a proof (1,031 of 10,718 on the full-size layout, 1,026 of 10,717 on the compact derivative, 1,023 of 10,685 on `cpc_w256`, run 36; the same netlists in run 38).
 - The head unit's own nets take about 13,000 um more half-perimeter wire in its region than when it spread over the north half (run 07).
 - Release 1.3's pins moved along their edges from release 1.2's places (run 21). Every layout keeps release 1.3's places.
 - `cpc_w256`'s power rests on an assumed 7.0 mW for its new macro (run 29).
