@@ -257,9 +257,13 @@ module cpc_ingest (
 
   assign clear_now = frame_error_clear & ~frame_error_clear_seen;
 
-  // the drop that sets the flag at the next edge, for the register unit's
-  // sample of a cleared flag
-  assign frame_error_setting = dropped & ~rst;
+  // The flag's value at the next edge if a clear acts there, for the register
+  // unit's sample of a cleared flag: set by a drop, unless a core reset clears
+  // it at that edge. That reset is either the registered one or rst_n sampled
+  // low at this edge, which the registered reset shows only after the edge, so
+  // the port's rst_n is taken here as it is by the ready logic. The path from
+  // the port to the cfg_clk sample is timed by the port's input delay.
+  assign frame_error_setting = dropped & ~rst & port_rst_n;
 
   always_ff @(posedge clk) begin
     if (rst) begin

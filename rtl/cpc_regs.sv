@@ -135,9 +135,10 @@ module cpc_regs #(
     read_data_seen <= window_read_data;
   end
 
-  // The core's flag takes a clear one clk edge after this edge, and a drop
-  // that lands on that same edge keeps it set. The sample takes the flag as
-  // the clear leaves it, so a STATUS read that follows the write sees it.
+  // The core's flag takes a clear one clk edge after this edge, where a drop
+  // that sets it keeps it set and a core reset clears it. On a clear the
+  // sample takes the ingest unit's value of the flag after that edge, so a
+  // STATUS read that follows the write shows the flag as the clear left it.
   always_ff @(posedge cfg_clk) begin
     if (status_clear) begin
       frame_error_seen <= frame_error_setting;

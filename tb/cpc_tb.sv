@@ -242,6 +242,8 @@ module cpc_tb;
   int reset_length = 4;
   int reset_from = -1;
   int reset_until = -1;
+  // the last clk edge that sampled rst_n low after sampling it high
+  int rst_n_low_edge = -1;
 
   // stall pattern
   bit stall_driver_on = 1'b0;
@@ -513,6 +515,7 @@ module cpc_tb;
       rst_n_next = 1'b0;
     end
     if (clk_cycle == reset_until) rst_n_next = 1'b1;
+    if (rst_n === 1'b0 && rst_n_history[0] === 1'b1) rst_n_low_edge = clk_cycle;
     rst_n_history = {rst_n_history[1:0], rst_n};
   end
 
@@ -1430,7 +1433,10 @@ module cpc_tb;
     // A STATUS read accepted at the edge that raises the bvalid of a write that
     // clears FRAME_ERROR, with a one-beat CTU dropped so that the core sets the
     // flag at the clk edge that the clear acts on. The read must show the flag
-    // as the clear leaves it, whether it was set before or not.
+    // as the clear leaves it, whether it was set before or not. In a second
+    // pass a core reset is first sampled at that same edge: it clears the flag
+    // at the clear's edge, where the drop's set never lands, so the read shows
+    // the flag clear.
     static task clear_read();
       int ctu;
       int start;
@@ -1438,6 +1444,8 @@ module cpc_tb;
       int raised;
       int drops;
       int completed;
+      int length;
+      bit flag_after;
       access_t written;
       access_t read;
       ctu = case_first[WORKLOAD];
@@ -1452,43 +1460,71 @@ module cpc_tb;
       lands = bvalid_raised - start;
       expect_counters("before the clearing reads");
 
-      for (int set_before = 1; set_before >= 0; set_before--) begin
-        if (set_before == 1) begin
-          queue_beats(ctu + 3, 1, 0, 1'b0);
-          wait_source_done(2000, "drop before a clearing read");
-        end
-        expect_counters($sformatf("before the clearing read, FRAME_ERROR %0d", set_before));
-        drops = drops_decided;
-        sync_cfg();
-        start = clk_cycle;
-        fork
-          axi_write(STATUS, 32'h2, 4'h1, TOGETHER, 1'b0, written);
-          begin
-            while (clk_cycle < start + lands - 3) @(posedge clk);
-            @(negedge clk);
-            queue_beats(ctu + set_before, 1, 0, 1'b0);
+      for (int with_reset = 0; with_reset < 2; with_reset++)
+        for (int set_before = 1; set_before >= 0; set_before--) begin
+          if (set_before == 1) begin
+            queue_beats(ctu + 3, 1, 0, 1'b0);
+            wait_source_done(2000, "drop before a clearing read");
           end
-          begin
-            while (clk_cycle < start + lands - 2) @(posedge clk);
-            axi_read(STATUS, 1'b0, read);
-          end
-        join
-        raised = bvalid_raised;
-        check(written.response == OKAY && written.accepted == raised - 2,
-              $sformatf("clearing read: STATUS write accepted at clk edge %0d, bvalid raised at %0d", written.accepted, raised));
-        check(drops_decided == drops + 1 && drop_edges[drops] == raised - 1,
-              $sformatf("clearing read: one-beat CTU accepted at clk edge %0d, expected %0d", drops_decided > drops ? drop_edges[drops] : -1, raised - 1));
-        check(read.accepted == raised, $sformatf("clearing read: STATUS read accepted at clk edge %0d, expected %0d", read.accepted, raised));
+          expect_counters($sformatf("before the clearing read, FRAME_ERROR %0d, core reset %0d", set_before, with_reset));
+          drops = drops_decided;
+          length = set_before == 1 ? 4 : 8;
+          rst_n_low_edge = -1;
+          sync_cfg();
+          start = clk_cycle;
+          fork
+            axi_write(STATUS, 32'h2, 4'h1, TOGETHER, 1'b0, written);
+            begin
+              while (clk_cycle < start + lands - 3) @(posedge clk);
+              @(negedge clk);
+              queue_beats(ctu + set_before, 1, 0, 1'b0);
+            end
+            begin
+              while (clk_cycle < start + lands - 2) @(posedge clk);
+              axi_read(STATUS, 1'b0, read);
+            end
+            if (with_reset == 1) begin
+              // rst_n changes at the falling edge after this one, so it is
+              // first sampled low at the edge that raises bvalid
+              while (clk_cycle < start + lands - 1) @(posedge clk);
+              rst_n_next = 1'b0;
+              repeat (length) @(posedge clk);
+              rst_n_next = 1'b1;
+            end
+          join
+          raised = bvalid_raised;
+          check(written.response == OKAY && written.accepted == raised - 2,
+                $sformatf("clearing read: STATUS write accepted at clk edge %0d, bvalid raised at %0d", written.accepted, raised));
+          check(drops_decided == drops + 1 && drop_edges[drops] == raised - 1,
+                $sformatf("clearing read: one-beat CTU accepted at clk edge %0d, expected %0d", drops_decided > drops ? drop_edges[drops] : -1, raised - 1));
+          check(read.accepted == raised, $sformatf("clearing read: STATUS read accepted at clk edge %0d, expected %0d", read.accepted, raised));
+          if (with_reset == 1)
+            check(rst_n_low_edge == raised, $sformatf("clearing read: rst_n first sampled low at clk edge %0d, expected %0d", rst_n_low_edge, raised));
+          else
+            check(rst_n_low_edge == -1, $sformatf("clearing read: rst_n sampled low at clk edge %0d without a core reset", rst_n_low_edge));
 
-        // the set two edges after the dropping beat wins over the clear one edge after bvalid
-        if (drop_edges[drops] + 2 >= raised + 1) frame_error_expected = 1'b1;
-        check(read.response == OKAY && read.data === {30'd0, frame_error_expected, 1'b1},
-              $sformatf("STATUS read accepted at clk edge %0d, after a write that clears FRAME_ERROR (set before: %0d) at %0d and a drop that sets it there, reads %h, expected %h",
-                        read.accepted, set_before, raised + 1, read.data, {30'd0, frame_error_expected, 1'b1}));
-        expect_counters($sformatf("after the clearing read, FRAME_ERROR %0d before", set_before));
-        clear_frame_error();
-        expect_counters("after FRAME_ERROR was cleared again");
-      end
+          // The clear acts one edge after bvalid, at raised + 1. A core reset
+          // first sampled at raised clears the flag at raised + 1 and no set
+          // lands there; without it the set two edges after the dropping beat
+          // wins over the clear.
+          if (with_reset == 1) flag_after = 1'b0;
+          else flag_after = drop_edges[drops] + 2 >= raised + 1;
+          if (with_reset == 0) begin
+            if (flag_after) frame_error_expected = 1'b1;
+            check(read.response == OKAY && read.data === {30'd0, flag_after, 1'b1},
+                  $sformatf("STATUS read accepted at clk edge %0d, after a write that clears FRAME_ERROR (set before: %0d) at %0d and a drop that sets it there, reads %h, expected %h",
+                            read.accepted, set_before, raised + 1, read.data, {30'd0, flag_after, 1'b1}));
+          end else begin
+            check(read.response == OKAY && read.data[1] === flag_after,
+                  $sformatf("STATUS read accepted at clk edge %0d, after a write that clears FRAME_ERROR (set before: %0d) at %0d, a drop that would set it there and a core reset first sampled at %0d, reads %h, expected FRAME_ERROR %0d",
+                            read.accepted, set_before, raised + 1, rst_n_low_edge, read.data, flag_after));
+            check(frame_error_expected == 1'b0 && frame_errors_expected == 0 && ctus_completed == 0,
+                  "clearing read: the bench kept core state over the core reset");
+          end
+          expect_counters($sformatf("after the clearing read, FRAME_ERROR %0d before, core reset %0d", set_before, with_reset));
+          clear_frame_error();
+          expect_counters("after FRAME_ERROR was cleared again");
+        end
 
       completed = ctus_completed_total;
       queue_ctu(ctu + 2, 1'b0);
