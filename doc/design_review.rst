@@ -491,6 +491,11 @@ The ingest unit and the register unit were read against the edges that the inter
      - major
      - A second register holds COST_SHIFT for one more edge, so beat 0 at edge ``t`` uses the value held at ``t-1``, as for ENABLE.
      - the bench's COST_SHIFT races at a register write (run ``enable``) and at a configuration reset (run ``cfg_reset``), which failed on the old RTL
+   * - P8
+     - Built from the RTL that mends P7, the compact derivative's tree read 33.4 ps of clock skew at sign-off against its target of 30.2 ps, from the head unit's skid registers, the earliest, to a column's accumulators, the latest. Its settings had turned the ECO's leaf balancing off, since the tree builder's 20 ps bound had met the target alone.
+     - moderate
+     - The compact derivative's ECO balances the early leaves towards a window of 24 ps below the latest, as the full-size layout's does.
+     - ``make paths`` on ``cpc_compact``
    * - P2
      - The register unit's STATUS sample was forced to 0 on a W1C clear, although a drop whose set lands on the clear's ``clk`` edge keeps the core's flag set. A STATUS read accepted after the write read FRAME_ERROR 0 while the flag was 1.
      - moderate
@@ -516,3 +521,8 @@ The ingest unit and the register unit were read against the edges that the inter
      - moderate
      - The ECO sizes the drivers of the leaves whose latest register lies more than 12 ps after the mean towards that bound (``cpc_w256`` only).
      - ``make paths`` on ``cpc_w256``
+   * - P7
+     - P2's drop term was qualified by the registered core reset only. A core reset whose ``rst_n`` was first sampled low at the ``cfg_clk`` edge that raises the clearing write's ``s_axi_bvalid`` clears the flag at the clear's ``clk`` edge, where the drop's set never lands, but the registered reset rose only at that edge, so a STATUS read accepted at it read FRAME_ERROR 1, with the flag set or clear before the write.
+     - moderate
+     - The term is also qualified by the port's ``rst_n``, as the ingest unit's ready logic is; the path from the port to the ``cfg_clk`` sample is timed by the port's input delay (specification, Resets).
+     - the bench's clearing read with ``rst_n`` first sampled low at that edge (run ``framing``), with the flag set and clear before the write, which failed on the old RTL

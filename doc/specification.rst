@@ -345,6 +345,8 @@ Resets
 
 Each reset is registered on entry in its own domain. The registered core reset clears every ``clk`` flip-flop that holds state, opens every column clock gate, and is sampled by the slave through a ``cfg_clk`` register. The registered configuration reset clears the slave's control flip-flops and the configuration registers, and drops the request level, which the core sees in the next ``clk`` cycle. The registers that hold only data (addresses, write data, the request's fields, read data) and the samples of core state have no reset.
 
+The unregistered ``rst_n`` also reaches two places as a timed path from its port. It clears the flip-flops that drive the core's handshakes (``ctu_in_ready``, ``split_out_valid``) from the edge that first samples it low (interface manual, Clocks and resets). And the slave's STATUS sample of a cleared FRAME_ERROR takes it as data: on a W1C clear the sample loads the ingest unit's value of the flag after the clear's ``clk`` edge, which a drop sets unless a core reset clears it there, and a reset first sampled at the ``cfg_clk`` edge of the sample shows only in ``rst_n``, since the registered reset rises at that edge.
+
 Each side clears its half of the window-access exchange when it sees the other side's reset. The core, coming out of reset, takes a request only after it has seen the request level low, so a request held from before its reset is never taken twice. The slave ends a waiting window access with SLVERR when it sees the core reset.
 
 Minimum lengths
@@ -628,7 +630,7 @@ Slices, spares and grid
   The slice script places each column's registers against W0's read-data pins as in the full-size layout, each within one row and 1 um of its slot after detailed placement and in the routed database. The spare modules keep their contents and their 12.96 x 10.8 um grid, between 2 and 4% of the cell area, with no register farther from a module than release 1.3's 12.8 um. The power grid keeps its layers, widths and pitches, and static IR drop stays at most 3% per rail with the macros at 4.0 and 2.5 mW.
 
 Clocks
-  The clock targets are release 1.3's: skew at most 30.2 ps and port-register skew at most 12.6 ps. The tree builder's skew bound is 20 ps, against the full-size layout's 30 ps, because with 30 ps the derivative's extracted skew came out at 37.2 ps (runs record, run 22). Its leaves drive up to 32 register clock pins, against the full-size layout's 24: on release 1.9's netlist, leaves of 24 took the derivative's power to 40.05 mW, over its goal, and leaves of 32 give 39.77 mW (runs record, run 37). The roots are padded or trimmed towards insertion targets: the full-size layout's for ``cfg_clk``, and for ``clk`` a later target of 283.0 ps at the ECO's reference, since the shallower tree reached its registers 8 to 9 ps before the published figures at the full-size layout's (run 37). The derivative's own insertion delays and port-register offsets are published from its record run, which its views read-back, insertion check and ``make paths`` compare with.
+  The clock targets are release 1.3's: skew at most 30.2 ps and port-register skew at most 12.6 ps. The tree builder's skew bound is 20 ps, against the full-size layout's 30 ps, because with 30 ps the derivative's extracted skew came out at 37.2 ps (runs record, run 22). The ECO balances the early leaves as in the full-size layout, towards a window of 24 ps below the latest register, because on the RTL that mends the STATUS sample the tree builder alone left 33.4 ps, from the head unit's skid registers to a column's accumulators (runs record, run 39). Its leaves drive up to 32 register clock pins, against the full-size layout's 24: on release 1.9's netlist, leaves of 24 took the derivative's power to 40.05 mW, over its goal, and leaves of 32 give 39.77 mW (runs record, run 37). The roots are padded or trimmed towards insertion targets: the full-size layout's for ``cfg_clk``, and for ``clk`` a later target of 283.0 ps at the ECO's reference, which brought run 37's shallower tree within 4 ps of release 1.4's figures. The tree built from the RTL that mends the STATUS sample reaches its reference register after that target with the nearest root (run 39). The derivative's own insertion delays and port-register offsets are published from its record run, release 1.9's from run 39, which its views read-back, insertion check and ``make paths`` compare with.
 
 Two layouts of one RTL
   The derivative's settings are a file of their own (``flow/variant_compact.tcl``), which the flow's settings read only where the make level sets a layout variant; every other behaviour that the derivative needs from a shared script depends on a setting that the full-size layout leaves unset (the pin table). CI compares the full-size layout's synthesized netlist and detailed-placement DEF with checksums of release 1.3's build (``make full-size-check``), and the release run compares its routed DEF with release 1.3's (``make full-size-routed-check``).

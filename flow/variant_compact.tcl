@@ -27,8 +27,12 @@ set head_strip 31.0
 # skew came out at 37.2 ps. A 20 ps bound leaves room for the difference
 # (runs record, run 22).
 set clock_skew_max 20
-# That bound alone meets the clock targets, so the ECO balances no leaves.
-unset clock_balance_window
+# The ECO balances the early leaves as in the full-size layout
+# (clock_balance_window in settings.tcl). Built from the RTL that mends the
+# STATUS sample, the tree left 33.4 ps between the head unit's skid
+# registers, the earliest, and a column's accumulators, the latest, at
+# sign-off, over the clock target of 30.2 ps (runs record, run 39). Until
+# then the 20 ps bound alone had met the targets.
 # Leaves drive up to 32 register clock pins. Built from release 1.9's RTL
 # with the full-size layout's 24, the tree had 774 buffers on clk, and the
 # derivative drew 40.05 mW at TT against its goal of 40.0 mW, 5.78 mW of it
@@ -38,7 +42,10 @@ unset clock_balance_window
 set clock_cluster_size 32
 # In that trial, at the full-size layout's clk target, the ECO trimmed the
 # root to BUFx12f, and the views read the register at the mean arrival 8 to
-# 9 ps earlier than release 1.4's published figures, more than the views
-# check allows. A later target gives a BUFx10 root and brings the views
-# within 4 ps of those figures at every corner (run 37).
+# 9 ps earlier than release 1.4's published figures. The later target below
+# gave a BUFx10 root and views within 4 ps of those figures (run 37). Built
+# from the RTL that mends the STATUS sample and with the early leaves
+# balanced, the tree's nearest root, BUFx12f, leaves the register 9.8 ps
+# after this target on the ECO's estimate, and the derivative publishes its
+# own figures from its record run (runs record, run 39).
 set clock_insertion_late {clk 283.0 cfg_clk 246.5}
