@@ -496,6 +496,11 @@ The ingest unit and the register unit were read against the edges that the inter
      - moderate
      - The compact derivative's ECO balances the early leaves towards a window of 24 ps below the latest, as the full-size layout's does.
      - ``make paths`` on ``cpc_compact``
+   * - P9
+     - On the same netlist ``cpc_w256``'s port registers' skew read 13.2 ps at sign-off against 12.6 ps: the last register of a scan chain, on a leaf that the ECO had delayed, lay 13.2 ps after the reference register, and with P6's bound of 12 ps on the ECO's estimate no leaf driver was resized.
+     - moderate
+     - The bound is 10 ps, which resizes nine leaf drivers.
+     - ``make paths`` on ``cpc_w256``
    * - P2
      - The register unit's STATUS sample was forced to 0 on a W1C clear, although a drop whose set lands on the clear's ``clk`` edge keeps the core's flag set. A STATUS read accepted after the write read FRAME_ERROR 0 while the flag was 1.
      - moderate

@@ -725,7 +725,7 @@ Slice offset
   The read-data and write-data pins take 77 um of the weight memory's east edge. R2 and the write-data register stand beside them and R3 between them and the columns, 728 flip-flops in all (256, 216 at three columns and 256). The write-data register is counted with the others because the window merge feeds it from R2. The released offset of 6.0 um leaves 4.9 um of rows after the 1.08 um keep-out, and the flip-flops alone, as scan flip-flops of 0.3645 um2, cover 265.4 um2, which at the placer's density of 0.62 needs 11.7 um of rows across the 36.7 um that the read-data pins span. The slice plan therefore derives this level's offset from the netlist: the keep-out, plus the area of the three registers' flip-flops and of the cells that drive their data inputs, at the placement density over the read-data pins' span, rounded up to the site. Each slotted register must lie within one row and 1 um of its slot, after detailed placement and in the routed database.
 
 Clock tree
-  The tree of ``clk`` follows the compact derivative's settings, except that its leaves drive up to 24 register clock pins and its root aims at the full-size layout's ``clk`` target, with which its release 1.9 layout was built before the compact derivative took leaves of 32 (runs record, run 38). The clock targets are its bars: clock skew at most 30.2 ps and port registers' skew at most 12.6 ps. With the weight memory's registers and the slices crowded beside its pins, the tree builder leaves the latest registers there and the earliest behind the head unit's small gated banks. The ECO therefore balances the early leaves on extracted wires (``clock_balance_window`` in the level's settings): a leaf whose registers all lie more than the window ahead of the latest gets one buffer after its driver unless that would make it the latest, and an early leaf that is left gets the size of its driver, within a slew limit, that brings it nearest the latest. A clock gate drives its leaf buffers through a weak output, so each buffer's input delays every leaf behind the gate, and sizing one leaf alone moves its siblings the other way. Where a gate's earliest register is still more than a window ahead of the latest (``clock_gate_leaf_window``), the leaf buffers behind it therefore take one size, the one that brings that register nearest the latest within the slew limit. The balanced leaves end just below the latest register, so the ECO then sizes the driver of each leaf whose latest register lies more than 12 ps after the mean arrival (``clock_late_window``) to bring that register nearest the bound, because the port registers' skew counts from the mean (runs record, run 35). The insertion delays and port-register offsets are published from the level's own record run.
+  The tree of ``clk`` follows the compact derivative's settings, except that its leaves drive up to 24 register clock pins and its root aims at the full-size layout's ``clk`` target, with which its release 1.9 layout was built before the compact derivative took leaves of 32 (runs record, run 38). The clock targets are its bars: clock skew at most 30.2 ps and port registers' skew at most 12.6 ps. With the weight memory's registers and the slices crowded beside its pins, the tree builder leaves the latest registers there and the earliest behind the head unit's small gated banks. The ECO therefore balances the early leaves on extracted wires (``clock_balance_window`` in the level's settings): a leaf whose registers all lie more than the window ahead of the latest gets one buffer after its driver unless that would make it the latest, and an early leaf that is left gets the size of its driver, within a slew limit, that brings it nearest the latest. A clock gate drives its leaf buffers through a weak output, so each buffer's input delays every leaf behind the gate, and sizing one leaf alone moves its siblings the other way. Where a gate's earliest register is still more than a window ahead of the latest (``clock_gate_leaf_window``), the leaf buffers behind it therefore take one size, the one that brings that register nearest the latest within the slew limit. The balanced leaves end just below the latest register, so the ECO then sizes the driver of each leaf whose latest register lies more than 10 ps after the mean arrival (``clock_late_window``) to bring that register nearest the bound, because the port registers' skew counts from the mean (runs record, runs 35 and 39). The insertion delays and port-register offsets are published from the level's own record run.
 
 Power and derate
   The hand-off sheet gives no power for a 256 x 256 macro. Its figures of 2.5 mW for 256 x 64 and 4.0 mW for 256 x 128 are 1.0 mW plus 1.5 mW for each 64 bits of word, so the specification counts 7.0 mW for the new macro in IR analysis and power, and figures that rest on it are estimates. The macro has a typical timing view only and carries the 10% derate of the other macros in both modes and at every stage. The constraints apply it only where ``CPC_WEIGHT_MEMORY`` is ``256x256``, which this level alone sets, because at the released levels a constraint naming the macro would match nothing.

@@ -76,4 +76,9 @@ set clock_gate_leaf_window 24
 # after it at sign-off, over the target of 12.6 ps. The leaves whose latest
 # register lies more than 12 ps after the mean, on the ECO's estimate, take
 # the driver size that brings it nearest that bound (runs record, run 35).
-set clock_late_window 12
+# On the netlist of the RTL that mends the STATUS sample, a bound of 12 ps
+# resized no driver, and the last register of a scan chain read 13.2 ps
+# after the reference register at sign-off. A bound of 10 ps resizes nine
+# leaf drivers, and sign-off reads 9.6 ps of port registers' skew (runs
+# record, run 39).
+set clock_late_window 10

@@ -88,9 +88,10 @@ reason = "AXI4-Lite byte address bits 1:0 are ignored: every register and window
 # own checks of the derivative's layout, each on its damaged design data. The
 # function's faults (the reset check and the bench) judge the RTL, which both
 # layouts share, and stay in signoff/cpc.toml.
-# Chain 7 is the short chain of release 1.9's compact netlist, with 268
-# flip-flops, so the cut falls at its middle rather than at the script's
-# default position of 300.
+# The cut falls at position 134 of chain 7 rather than at the script's
+# default of 300, a position that every chain of the compact netlists has:
+# run 37's netlist held only 268 flip-flops on chain 7, and the netlist of
+# the RTL that mends the STATUS sample holds 523 there and 268 on chain 9.
 [[fault]]
 name = "scan_chain_cut"
 build = "python3 tests/faults/cut_scan_chain.py --netlist build/cpc_compact/final.v --map build/cpc_compact/scan_chains.tsv --position 134"
