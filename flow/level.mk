@@ -31,8 +31,8 @@ LAYOUT_NETLIST = $(SYNTH_NETLIST)
 export LAYOUT_VARIANT = compact
 # constraint views: func at its one grade, and shift
 VIEW_SDCS = cpc_func.sdc cpc_shift.sdc
-CLOCK_INSERTION = runs/clock-insertion-1.4-compact.tsv
-PORT_OFFSETS = runs/port-offsets-1.4-compact.tsv
+CLOCK_INSERTION = runs/clock-insertion-1.9-compact.tsv
+PORT_OFFSETS = runs/port-offsets-1.9-compact.tsv
 PUBLISHED_PINS = runs/pins-1.4-compact.tsv
 EARLY_OUT = build/signoff/early_compact
 POWER_TABLE = build/signoff/cpc_compact/power/instances.tsv
