@@ -1,16 +1,16 @@
 Montserrat-CPC integration notes
 ================================
 
-``cpc`` is a hard macro, hardened flat in ASAP7 in three layouts. The full-size layout, 206.172 x 137.430 um, is signed off at two speed grades: 1.125 GHz (889 ps) as the level ``cpc`` and 1.25 GHz (800 ps) as the level ``cpc_1g25``, and a part runs at either clock. It contains seven fakeram SRAM macros and 49,975 placed cells, 1,984 of them spare cells (run 36). The compact derivative, 200.880 x 133.920 um, is a 1.125 GHz part signed off as the level ``cpc_compact``, with the same macros and 49,017 placed cells, 1,856 of them spare cells (run 37). The derivative with one weight memory, a 1.125 GHz part in the compact derivative's outline judged by ``signoff/cpc_w256.toml`` as the level ``cpc_w256``, holds both weight memories in one 256 x 256 macro, so it has six macros and 49,718 placed cells, 1,984 of them spare cells (run 36). All three have the same ports and the same function. It takes the CTU stream on its west edge, sends split probabilities to mode decision on its east edge, and is configured over AXI4-Lite on its north edge. The ports and their behaviour are given in the interface manual, and the design in the specification.
+``cpc`` is a hard macro, hardened flat in ASAP7 in three layouts. The full-size layout, 206.172 x 137.430 um, is signed off at two speed grades: 1.125 GHz (889 ps) as the level ``cpc`` and 1.25 GHz (800 ps) as the level ``cpc_1g25``, and a part runs at either clock. It contains seven fakeram SRAM macros and 50,062 placed cells, 1,984 of them spare cells (run 39). The compact derivative, 200.880 x 133.920 um, is a 1.125 GHz part signed off as the level ``cpc_compact``, with the same macros and 49,047 placed cells, 1,856 of them spare cells (run 39). The derivative with one weight memory, a 1.125 GHz part in the compact derivative's outline judged by ``signoff/cpc_w256.toml`` as the level ``cpc_w256``, holds both weight memories in one 256 x 256 macro, so it has six macros and 50,375 placed cells, 1,984 of them spare cells (run 39). All three have the same ports and the same function. It takes the CTU stream on its west edge, sends split probabilities to mode decision on its east edge, and is configured over AXI4-Lite on its north edge. The ports and their behaviour are given in the interface manual, and the design in the specification.
 
-Figures below name the run that measured them. Run 36 is the ``make signoff`` run of the three layouts built from the repaired RTL of release 1.9, and run 35 their record build. Run 20 is release 1.3, one layout signed off at both grades. Run 17 is release 1.2, the base of run 16 with one control bit added by a metal-only change (Release 1.2). Run 15 is release 1.1, whose registers are clock-gated by bank, and run 12 is release 1.0. The views of each release were read back in OpenROAD and KLayout. Figures that depend on the SRAMs' timing or power rest on their typical-only views and are estimates.
+Figures below name the run that measured them. Run 39 is the record build and the record sign-off runs of release 1.9's three layouts, built from its repaired RTL. Run 20 is release 1.3, one layout signed off at both grades. Run 17 is release 1.2, the base of run 16 with one control bit added by a metal-only change (Release 1.2). Run 15 is release 1.1, whose registers are clock-gated by bank, and run 12 is release 1.0. The views of each release were read back in OpenROAD and KLayout. Figures that depend on the SRAMs' timing or power rest on their typical-only views and are estimates.
 
 Release 1.9
 -----------
 
-Release 1.9 builds all three layouts again from RTL that repairs two faults at the ports. A beat 0 now takes the COST_SHIFT held one ``clk`` edge before it, as it takes ENABLE (interface manual, Start of a CTU), and a STATUS read accepted after a write that clears FRAME_ERROR shows the flag as the clear left it (interface manual, STATUS fields). ID still reads 0x4350_0203. Each layout keeps its outline, ports, pin places, supply straps and routing layers, so the top's floorplan and routes stand, but every mask is new and the top takes each layout's views afresh.
+Release 1.9 builds all three layouts again from RTL that repairs faults at the ports. A beat 0 now takes the COST_SHIFT held one ``clk`` edge before it, as it takes ENABLE (interface manual, Start of a CTU), and a STATUS read accepted after a write that clears FRAME_ERROR shows the flag as the clear left it, also when a core reset starts at the clear's edge (interface manual, STATUS fields). The STATUS sample takes ``rst_n`` from its port for this, a timed path within the port's budget (specification, Resets). ID still reads 0x4350_0203. Each layout keeps its outline, ports, pin places, supply straps and routing layers, so the top's floorplan and routes stand, but every mask is new and the top takes each layout's views afresh.
 
-The full-size layout and ``cpc_w256`` publish their own insertion delays and port-register offsets (Clocks). The full-size layout's ``clk`` reaches its reference register 3.2 to 5.6 ps later than release 1.3's, and ``cpc_w256``'s up to 5.5 ps later at FF than release 1.7's, so a top balanced to the earlier figures must balance again. The compact derivative's tree has leaves of up to 32 registers and a later ``clk`` root, so that it meets its power goal: 39.77 mW at 1.125 GHz (estimate, runs record, run 37). Its views read within 4 ps of release 1.4's figures, which still hold for it.
+Every layout publishes its own insertion delays and port-register offsets from release 1.9's record run (Clocks, run 39). The full-size layout's clocks reach their reference registers up to 5.8 ps later than release 1.3's, the compact derivative's ``clk`` up to 14.3 ps later than release 1.4's (SS), and ``cpc_w256``'s ``clk`` 9.2 to 16.7 ps later than release 1.7's, so a top balanced to the earlier figures must balance again. The compact derivative's tree has leaves of up to 32 registers, so that it meets its power goal: 39.42 mW at 1.125 GHz (estimate, runs record, runs 37 and 39).
 
 Compact derivative (release 1.4)
 --------------------------------
@@ -36,20 +36,20 @@ The compact derivative is a second layout of the full-size layout's RTL in a sma
      - ``build/cpc/views``, with ``cpc_func.sdc`` for 1.125 GHz and ``cpc_1g25_func.sdc`` for 1.25 GHz
      - ``build/cpc_compact/views``, with ``cpc_func.sdc`` for 1.125 GHz only; ``make views LEVEL=cpc_compact``
    * - Insertion delay, ``clk`` at SS
-     - 222.4 to 261.2 ps
-     - 236.2 to 274.9 ps (Clocks)
+     - 219.5 to 261.0 ps
+     - 243.2 to 289.2 ps (Clocks)
    * - Port-register offsets
      - ``runs/port-offsets-1.9.tsv``
-     - ``runs/port-offsets-1.4-compact.tsv``
+     - ``runs/port-offsets-1.9-compact.tsv``
    * - Power at 1.125 GHz (estimate)
-     - 38.91 mW
-     - 39.77 mW
+     - 38.88 mW
+     - 39.42 mW
    * - Static IR drop of the block (estimate)
-     - 0.70%
-     - 0.82%
+     - 0.84%
+     - 0.81%
    * - Hold at FF in the block's own sign-off
-     - +9.6 ps
-     - +10.9 ps
+     - +10.4 ps
+     - +10.7 ps
    * - Scan chains
      - 21 chains, 10,736 flip-flops
      - 21 chains, 10,728 flip-flops, in its own chain map
@@ -59,7 +59,7 @@ The two layouts are not interchangeable at the top without a new floorplan and n
 Derivative with one weight memory
 ---------------------------------
 
-The level ``cpc_w256`` has the full-size layout's function, ports, registers and ID with both weight memories in one fakeram7_256x256 (specification, Derivative with one weight memory). The figures below are those of release 1.9's layout of the level, whose ECO balances the clock tree's early leaves, gives the leaves behind each early clock gate one size and sizes the drivers of its late leaves (runs 32 and 35). The layouts of releases 1.6 and 1.7 had other clock figures, which the release history gives; a top that integrated one of them re-times with these. It takes the compact derivative's outline, pin places and grid, so it drops into the compact part's footprint, but its macros, masks and clock figures are its own. It runs at 1.125 GHz only. What differs for the top:
+The level ``cpc_w256`` has the full-size layout's function, ports, registers and ID with both weight memories in one fakeram7_256x256 (specification, Derivative with one weight memory). The figures below are those of release 1.9's layout of the level, whose ECO balances the clock tree's early leaves, gives the leaves behind each early clock gate one size and sizes the drivers of its late leaves (runs 32, 35 and 39). The layouts of releases 1.6 and 1.7 had other clock figures, which the release history gives; a top that integrated one of them re-times with these. It takes the compact derivative's outline, pin places and grid, so it drops into the compact part's footprint, but its macros, masks and clock figures are its own. It runs at 1.125 GHz only. What differs for the top:
 
 .. list-table::
    :header-rows: 1
@@ -83,29 +83,29 @@ The level ``cpc_w256`` has the full-size layout's function, ports, registers and
      - ``build/cpc_compact/views``
      - ``build/cpc_w256/views``, with ``cpc_func.sdc`` and ``cpc_shift.sdc``; ``make views LEVEL=cpc_w256``
    * - Insertion delay, ``clk`` at SS
-     - 236.2 to 274.9 ps
-     - 242.2 to 283.7 ps (``runs/clock-insertion-1.9-w256.tsv``)
+     - 243.2 to 289.2 ps (``runs/clock-insertion-1.9-compact.tsv``)
+     - 253.6 to 297.4 ps (``runs/clock-insertion-1.9-w256.tsv``)
    * - Insertion delay, ``clk`` at FF
-     - 148.8 to 172.0 ps
-     - 152.8 to 177.3 ps
+     - 149.1 to 175.7 ps
+     - 161.5 to 188.5 ps
    * - Insertion delay, ``cfg_clk`` at SS
-     - 211.5 to 241.6 ps
-     - 212.8 to 244.7 ps
+     - 208.8 to 241.3 ps
+     - 216.3 to 248.9 ps
    * - Port-register offsets
-     - ``runs/port-offsets-1.4-compact.tsv``
-     - ``runs/port-offsets-1.9-w256.tsv``: the scan group from -8.2 to +11.7 ps, the others within -9.5 to +6.7 ps
+     - ``runs/port-offsets-1.9-compact.tsv``
+     - ``runs/port-offsets-1.9-w256.tsv``: the scan group from -8.6 to +9.6 ps, the others within -5.9 to +5.8 ps
    * - Clock skew, port registers' skew
-     - 24.3 ps, 6.5 ps
-     - 24.2 ps and 11.7 ps, within the bars of 30.2 ps and 12.6 ps
+     - 28.2 ps, 9.6 ps
+     - 25.0 ps and 9.6 ps, within the bars of 30.2 ps and 12.6 ps
    * - Power at 1.125 GHz (estimate)
-     - 39.77 mW
-     - 37.87 mW, with the 256 x 256 macro at the specification's 7.0 mW
+     - 39.42 mW
+     - 38.32 mW, with the 256 x 256 macro at the specification's 7.0 mW
    * - Static IR drop of the block (estimate)
-     - 0.82%
-     - 0.51%
+     - 0.81%
+     - 0.53%
    * - Hold at FF in the block's own sign-off
-     - +10.9 ps
-     - +7.9 ps
+     - +10.7 ps
+     - +11.2 ps
    * - Scan chains
      - 21 chains, 10,728 flip-flops
      - 21 chains, 10,704 flip-flops, 124 of them spare, in its own chain map
@@ -228,9 +228,9 @@ The top connects its M9 straps to the block's M9 supply pins. The block joins M9
      - 1.25 GHz
      - Source
    * - Static IR drop of the block from its M9 pins, worst rail (estimate)
-     - 0.70% (4.9 mV, estimate)
-     - 0.77% (5.4 mV, estimate)
-     - run 36, sign-off ``ir`` of each level
+     - 0.84% (5.9 mV, estimate)
+     - 0.93% (6.5 mV, estimate)
+     - run 39, sign-off ``ir`` of each level
    * - Limit per rail for the block and the top together
      - 3%
      - 3%
@@ -240,11 +240,11 @@ The top connects its M9 straps to the block's M9 supply pins. The block joins M9
      - 3% less the block's own drop
      -
    * - Power, ``func`` at TT on the testbench's workload run (estimate)
-     - 38.91 mW (estimate)
-     - 43.16 mW (estimate)
-     - run 36, sign-off ``power`` of each level
+     - 38.88 mW (estimate)
+     - 43.12 mW (estimate)
+     - run 39, sign-off ``power`` of each level
 
-The drops add, because the block's analysis holds its own M9 pins at the ideal supply. The IR analysis counts each 256 x 128 macro at 4.0 mW and each 256 x 64 macro at 2.5 mW at 1.125 GHz, and at 4.45 mW and 2.78 mW at 1.25 GHz. The workload run sends CTUs back to back with both streams unstalled, at the grade's clock. Power and IR drop rest on the fakeram views and on those per-macro figures, so they are estimates. Release 1.2 read 39.0 mW at 1.125 GHz, of which the SRAMs 26.7 mW, and 0.61% of IR drop (run 17). Release 1.3 read 38.92 mW and 0.86% at 1.125 GHz (run 20). The compact derivative reads 39.77 mW and 0.82% (5.8 mV) at 1.125 GHz (run 37, estimates).
+The drops add, because the block's analysis holds its own M9 pins at the ideal supply. The IR analysis counts each 256 x 128 macro at 4.0 mW and each 256 x 64 macro at 2.5 mW at 1.125 GHz, and at 4.45 mW and 2.78 mW at 1.25 GHz. The workload run sends CTUs back to back with both streams unstalled, at the grade's clock. Power and IR drop rest on the fakeram views and on those per-macro figures, so they are estimates. Release 1.2 read 39.0 mW at 1.125 GHz, of which the SRAMs 26.7 mW, and 0.61% of IR drop (run 17). Release 1.3 read 38.92 mW and 0.86% at 1.125 GHz (run 20). The compact derivative reads 39.42 mW and 0.81% (5.7 mV) at 1.125 GHz (run 39, estimates).
 
 Clocks
 ------
@@ -275,15 +275,25 @@ The top balances each of its registers that exchanges data with the block to the
      - TT
      - FF
    * - ``clk``
-     - 1.9 (run 35)
-     - 222.4 to 261.2
-     - 169.6 to 198.7
-     - 140.0 to 163.8
+     - 1.9 (run 39)
+     - 219.5 to 261.0
+     - 165.8 to 196.6
+     - 136.1 to 161.0
    * - ``cfg_clk``
-     - 1.9 (run 35)
-     - 214.8 to 245.8
-     - 159.1 to 181.4
-     - 126.5 to 143.8
+     - 1.9 (run 39)
+     - 217.3 to 250.0
+     - 161.3 to 184.9
+     - 128.7 to 147.2
+   * - ``clk``
+     - 1.9, compact derivative (run 39)
+     - 243.2 to 289.2
+     - 182.9 to 216.4
+     - 149.1 to 175.7
+   * - ``cfg_clk``
+     - 1.9, compact derivative (run 39)
+     - 208.8 to 241.3
+     - 154.9 to 178.3
+     - 124.2 to 142.6
    * - ``clk``
      - 1.4, compact derivative (run 23)
      - 236.2 to 274.9
@@ -335,13 +345,13 @@ The top balances each of its registers that exchanges data with the block to the
      - 156.2 to 177.8
      - 126.8 to 144.0
 
-Release 1.9's full-size trees are built as release 1.3's were, for 800 ps on their own placement, and the ECO balances the early leaves of ``clk`` (specification, Clock targets). Its ``clk`` reaches the reference register 3.2 to 5.6 ps later than release 1.3's, so its figures are its own. The top of either grade re-times the block with them and balances its registers that exchange data with the block to them, and a rebuild is held within 5 ps of them by ``make insertion-check``. Release 1.3's trees were likewise not held to any earlier release's figures.
+Release 1.9's full-size trees are built as release 1.3's were, for 800 ps on their own placement, and the ECO balances the early leaves of ``clk`` (specification, Clock targets). Its clocks reach their reference registers up to 5.8 ps later than release 1.3's, so its figures are its own. Run 35's layouts of release 1.9, whose RTL still read FRAME_ERROR wrongly under a core reset, published other figures, which no release carried. The top of either grade re-times the block with them and balances its registers that exchange data with the block to them, and a rebuild is held within 5 ps of them by ``make insertion-check``. Release 1.3's trees were likewise not held to any earlier release's figures.
 
 The earlier rows belong to the layouts that they were measured on. Release 1.1 was held to release 1.0's figures and its ``clk`` tree reached its registers 18 to 23 ps later, because the clock gates sit at the leaves of the tree (runs record, run 15). Release 1.2 was held to release 1.1's figures, and its ``clk`` tree came out 6.6 and 7.0 ps early at FF (runs record, run 16).
 
-The compact derivative's tree was built for 889 ps on its own placement with a tighter skew bound (runs record, run 22), and reaches its reference register 17 to 19 ps later than the full-size layout's at SS. Its figures are its own, published from its record run, and a top that takes the derivative balances to them. Release 1.9's compact tree has leaves of up to 32 registers, and its root is aimed at a later ``clk`` target, so that the views stay within 4 ps of those figures (run 37). Inside the derivative the clock skew is 24.3 ps and the port registers' skew 6.5 ps (run 37).
+The compact derivative's tree was built for 889 ps on its own placement with a tighter skew bound (runs record, run 22), and reaches its reference register 17 to 19 ps later than the full-size layout's at SS. Its figures are its own, published from its record run, and a top that takes the derivative balances to them. Release 1.9's compact tree has leaves of up to 32 registers, and its ECO balances the early leaves; its ``clk`` reaches the reference register 7.0 to 14.3 ps later at SS than release 1.4's figures, which no longer hold for it, so release 1.9 publishes its own (run 39). Inside the derivative the clock skew is 28.2 ps and the port registers' skew 9.6 ps (run 39).
 
-The timing views carry the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. Inside the block the clock skew is 28.1 ps and the skew between the registers on port paths 11.4 ps (run 36), against the targets of 30.2 ps and 12.6 ps. Release 1.3 read 30.1 ps and 11.0 ps (run 20), release 1.2 30.2 ps and 12.6 ps (run 17), release 1.1 29.9 ps and release 1.0 20.8 ps of clock skew.
+The timing views carry the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. Inside the block the clock skew is 24.2 ps and the skew between the registers on port paths 9.8 ps (run 39), against the targets of 30.2 ps and 12.6 ps. Release 1.3 read 30.1 ps and 11.0 ps (run 20), release 1.2 30.2 ps and 12.6 ps (run 17), release 1.1 29.9 ps and release 1.0 20.8 ps of clock skew.
 
 Port budgets
 ------------
@@ -434,27 +444,27 @@ Each budget is an input or output delay counted from the block's registers' cloc
      - +229.0 in, +85.1 out
      - +180.0 in, +36.1 out
 
-Release 1.9's full-size layout reads ``split_out_ready`` at +41.4 ps at 1.125 GHz and +12.4 ps at 1.25 GHz through the SS model, the same through the netlist, and it is still the block's tightest port (run 36). The other rows of the table were not measured again by port group.
+Release 1.9's full-size layout reads ``split_out_ready`` at +38.6 ps at 1.125 GHz and +9.6 ps at 1.25 GHz through the SS model, +38.7 ps and +9.7 ps through the netlist, and it is still the block's tightest port (run 39). The compact derivative reads +13.9 ps and ``cpc_w256`` +19.8 ps through the model at 1.125 GHz. The other rows of the table were not measured again by port group.
 
 The split output faces mode decision, about 1.5 mm away across the reference-frame SRAMs. Its budget covers the top's repeated route and mode decision's setup and uncertainty on ``split_out_data`` and ``split_out_valid``, and mode decision's clock-to-output and the route on ``split_out_ready``. It leaves the block 309 ps of the cycle at 1.125 GHz and 280 ps at 1.25 GHz, less the uncertainty, so the flip-flops that drive and sample the east ports are placed at the east edge. ``split_out_ready`` is the block's tightest port.
 
 The setup budgets assume the sign-off's port driver (``BUFx2_ASAP7_75t_R``) and a 10 fF load on every output. Hold at the inputs assumes no driver: every input meets hold with none, in both modes at SS, TT and FF, so the top may drive any input from any cell. The views read-back times this on the netlist under a top, as flat timing at the top does. There ``read_spef -path`` leaves out the parasitics of the block's nets that end at its pins, so each input is read without the block's own wire from the pin, which is the pessimistic side for hold.
 
-.. list-table:: Worst input hold slack with no driving cell, ``func`` at both grades and ``shift`` (run 36)
+.. list-table:: Worst input hold slack with no driving cell, ``func`` at both grades and ``shift`` (run 39)
    :header-rows: 1
 
    * - Corner
      - Slack (ps)
      - Input
    * - SS
-     - +41.8
-     - ``s_axi_araddr[5]``
+     - +36.7
+     - ``scan_in[15]``
    * - TT
-     - +20.1
-     - ``s_axi_araddr[7]``
+     - +25.7
+     - ``scan_in[15]``
    * - FF
-     - +10.0
-     - ``s_axi_araddr[7]``
+     - +12.8
+     - ``s_axi_wdata[4]``
 
 Release 1.3 read +11.1 ps at FF (``s_axi_wdata[19]``, run 20), and release 1.2 +7.0 ps at FF (``scan_in[5]``, run 17). In run 12's layout ``scan_in[0]`` read -9.5 ps at SS in this way, and the ECO has since lengthened its path (runs record, run 13).
 
@@ -506,12 +516,12 @@ Every flip-flop is a scan flip-flop (``SDFHx``). Run 36 stitched 10,736 of them,
      - functional clocks
      - the same 200 MHz test clock
 
-The compact derivative has the same 21 chains over its own 10,728 flip-flops, 116 of them spare, and ``cpc_w256`` over its 10,704, 124 of them spare, each with its own chain map. The project's scan simulation shifts through every chain of each final netlist at zero delay (run 36). From release 1.5 a capture simulation loads every chain of each final netlist, captures once with ``scan_en`` low with ``clk`` alone, ``cfg_clk`` alone and both clocks at their 2:1 ratio, unloads, and compares every flip-flop with the RTL's next state from the same state (run 26). It runs at zero delay on 24 patterns. No test patterns were generated.
+The compact derivative has the same 21 chains over its own 10,728 flip-flops, 116 of them spare, and ``cpc_w256`` over its 10,704, 124 of them spare, each with its own chain map. The project's scan simulation shifts through every chain of each final netlist at zero delay (run 39). From release 1.5 a capture simulation loads every chain of each final netlist, captures once with ``scan_en`` low with ``clk`` alone, ``cfg_clk`` alone and both clocks at their 2:1 ratio, unloads, and compares every flip-flop with the RTL's next state from the same state (run 26). It runs at zero delay on 24 patterns. No test patterns were generated.
 
 Hold margin for flat timing
 ---------------------------
 
-The block keeps at least 6 ps of hold slack at FF in its own sign-off, because hold inside a block has read 4 to 6 ps worse in flat top-level timing than alone. Each level's sign-off configuration holds it with a goal of 6 ps on hold at FF in ``func`` and ``shift``. Run 36 signed off the full-size layout with +9.6 ps at FF, +17.0 ps at TT and +28.2 ps at SS, at both grades, run 37 the compact derivative with +10.9 ps, +16.7 ps and +28.7 ps, and ``cpc_w256`` with +7.9 ps, +15.0 ps and +24.9 ps. Release 1.3 read +9.9 ps at FF (run 20) and release 1.2 +10.8 ps (run 17). The top must run flat timing with ``cpc.v`` and ``cpc.spef`` in every mode and at SS and FF, because the model reads hold at the outputs better than the netlist (Timing views).
+The block keeps at least 6 ps of hold slack at FF in its own sign-off, because hold inside a block has read 4 to 6 ps worse in flat top-level timing than alone. Each level's sign-off configuration holds it with a goal of 6 ps on hold at FF in ``func`` and ``shift``. Run 39 signed off the full-size layout with +10.4 ps at FF, +17.3 ps at TT and +25.3 ps at SS, at both grades, the compact derivative with +10.7 ps, +17.1 ps and +28.9 ps, and ``cpc_w256`` with +11.2 ps, +17.6 ps and +28.3 ps. Release 1.3 read +9.9 ps at FF (run 20) and release 1.2 +10.8 ps (run 17). The top must run flat timing with ``cpc.v`` and ``cpc.spef`` in every mode and at SS and FF, because the model reads hold at the outputs better than the netlist (Timing views).
 
 Slice placement
 ---------------

@@ -520,3 +520,5 @@ The three layouts were built again from the repaired RTL (run 35). Every layout 
 ``make signoff THREADS=4 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` on a fresh clone of commit ``69c1ee6`` with an empty build folder (run 36) rebuilt the three layouts byte for byte and wrote their sign-off figures to ``runs/signoff.csv``; the README's targets table gives them. It signed off ``cpc``, ``cpc_1g25`` and ``cpc_w256``, and ``cpc_compact`` missed its power goal, 40.05 mW against 40.0 mW, which ``signoff/pending`` lists. Release 1.9 is the ``make release`` that rebuilds the layouts from a later commit, once the compact derivative meets its power goal, and compares its figures with those records.
 
 The compact derivative met its power goal with leaves of up to 32 register clock pins and a later ``clk`` root target (run 37, commit ``4e4546f``; 39.77 mW). The ``make release`` run of ``f3db11b`` (run 38) signed off ``cpc`` and ``cpc_1g25`` under the release bars and was stopped on two faults: the compact derivative's planted scan-chain fault cut a position that its new chain 7 lacks, and ``cpc_w256``, which reads the compact settings, had taken up the new leaves and target. Commit ``1c04f51`` mends both, and ``cpc_compact`` and ``cpc_w256`` gave SIGNOFF PASS under the release bars on it, their layouts byte for byte the record builds. Release 1.9 is still to be made by one ``make release`` run of a single commit.
+
+A third fault at the ports then showed in the RTL of runs 35 to 38: a STATUS read accepted at the ``cfg_clk`` edge that raises a clearing write's ``bvalid`` read FRAME_ERROR 1 when ``rst_n`` was first sampled low at that edge, because the STATUS sample's value of the flag after the clear looked only at the registered core reset. Commit ``3489023`` qualifies it with the port's ``rst_n``, and the bench's clearing read, which failed on the earlier RTL, checks it (run 39). Every layout was built again from that RTL, so the layouts and sign-offs of runs 35 to 38 are superseded. On the new netlists the compact derivative's ECO balances its early leaves (clock skew 33.4 ps without, 28.2 ps with) and ``cpc_w256``'s ECO pulls its late leaves from 10 ps after the mean arrival instead of 12 ps (port registers' skew 13.2 ps with 12 ps, 9.6 ps with 10 ps). Each level gave SIGNOFF PASS in its record run, and each layout publishes release 1.9's clock figures from it, the compact derivative's replacing release 1.4's (run 39; commit ``00703fc`` holds the checksums, records and tables). Release 1.9 is still to be made by one ``make release`` run of a single commit.

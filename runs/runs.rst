@@ -446,3 +446,13 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 8,041; 8,020; 8,075
+   * - 39, the STATUS sample under a core reset at the clear's edge, and the record builds and sign-offs of its layouts (``39-status-sample-reset.rst``)
+     - ``3489023``, ``ae9b1e1``, ``baef686``, ``00703fc``
+     - 3
+     - GDS, views, own checks, sign-off of four configurations with ``--record``, ``make paths``
+     - +31.5 at 889 ps, +2.5 at 800 ps (full-size); +8.5 (compact); +7.5 (``cpc_w256``)
+     - 0
+     - +10.4; +10.7; +11.2
+     - 0
+     - 0
+     - 8,106; 7,987; 8,129
