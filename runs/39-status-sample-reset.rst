@@ -127,7 +127,12 @@ The other own checks of each level (the placed layout's checks, ``xcheck``, ``sc
    default: 59 windows, 0 judged and 41578 stock markers, 41411 in its windows and 167 in their margins
    default: 59 windows, 0 judged and 43627 stock markers, 43443 in its windows and 184 in their margins
 
+CI
+--
+
+``.ci/run`` on a fresh clone of ``00703fc`` with an empty HOME passed in 821 s, beside the sign-off runs below. It ran the model tests, the bench, mutants and coverage of each RTL, each layout through detailed placement with its checks, scan capture, early sign-off and equivalence proof, the netlist and placement checksums of all three layouts, and ``make formal``, whose proofs passed and whose broken copies failed as they must.
+
 What this run is not
 --------------------
 
-Release 1.9 has not been made: no ``make release`` ran from empty folders on one commit. The record runs wrote the records that they would be compared with, so their record check compared nothing, and they planted no faults. ``make formal`` was not run on these commits; its proofs cover the head unit, the MAC array and the sequencer, whose RTL this run did not change. The seeded DRC draws of earlier runs were on earlier layouts.
+Release 1.9 has not been made: no ``make release`` ran from empty folders on one commit. The record runs wrote the records that they would be compared with, so their record check compared nothing, and they planted no faults. ``make formal`` ran only inside CI (below); its proofs cover the head unit, the MAC array and the sequencer, whose RTL this run did not change. The seeded DRC draws of earlier runs were on earlier layouts.
