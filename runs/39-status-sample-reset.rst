@@ -130,7 +130,7 @@ The other own checks of each level (the placed layout's checks, ``xcheck``, ``sc
 CI
 --
 
-``.ci/run`` on a fresh clone of ``00703fc`` with an empty HOME passed in 821 s, beside the sign-off runs below. It ran the model tests, the bench, mutants and coverage of each RTL, each layout through detailed placement with its checks, scan capture, early sign-off and equivalence proof, the netlist and placement checksums of all three layouts, and ``make formal``, whose proofs passed and whose broken copies failed as they must.
+``.ci/run`` on a fresh clone of ``00703fc`` with an empty HOME passed in 821 s, beside a sign-off run of ``cpc_compact`` under the release bars. It ran the model tests, the bench, mutants and coverage of each RTL, each layout through detailed placement with its checks, scan capture, early sign-off and equivalence proof, the netlist and placement checksums of all three layouts, and ``make formal``, whose proofs passed and whose broken copies failed as they must.
 
 What this run is not
 --------------------
