@@ -83,7 +83,16 @@ Record sign-off runs
      - 38.32
      - 25.0, 9.6
 
-The hold goal of 6 ps at FF passed in every configuration. ``--record`` wrote each configuration's figures to ``runs/signoff.csv``, so the record check compared nothing, and the release bars and planted faults were not applied. Mutant 92 (the case match in ``footprint_valid``) survived at every level, as before; every other drawn mutant was caught or proved equivalent (30 of 30, 19 of 20). Sign-off's RTL check proved 9,683 of the full-size netlist's 10,721 registers' next states, 9,711 of 10,720 in the compact derivative's and 9,661 of 10,681 in ``cpc_w256``'s, and left the rest to 64 random runs of 20,000 cycles, with no difference.
+The hold goal of 6 ps at FF passed in every configuration. The new path from ``rst_n`` to the STATUS sample (``u_regs.frame_error_seen``) is timed in ``func`` at every level, with no exception:
+
+.. code-block:: text
+
+   level        setup at SS   hold at FF (ps)
+   cpc          +146.7        +29.6
+   cpc_1g25     +102.2        +29.6
+   cpc_compact  +188.4        +25.8
+   cpc_w256     +152.8        +35.6
+ ``--record`` wrote each configuration's figures to ``runs/signoff.csv``, so the record check compared nothing, and the release bars and planted faults were not applied. Mutant 92 (the case match in ``footprint_valid``) survived at every level, as before; every other drawn mutant was caught or proved equivalent (30 of 30, 19 of 20). Sign-off's RTL check proved 9,683 of the full-size netlist's 10,721 registers' next states, 9,711 of 10,720 in the compact derivative's and 9,661 of 10,681 in ``cpc_w256``'s, and left the rest to 64 random runs of 20,000 cycles, with no difference.
 
 Two clock targets missed on the first builds:
 
