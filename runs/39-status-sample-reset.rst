@@ -136,6 +136,15 @@ The other own checks of each level (the placed layout's checks, ``xcheck``, ``sc
    default: 59 windows, 0 judged and 41578 stock markers, 41411 in its windows and 167 in their margins
    default: 59 windows, 0 judged and 43627 stock markers, 43443 in its windows and 184 in their margins
 
+Sign-off under the release bars
+-------------------------------
+
+Each configuration then ran under the release bars in the same clone on ``00703fc``, one at a time, as ``make signoff-config SIGNOFF_RUN_CONFIG=signoff/LEVEL.toml SIGNOFF_FLAGS=--release SIGNOFF_CORES=8`` on the builds above, so that the record check compares each with its record run and the planted faults are made:
+
+.. code-block:: text
+
+   SIGNOFF PASS cpc_compact: 30 passed (faults 13 of 13, record 18 of 18), 28.6 minutes
+
 CI
 --
 
