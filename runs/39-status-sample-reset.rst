@@ -144,6 +144,7 @@ Each configuration then ran under the release bars in the same clone on ``00703f
 .. code-block:: text
 
    SIGNOFF PASS cpc_compact: 30 passed (faults 13 of 13, record 18 of 18), 28.6 minutes
+   SIGNOFF PASS cpc_w256: 30 passed (faults 27 of 27, record 18 of 18), 33.0 minutes
 
 CI
 --
