@@ -145,6 +145,9 @@ Each configuration then ran under the release bars in the same clone on ``00703f
 
    SIGNOFF PASS cpc_compact: 30 passed (faults 13 of 13, record 18 of 18), 28.6 minutes
    SIGNOFF PASS cpc_w256: 30 passed (faults 27 of 27, record 18 of 18), 33.0 minutes
+   SIGNOFF PASS cpc: 30 passed (faults 24 of 24, record 18 of 18)
+
+``signoff/cpc_1g25.toml`` was not run under the release bars: the chain was stopped before it, so that this work lands between runs. Its record run on the same routed DEF gave SIGNOFF PASS.
 
 CI
 --

@@ -59,7 +59,7 @@ A level is signed off only with SIGNOFF PASS from the sign-off command and with 
 | `cpc_compact` | `signoff/cpc_compact.toml` | signed off: SIGNOFF PASS in run 39 on `ae9b1e1`, whose ECO balances the early leaves, with every own check passing but the views read-back, insertion check and `make paths`, which compared it with release 1.4's clock figures and passed on the same build against run 39's on `00703fc`; power 39.42 mW against the goal of 40.0 mW |
 | `cpc_w256` | `signoff/cpc_w256.toml` | signed off: SIGNOFF PASS in run 39 on `baef686`, whose ECO pulls late leaves from 10 ps after the mean arrival, with every own check passing but the views read-back, insertion check and `make paths`, which compared it with run 35's clock figures and passed on the same build against run 39's on `00703fc`: clock skew 25.0 ps and port registers' skew 9.6 ps, within the bars |
 
-`signoff/pending` is empty. Each level's configuration holds hold slack at FF in `func` and `shift` to the specification's 6 ps. Run 39's sign-off runs were record runs, so the release bars (the record check against `runs/signoff.csv` and the planted faults) were not applied to these layouts in run 39. Run on the same builds under the release bars on `00703fc`, `cpc_compact` gave SIGNOFF PASS with 13 of 13 planted faults caught and the record check 18 of 18, and `cpc_w256` with 27 of 27 and 18 of 18; the full-size layout's two configurations' runs had not ended when this was written (run 39). Release 1.9 has not been made: no single `make release` has run on one commit since the mend. The layouts of runs 35 to 38, whose RTL read FRAME_ERROR 1 behind a clear when a core reset started at the clear's edge, are superseded, and so are their sign-offs. The last release is 1.8 (`a51175d`), whose layouts carry the port faults below. CI on a fresh clone of `00703fc` with an empty HOME passed in 821 s, beside a sign-off run. Later commits add records and documents.
+`signoff/pending` is empty. Each level's configuration holds hold slack at FF in `func` and `shift` to the specification's 6 ps. Run 39's sign-off runs were record runs, so the release bars (the record check against `runs/signoff.csv` and the planted faults) were not applied to these layouts in run 39. Run on the same builds under the release bars on `00703fc`, `cpc_compact` gave SIGNOFF PASS with 13 of 13 planted faults caught and the record check 18 of 18, `cpc_w256` with 27 of 27 and 18 of 18, and `cpc` with 24 of 24 and 18 of 18; `cpc_1g25` was not run under the release bars, and its SIGNOFF PASS is that of its record run on the same routed DEF (run 39). Release 1.9 has not been made: no single `make release` has run on one commit since the mend. The layouts of runs 35 to 38, whose RTL read FRAME_ERROR 1 behind a clear when a core reset started at the clear's edge, are superseded, and so are their sign-offs. The last release is 1.8 (`a51175d`), whose layouts carry the port faults below. CI on a fresh clone of `00703fc` with an empty HOME passed in 821 s, beside a sign-off run. Later commits add records and documents.
 
 Closed since release 1.8:
 
